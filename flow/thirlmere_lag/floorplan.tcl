@@ -1,0 +1,97 @@
+set core [$block getCoreArea]
+set core_x0 [ord::dbu_to_microns [$core xMin]]
+set core_y0 [ord::dbu_to_microns [$core yMin]]
+set core_x1 [ord::dbu_to_microns [$core xMax]]
+set core_y1 [ord::dbu_to_microns [$core yMax]]
+lassign [reserved_track_grid] track_origin reserved_pitch
+
+# Macro instances of one master, in name order
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+# Places a macro at or after x on the reserved-track period, flush with the north or south core edge.
+# The pins sit on the west edge at R0, read data at the bottom and clocks at the top.
+proc place_in_row {name x row pin_side} {
+  global core_y0 core_y1 track_origin reserved_pitch
+  set master [[[ord::get_db_block] findInst $name] getMaster]
+  set height [ord::dbu_to_microns [$master getHeight]]
+  set x [expr {$track_origin + ceil(($x - $track_origin) / $reserved_pitch - 1e-9) * $reserved_pitch}]
+  if {$row eq "north"} {
+    set y [expr {$core_y1 - $height}]
+    set orientation [expr {$pin_side eq "west" ? "R0" : "MY"}]
+  } else {
+    set y $core_y0
+    set orientation [expr {$pin_side eq "west" ? "MX" : "R180"}]
+  }
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+  [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+  return $x
+}
+
+proc width_of {name} {
+  return [ord::dbu_to_microns [[[[ord::get_db_block] findInst $name] getMaster] getWidth]]
+}
+
+# FLOWLET GROUP
+# Two rows of four, in facing pairs whose pin edges share a channel
+set flowlet_rams [macros_of fakeregfile_128x64]
+set x [expr {$core_x0 + $west_strip}]
+foreach {row first_ram} {north 0 south 4} {
+  set x_row $x
+  foreach {east_ram west_ram} [lrange $flowlet_rams $first_ram [expr {$first_ram + 3}]] {
+    set x_row [place_in_row $east_ram $x_row $row east]
+    set x_row [expr {$x_row + [width_of $east_ram] + $macro_channel}]
+    set x_row [place_in_row $west_ram $x_row $row west]
+    set x_row [expr {$x_row + [width_of $west_ram]}]
+  }
+}
+set flowlet_east $x_row
+
+# QUEUE GROUP
+# Each descriptor bank faces its next-pointer RAM across a channel, four pairs a row
+set banks [macros_of fakeram7_256x34]
+set link_rams [macros_of fakeregfile_64x64]
+set pair_width [expr {[width_of [lindex $banks 0]] + [width_of [lindex $link_rams 0]] + $macro_channel}]
+set queue_west [expr {$core_x1 - $east_strip - 4 * $pair_width}]
+if {$queue_west < $flowlet_east + 2 * $macro_halo} {
+  error "queue group overlaps the flowlet group: core too narrow for the strips"
+}
+if {$queue_west - $flowlet_east < $tap_row_minimum + 2 * $macro_halo} {
+  puts [format "warning: the register port gap of %.2f um is too narrow for tapped rows" \
+    [expr {$queue_west - $flowlet_east}]]
+}
+foreach {row first_pair} {north 0 south 4} {
+  set x_row $queue_west
+  for {set pair $first_pair} {$pair < $first_pair + 4} {incr pair} {
+    set bank [lindex $banks $pair]
+    set link_ram [lindex $link_rams $pair]
+    set x_row [place_in_row $bank $x_row $row east]
+    set x_row [expr {$x_row + [width_of $bank] + $macro_channel}]
+    set x_row [place_in_row $link_ram $x_row $row west]
+    set x_row [expr {$x_row + [width_of $link_ram]}]
+  }
+}
+
+# PINS
+foreach {side patterns} $pin_sides {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      lappend names [get_full_name $port]
+    }
+  }
+  set region $side:*
+  if {$side eq "top"} {
+    # Register port pins stand above the gap in the north row between the two groups
+    set region [format "top:%.3f-%.3f" $flowlet_east $queue_west]
+  }
+  set_io_pin_constraint -pin_names $names -region $region
+}
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
