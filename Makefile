@@ -10,7 +10,8 @@ export DESIGN BUILD_DIR SDC_FILE FLOW_HOME
 
 FLOW_COMMON = flow/lib/kit.tcl flow/lib/common.tcl flow/$(DESIGN)/setup.tcl tools/tools.mk
 
-.PHONY: all synth floorplan grid scan place picture check_floorplan check_floorplan_bad clean FORCE
+.PHONY: all synth floorplan grid scan place stitch cts grt route final gds picture route_picture \
+  check_floorplan check_floorplan_bad clean FORCE
 all: place picture check_floorplan
 
 # INPUT HASHES
@@ -21,6 +22,11 @@ INPUTS_floorplan = $(BUILD_DIR)/synth/synth.v $(SDC_FILE) $(FLOW_COMMON) flow/li
 INPUTS_grid = $(BUILD_DIR)/floorplan/floorplan.odb $(FLOW_COMMON) flow/lib/grid.tcl
 INPUTS_scan = $(BUILD_DIR)/grid/grid.odb $(FLOW_COMMON) flow/lib/scan.tcl
 INPUTS_place = $(BUILD_DIR)/scan/scan.odb $(FLOW_COMMON) flow/lib/place.tcl
+INPUTS_stitch = $(BUILD_DIR)/place/place.odb $(FLOW_COMMON) flow/lib/stitch.tcl
+INPUTS_cts = $(BUILD_DIR)/stitch/stitch.odb $(FLOW_COMMON) flow/lib/cts.tcl flow/$(DESIGN)/clock.tcl
+INPUTS_grt = $(BUILD_DIR)/cts/cts.odb $(FLOW_COMMON) flow/lib/grt.tcl flow/$(DESIGN)/clock.tcl
+INPUTS_route = $(BUILD_DIR)/grt/grt.odb $(FLOW_COMMON) flow/lib/route.tcl flow/$(DESIGN)/clock.tcl
+INPUTS_final = $(BUILD_DIR)/route/route.odb $(FLOW_COMMON) flow/lib/final.tcl
 
 $(BUILD_DIR)/%/inputs.sha256: FORCE
 	@mkdir -p $(@D)
@@ -38,18 +44,42 @@ $(1): $(BUILD_DIR)/$(1)/$(1).odb
 $(BUILD_DIR)/$(1)/$(1).odb: $(BUILD_DIR)/$(1)/inputs.sha256
 	$$(call pnr_run,flow/lib/$(1).tcl,$(BUILD_DIR)/$(1)/$(1).log) || { tail -20 $(BUILD_DIR)/$(1)/$(1).log; exit 1; }
 endef
-$(foreach stage,floorplan grid scan place,$(eval $(call stage_rule,$(stage))))
+$(foreach stage,floorplan grid scan place stitch cts grt route final,$(eval $(call stage_rule,$(stage))))
 
 # A stage's hash needs the previous stage's result first
 $(BUILD_DIR)/floorplan/inputs.sha256: $(BUILD_DIR)/synth/synth.v
 $(BUILD_DIR)/grid/inputs.sha256: $(BUILD_DIR)/floorplan/floorplan.odb
 $(BUILD_DIR)/scan/inputs.sha256: $(BUILD_DIR)/grid/grid.odb
 $(BUILD_DIR)/place/inputs.sha256: $(BUILD_DIR)/scan/scan.odb
+$(BUILD_DIR)/stitch/inputs.sha256: $(BUILD_DIR)/place/place.odb
+$(BUILD_DIR)/cts/inputs.sha256: $(BUILD_DIR)/stitch/stitch.odb
+$(BUILD_DIR)/grt/inputs.sha256: $(BUILD_DIR)/cts/cts.odb
+$(BUILD_DIR)/route/inputs.sha256: $(BUILD_DIR)/grt/grt.odb
+$(BUILD_DIR)/final/inputs.sha256: $(BUILD_DIR)/route/route.odb
+
+# The chain list is written by the stitch stage
+$(BUILD_DIR)/scan/chains.txt: $(BUILD_DIR)/stitch/stitch.odb
+
+# GDS
+# The fakeram and fakeregfile macros have no layout in the kit, so their cells stay empty
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+CELL_GDS = $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)
+LAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+  $(wildcard $(PLATFORM_DIR)/lef/fake*.lef)
+gds: $(BUILD_DIR)/final/final.gds
+$(BUILD_DIR)/final/final.gds: $(BUILD_DIR)/final/final.odb flow/lib/gds.py
+	klayout -zz -rd DEF=$(abspath $(BUILD_DIR)/final/final.def) -rd OUT=$(abspath $@) \
+	  -rd LYT=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd LEFS="$(LAYOUT_LEFS)" -rd CELLS="$(CELL_GDS)" \
+	  -rd ALLOW_EMPTY='fake.*' -r flow/lib/gds.py > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 
 # PICTURE AND CHECKS
 picture: $(BUILD_DIR)/place/place.png
 $(BUILD_DIR)/place/place.png: $(BUILD_DIR)/place/place.odb flow/lib/picture.tcl
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/lib/picture.tcl > $(@D)/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=place $(OPENROAD) -no_splash -exit flow/lib/picture.tcl > $(@D)/picture.log 2>&1
+
+route_picture: $(BUILD_DIR)/final/final.png
+$(BUILD_DIR)/final/final.png: $(BUILD_DIR)/final/final.odb flow/lib/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=final $(OPENROAD) -no_splash -exit flow/lib/picture.tcl > $(@D)/picture.log 2>&1
 
 check_floorplan: $(BUILD_DIR)/place/place.odb
 	PLACED_DEF=$(BUILD_DIR)/place/place.def FLOORPLAN_DEF=$(BUILD_DIR)/floorplan/floorplan.def \

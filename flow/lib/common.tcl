@@ -82,3 +82,138 @@ proc connect_supplies {} {
   add_global_connection -net VSS -pin_pattern {^VSS$} -ground
   global_connect
 }
+
+# STAGE SUMMARY
+# One figure a line, for the run table: slack by corner, cell area and what the stage adds
+proc write_summary {stage {figures {}}} {
+  global build_dir timing_corners
+  foreach corner $timing_corners {
+    set scene [sta::find_scene $corner]
+    dict set figures setup_wns_${corner}_ps [format %.1f [expr {[sta::worst_slack_scene $scene max] * 1e12}]]
+    dict set figures setup_tns_${corner}_ps [format %.1f [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}]]
+    dict set figures hold_wns_${corner}_ps [format %.1f [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
+    dict set figures hold_tns_${corner}_ps [format %.1f [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
+  }
+  set cell_area 0.0
+  set cells 0
+  set hold_area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+      continue
+    }
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    set cell_area [expr {$cell_area + $area}]
+    incr cells
+    if {[string match hold* [$inst getName]]} {
+      set hold_area [expr {$hold_area + $area}]
+    }
+  }
+  dict set figures cells $cells
+  dict set figures cell_area_um2 [format %.1f $cell_area]
+  dict set figures hold_buffer_area_pct [format %.2f [expr {100.0 * $hold_area / $cell_area}]]
+  set handle [open $build_dir/$stage/summary.txt w]
+  dict for {name value} $figures {
+    puts $handle "$name $value"
+  }
+  close $handle
+  puts "summary of $stage:"
+  dict for {name value} $figures {
+    puts "  $name $value"
+  }
+}
+
+# CLOCK ARRIVALS
+# Arrival of a rising clock edge at a pin, midway between early and late, in ps; empty where
+# the pin sees no rising edge of that clock
+proc clock_arrival {clock pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    return ""
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# The timer's names of the macro instances carry no escapes
+proc is_macro_instance {name} {
+  global macro_instance_names
+  if {![info exists macro_instance_names]} {
+    set macro_instance_names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        lappend macro_instance_names [string map {\\ {}} [$inst getName]]
+      }
+    }
+  }
+  return [expr {$name in $macro_instance_names}]
+}
+
+# Clock pins of the macros: {instance pin latency}, from the clock plan
+proc macro_clock_pins {} {
+  global macro_clocks
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $macro_clocks $master]} {
+      continue
+    }
+    lassign [dict get $macro_clocks $master] latency pins
+    foreach pin $pins {
+      lappend found [list $inst $pin $latency]
+    }
+  }
+  return $found
+}
+
+# Insertion and skew of a clock at each corner, over flops and macro pins with the macros'
+# internal latency counted; the macro lines go to clock_CORNER.txt of the stage
+proc clock_figures {stage clock} {
+  global build_dir timing_corners
+  set figures {}
+  set flop_pins {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {![is_macro_instance [get_full_name [$pin instance]]]} {
+      lappend flop_pins [get_full_name $pin]
+    }
+  }
+  foreach corner $timing_corners {
+    set arrivals {}
+    foreach pin $flop_pins {
+      set time [clock_arrival $clock $pin $corner]
+      if {$time ne ""} {
+        lappend arrivals $time
+      }
+    }
+    if {[llength $arrivals] == 0} {
+      continue
+    }
+    set flop_min [tcl::mathfunc::min {*}$arrivals]
+    set flop_max [tcl::mathfunc::max {*}$arrivals]
+    set flop_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set all_min $flop_min
+    set all_max $flop_max
+    set handle [open $build_dir/$stage/clock_${clock}_$corner.txt w]
+    puts $handle [format "%s flops: %d, arrival %.1f to %.1f ps, mean %.1f" $clock [llength $arrivals] $flop_min $flop_max $flop_mean]
+    puts $handle [format "%-50s %-20s %8s %8s %8s %8s" macro master latency pin counted offset]
+    foreach item [macro_clock_pins] {
+      lassign $item inst pin_name latency
+      set pin "[$inst getName]/$pin_name"
+      set time [clock_arrival $clock [string map {\\ {}} $pin] $corner]
+      if {$time eq ""} {
+        continue
+      }
+      set counted [expr {$time + $latency}]
+      set all_min [expr {min($all_min, $counted)}]
+      set all_max [expr {max($all_max, $counted)}]
+      puts $handle [format "%-50s %-20s %8.1f %8.1f %8.1f %8.1f" $pin [[$inst getMaster] getName] $latency $time $counted \
+        [expr {$counted - $flop_mean}]]
+    }
+    close $handle
+    dict set figures ${clock}_insertion_${corner}_ps [format %.1f $all_max]
+    dict set figures ${clock}_skew_${corner}_ps [format %.1f [expr {$all_max - $all_min}]]
+    dict set figures ${clock}_flop_skew_${corner}_ps [format %.1f [expr {$flop_max - $flop_min}]]
+  }
+  return $figures
+}

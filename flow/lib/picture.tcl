@@ -4,10 +4,11 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
-read_def [file normalize $::env(BUILD_DIR)/place/place.def]
+set stage $::env(PICTURE_STAGE)
+read_def [file normalize $::env(BUILD_DIR)/$stage/$stage.def]
 
 # The window draws only inside its own event loop
-set image [file normalize $::env(BUILD_DIR)/place/place.png]
+set image [file normalize $::env(BUILD_DIR)/$stage/$stage.png]
 gui::show "
   gui::set_display_controls {Nets/Power} visible false
   gui::set_display_controls {Nets/Ground} visible false

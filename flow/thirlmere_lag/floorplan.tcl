@@ -31,8 +31,32 @@ proc place_in_row {name x row pin_side} {
     set orientation [expr {$pin_side eq "west" ? "MX" : "R180"}]
   }
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
-  [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+  set inst [[ord::get_db_block] findInst $name]
+  step_onto_pin_tracks $inst $row
+  $inst setPlacementStatus FIRM
   return $x
+}
+
+# The router reaches a macro pin only on a track of its layer, and the core edge lies off the
+# horizontal track grid, so the macro steps inward until its pins sit on tracks
+proc step_onto_pin_tracks {inst row} {
+  foreach pin [$inst getITerms] {
+    if {[$pin isInputSignal] || [$pin isOutputSignal]} {
+      break
+    }
+  }
+  set shape [lindex [[lindex [[$pin getMTerm] getMPins] 0] getGeometry] 0]
+  set grid [[ord::get_db_block] findTrackGrid [$shape getTechLayer]]
+  set ys [$grid getGridY]
+  set origin [lindex $ys 0]
+  set pitch [expr {[lindex $ys 1] - $origin}]
+  set box [$pin getBBox]
+  set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+  set off [expr {($centre - $origin) % $pitch}]
+  set step [expr {$row eq "north" ? -$off : ($pitch - $off) % $pitch}]
+  lassign [$inst getLocation] x y
+  $inst setPlacementStatus PLACED
+  $inst setLocation $x [expr {$y + $step}]
 }
 
 proc width_of {name} {

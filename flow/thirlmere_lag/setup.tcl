@@ -49,3 +49,20 @@ set grid_cut_pitch_m8_m9 0.114
 set place_density 0.70
 set timing_corner_setup ss
 set timing_corners {ss ff}
+
+# SCAN CHAINS
+set scan_chain_count 8
+set scan_register_clock reg_clk ;# every flop of this clock goes on chain 0
+set scan_core_clock clk
+set scan_band_height 1.08 ;# four rows to one pass of a chain's serpentine
+set scan_chain_end_excluded {*_sync.stage1*}
+set scan_port_buffer BUFx4_ASAP7_75t_R
+
+# ROUTING
+# Fill of every Vt, since each row piece takes the fill of the cells beside it
+set fill_cells {}
+foreach vt {L R SL} {
+  foreach fill {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${fill}_ASAP7_75t_$vt
+  }
+}
