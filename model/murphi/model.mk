@@ -1,0 +1,3 @@
+.PHONY: model
+model:
+	sh model/murphi/run.sh build/model
