@@ -1,0 +1,1326 @@
+    // COMMON STEPS
+    static task wait_init();
+      longint start;
+      start = cycle;
+      while (!(init_seen && in_ready === 1'b1)) begin
+        @(posedge clk);
+        if (cycle - start > 2000) begin
+          fail("in_ready never rose after reset");
+          return;
+        end
+      end
+    endtask
+
+    static task set_mask(int module_id, logic [7:0] mask);
+      write_reg(ADDR_MODULE_MASK + module_id, {24'h0, mask});
+    endtask
+
+    static task set_all_masks(logic [7:0] mask);
+      for (int m = 0; m < 8; m++) begin
+        set_mask(m, mask);
+      end
+    endtask
+
+    // A key whose index in the module has not been used by the given flows
+    static function logic [127:0] fresh_key(int module_id);
+      logic [127:0] key;
+      bit clash;
+      do begin
+        key = random.key();
+        clash = 0;
+        foreach (flows[f]) begin
+          if (flows[f].module_id == module_id && fold8(flows[f].key) == fold8(key)) clash = 1;
+        end
+      end while (clash);
+      return key;
+    endfunction
+
+    static function int fresh_flow(int module_id);
+      return add_flow(fresh_key(module_id), module_id);
+    endfunction
+
+    // One descriptor at an exact cycle, with the block otherwise idle at its input
+    static task send_at(output int handle, input int flow, input longint at_cycle, input int length = 0);
+      if (length == 0) begin
+        length = random_length();
+      end
+      if (at_cycle <= cycle + 1) begin
+        fail($sformatf("scenario: cycle %0d is already past", at_cycle));
+      end
+      handle = offer(flow, length, at_cycle);
+      wait_accepted(handle);
+      if (accept_cycle_of[handle] != at_cycle) begin
+        fail($sformatf("scenario: handle %0d accepted at cycle %0d, planned %0d", handle, accept_cycle_of[handle], at_cycle));
+      end
+    endtask
+
+    static task send_now(output int handle, input int flow);
+      send_at(handle, flow, cycle + 3);
+    endtask
+
+    static task send_zero_at(output int handle, input int flow, input longint at_cycle);
+      handle = offer(flow, 0, at_cycle);
+      wait_accepted(handle);
+      if (accept_cycle_of[handle] != at_cycle) begin
+        fail($sformatf("scenario: handle %0d accepted at cycle %0d, planned %0d", handle, accept_cycle_of[handle], at_cycle));
+      end
+    endtask
+
+
+    // Fill the store with every MAC holding its frames; returns the number held when in_ready stays low
+    static task fill_store(output int held);
+      int flow_ids [64];
+      longint stall_start;
+      longint base_sends;
+      for (int l = 0; l < 8; l++) begin
+        write_reg(ADDR_CAP + l, 2047);
+        write_reg(ADDR_HIGH_MARK + l, 4095);
+        mac_exit_enable[l] = 0;
+      end
+      wait_cycles(20);
+      for (int f = 0; f < 64; f++) begin
+        flow_ids[f] = fresh_flow(f % 8);
+      end
+      for (int i = 0; i < 512 + 2048 + 64; i++) begin
+        void'(offer(flow_ids[i % 64], random_length()));
+      end
+      stall_start = 0;
+      held = 0;
+      for (int t = 0; t < 20000; t++) begin
+        @(posedge clk);
+        if (in_ready === 1'b0) begin
+          if (stall_start == 0) stall_start = cycle;
+          if (cycle - stall_start >= 200) break;
+        end else begin
+          stall_start = 0;
+        end
+      end
+      base_sends = 0;
+      for (int l = 0; l < 8; l++) begin
+        base_sends += mac_frames[l].size();
+      end
+      held = live.size();
+      $display("store fill: %0d held in the store, %0d in the MACs, %0d still offered", held, base_sends, send_queue.size());
+      if (in_ready !== 1'b0) begin
+        fail($sformatf("in_ready did not fall with %0d descriptors held and the MACs full", held));
+      end
+      if (held < 2040) begin
+        fail($sformatf("in_ready fell with only %0d descriptors in the store (2,048 slots)", held));
+      end
+      // occupancy registers sum to what is held
+      begin
+        logic [31:0] value;
+        longint total;
+        total = 0;
+        for (int l = 0; l < 8; l++) begin
+          read_reg(ADDR_OCCUPANCY + l, value);
+          total += value;
+          check_reg(ADDR_CREDIT + l, 64 - mac_frames[l].size(), $sformatf("CREDIT[%0d] with the MAC holding its frames", l));
+        end
+        if (total != held) begin
+          fail($sformatf("OCCUPANCY registers sum to %0d, %0d descriptors held", total, held));
+        end
+      end
+      for (int l = 0; l < 8; l++) begin
+        mac_exit_enable[l] = 1;
+      end
+      wait_drained(100000);
+      check_all_left();
+      for (int l = 0; l < 8; l++) begin
+        write_reg(ADDR_CAP + l, 512);
+        write_reg(ADDR_HIGH_MARK + l, 256);
+      end
+    endtask
+
+    // WORKLOAD
+    static task run_workload();
+      int flow_ids [64];
+      longint window;
+      longint accept_start;
+      longint send_start;
+      longint accept_count;
+      longint send_count;
+      longint window_start;
+      int enq_rate;
+      int deq_rate;
+      watchdog_limit = 60000;
+      all_macs(1, 40);
+      for (int l = 0; l < 8; l++) begin
+        mac_startup_at[l] = 64'd1 << 40;
+      end
+      wait_init();
+      // module m reaches links m and m+1, so every queue is fed at most 1/8 per cycle, below one pick every six
+      for (int m = 0; m < 8; m++) begin
+        set_mask(m, (8'h01 << m) | (8'h01 << ((m + 1) % 8)));
+      end
+      for (int l = 0; l < 8; l++) begin
+        mac_startup_at[l] = cycle + 500;
+      end
+      for (int f = 0; f < 64; f++) begin
+        flow_ids[f] = fresh_flow(f % 8);
+      end
+      for (int i = 0; i < 16000; i++) begin
+        void'(offer(flow_ids[i % 64], random_length(), 0, random.range(0, 1)));
+      end
+      window = 12000;
+      wait_cycles(2500);
+      window_start = cycle;
+      accept_start = accept_total;
+      send_start = 0;
+      for (int l = 0; l < 8; l++) send_start += sends[l];
+      for (int k = 0; k < window / 1000; k++) begin
+        longint before_accept;
+        longint before_send;
+        before_accept = accept_total;
+        before_send = 0;
+        for (int l = 0; l < 8; l++) before_send += sends[l];
+        wait_cycles(1000);
+        if ($test$plusargs("trace_rate")) begin
+          longint held [8];
+          for (int l = 0; l < 8; l++) held[l] = 0;
+          foreach (live[h]) held[decision_of[h].link]++;
+          $display("cycle %0d: %0d accepted, %0d sent in 1,000 cycles, %0d held, model links %p", cycle,
+                   accept_total - before_accept, sends[0] + sends[1] + sends[2] + sends[3] + sends[4] + sends[5] +
+                   sends[6] + sends[7] - before_send, live.size(), held);
+        end
+      end
+      accept_count = accept_total - accept_start;
+      send_count = -send_start;
+      for (int l = 0; l < 8; l++) send_count += sends[l];
+      enq_rate = int'(accept_count * 1000 / window);
+      deq_rate = int'(send_count * 1000 / window);
+      $display("FIGURE enq_per_kcycle %0d", enq_rate);
+      $display("FIGURE deq_per_kcycle %0d", deq_rate);
+      $display("FIGURE steady_start_ns %0d", longint'(real'(window_start) * period_ns));
+      $display("FIGURE steady_end_ns %0d", longint'(real'(window_start + window) * period_ns));
+      if (accept_count < window) begin
+        fail($sformatf("sustained enqueue %0d per 1,000 cycles, below one per cycle", enq_rate));
+      end
+      if (send_count < window) begin
+        fail($sformatf("sustained dequeue %0d per 1,000 cycles, below one per cycle", deq_rate));
+      end
+      wait_drained();
+      check_all_left();
+      check_counters_quiet();
+      check_credits(64);
+    endtask
+
+    // LATENCY
+    static task run_latency();
+      int flow_ids [8];
+      int busy [56];
+      int handle;
+      int idle_flow;
+      int probes [$];
+      watchdog_limit = 60000;
+      all_macs(1, 30);
+      wait_init();
+
+      // each link alone
+      for (int m = 0; m < 8; m++) begin
+        set_mask(m, 8'h01 << m);
+        flow_ids[m] = fresh_flow(m);
+      end
+      wait_cycles(100);
+      measure_latency = 1;
+      for (int repeat_index = 0; repeat_index < 3; repeat_index++) begin
+        for (int m = 0; m < 8; m++) begin
+          send_now(handle, flow_ids[m]);
+          wait_output(handle);
+          $display("idle latency link %0d: %0d cycles", m, latency_last);
+          if (output_link_of[handle] != m) begin
+            fail($sformatf("module %0d pinned to link %0d left on link %0d", m, m, output_link_of[handle]));
+          end
+          wait_cycles(20 + repeat_index);
+        end
+      end
+      wait_drained();
+      measure_latency = 0;
+
+      // link 7 idle, links 0 to 6 backlogged
+      for (int m = 0; m < 7; m++) begin
+        set_mask(m, 8'h7F);
+      end
+      set_mask(7, 8'h80);
+      for (int f = 0; f < 56; f++) begin
+        busy[f] = fresh_flow(f % 7);
+      end
+      idle_flow = fresh_flow(7);
+      for (int l = 0; l < 7; l++) begin
+        mac_exit_enable[l] = 0;
+      end
+      for (int i = 0; i < 7000; i++) begin
+        if (i >= 1200 && i % 131 == 17) begin
+          probes.push_back(offer(idle_flow, random_length()));
+      
+        end else begin
+          void'(offer(busy[i % 56], random_length()));
+        end
+      end
+      wait_cycles(900);
+      for (int l = 0; l < 7; l++) begin
+        mac_exit_enable[l] = 1;
+      end
+      wait_drained();
+      foreach (probes[p]) begin
+        int latency;
+        if (!output_cycle_of.exists(probes[p])) begin
+          fail($sformatf("probe handle %0d never left", probes[p]));
+          continue;
+        end
+        latency = int'(output_cycle_of[probes[p]] - 1 - accept_cycle_of[probes[p]]);
+      if (p < 4 || latency > 10) begin
+        $display("busy-link probe %0d: accepted at cycle %0d, latency %0d cycles", p, accept_cycle_of[probes[p]], latency);
+      end
+        if (latency > latency_worst) latency_worst = latency;
+        if (output_link_of[probes[p]] != 7) begin
+          fail($sformatf("probe handle %0d left on link %0d, not the idle link 7", probes[p], output_link_of[probes[p]]));
+        end
+      end
+      $display("FIGURE idle_latency_cycles %0d", latency_worst);
+      if (latency_worst > 10) begin
+        fail($sformatf("idle-link latency %0d cycles, above 10", latency_worst));
+      end
+      check_all_left();
+      check_counters_quiet();
+    endtask
+
+    // FLOWLET RULES, EXACT AGAINST THE MODEL
+    static task run_flowlet();
+      int h;
+      int a;
+      int b;
+      int c;
+      int flow_f;
+      int flow_g [4];
+      int flow_shed;
+      longint t;
+      int base_flows [24];
+      int plan_flow [$];
+      bit seen_index [int];
+      watchdog_limit = 200000;
+      all_macs(1, 10);
+      // no start-up credits yet: every decision below is made with nothing leaving
+      for (int l = 0; l < 8; l++) begin
+        mac_return_enable[l] = 0;
+      end
+      exact_mode = 1;
+      wait_init();
+
+      // hash, index and placement with every link holding its descriptors
+      for (int i = 0; i < 24; i++) begin
+        base_flows[i] = fresh_flow(random.range(0, 7));
+      end
+      for (int i = 0; i < 24; i++) begin
+        logic [127:0] twin;
+        int other_module;
+        twin = key_with_fold(random.key(), fold8(flows[base_flows[i]].key), random.range(0, 15));
+        void'(add_flow(twin, flows[base_flows[i]].module_id));
+        other_module = (flows[base_flows[i]].module_id + 1 + random.range(0, 6)) % 8;
+        twin = key_with_fold(random.key(), fold8(flows[base_flows[i]].key), random.range(0, 15));
+        void'(add_flow(twin, other_module));
+      end
+      for (int i = 0; i < 160; i++) begin
+        plan_flow.push_back(base_flows[0] + random.range(0, 71));
+      end
+      t = cycle + 10;
+      foreach (plan_flow[i]) begin
+        int index;
+        int bursts;
+        index = flow_index(flows[plan_flow[i]].key, flows[plan_flow[i]].module_id);
+        // a decision that consults the least-loaded choice waits two cycles after the previous one
+        t += seen_index.exists(index) ? 1 : 2;
+        seen_index[index] = 1;
+        bursts = (random.range(0, 3) == 0) ? random.range(1, 3) : 0;
+        void'(offer(plan_flow[i], random_length(), t));
+        for (int k = 0; k < bursts; k++) begin
+          t += 1;
+          void'(offer(plan_flow[i], random_length(), t));
+        end
+      end
+      wait_offered();
+      wait_cycles(40);
+      for (int l = 0; l < 8; l++) begin
+        mac_return_enable[l] = 1;
+        mac_startup_at[l] = cycle;
+      end
+      wait_drained();
+      check_all_left();
+      check_counters_quiet(0, 1);
+      check_credits(64);
+
+      // gaps at the reset TICK_DIV of 900 with a threshold of one tick
+      write_reg(ADDR_GAP_THRESHOLD, 1);
+      flow_f = fresh_flow(0);
+      set_mask(0, 8'h20);
+      send_now(a, flow_f);
+      expect_decision(a, KIND_ENQUEUE, 5);
+      set_mask(0, 8'hFF);
+      send_at(b, flow_f, accept_cycle_of[a] + 900);
+      expect_decision(b, KIND_ENQUEUE, 5);
+      send_at(c, flow_f, accept_cycle_of[b] + 1800);
+      expect_decision(c, KIND_ENQUEUE, 0, 1);
+      wait_drained();
+
+      // gaps of threshold-1, threshold, threshold+1 ticks at TICK_DIV 4
+      write_reg(ADDR_TICK_DIV, 4);
+      write_reg(ADDR_GAP_THRESHOLD, 60);
+      flow_f = fresh_flow(1);
+      set_mask(1, 8'h40);
+      send_now(a, flow_f);
+      expect_decision(a, KIND_ENQUEUE, 6);
+      set_mask(1, 8'hFF);
+      send_at(b, flow_f, accept_cycle_of[a] + 4 * 59);
+      expect_decision(b, KIND_ENQUEUE, 6);
+      send_at(c, flow_f, accept_cycle_of[b] + 4 * 60);
+      expect_decision(c, KIND_ENQUEUE, 6);
+      send_at(h, flow_f, accept_cycle_of[c] + 4 * 61);
+      expect_decision(h, KIND_ENQUEUE, 0, 1);
+      wait_drained();
+
+      // the same at one tick per cycle, TICK_DIV 0
+      write_reg(ADDR_TICK_DIV, 0);
+      write_reg(ADDR_GAP_THRESHOLD, 300);
+      flow_f = fresh_flow(2);
+      set_mask(2, 8'h08);
+      send_now(a, flow_f);
+      expect_decision(a, KIND_ENQUEUE, 3);
+      set_mask(2, 8'hFF);
+      send_at(b, flow_f, accept_cycle_of[a] + 299);
+      expect_decision(b, KIND_ENQUEUE, 3);
+      send_at(c, flow_f, accept_cycle_of[b] + 300);
+      expect_decision(c, KIND_ENQUEUE, 3);
+      send_at(h, flow_f, accept_cycle_of[c] + 301);
+      expect_decision(h, KIND_ENQUEUE, 0, 1);
+      wait_drained();
+
+      // no move while the last packet waits in a MAC, even far past the threshold
+      write_reg(ADDR_TICK_DIV, 1);
+      flow_f = fresh_flow(3);
+      set_mask(3, 8'h10);
+      mac_exit_enable[4] = 0;
+      send_now(a, flow_f);
+      expect_decision(a, KIND_ENQUEUE, 4);
+      set_mask(3, 8'hFF);
+      send_at(b, flow_f, accept_cycle_of[a] + 1000);
+      expect_decision(b, KIND_ENQUEUE, 4);
+      mac_exit_enable[4] = 1;
+      wait_drained();
+
+      // bypass of the two previous decisions after a move
+      flow_f = fresh_flow(4);
+      set_mask(4, 8'h20);
+      send_now(a, flow_f);
+      set_mask(4, 8'hFF);
+      wait_drained();
+      t = cycle + 400;
+      a = offer(flow_f, random_length(), t);
+      b = offer(flow_f, random_length(), t + 1);
+      c = offer(flow_f, random_length(), t + 2);
+      h = offer(flow_f, random_length(), t + 3);
+      wait_accepted(h);
+      if (accept_cycle_of[h] != t + 3 || accept_cycle_of[a] != t) begin
+        fail("scenario: bypass packets not taken back to back");
+      end
+      expect_decision(a, KIND_ENQUEUE, 0, 1);
+      expect_decision(b, KIND_ENQUEUE, 0);
+      expect_decision(c, KIND_ENQUEUE, 0);
+      expect_decision(h, KIND_ENQUEUE, 0);
+      wait_drained();
+
+      // a zero-length descriptor between two packets of a flowlet neither bypasses nor updates the entry
+      flow_f = fresh_flow(5);
+      set_mask(5, 8'h10);
+      send_now(a, flow_f);
+      set_mask(5, 8'hFF);
+      wait_drained();
+      t = cycle + 400;
+      a = offer(flow_f, random_length(), t);
+      b = offer(flow_f, 0, t + 1);
+      c = offer(flow_f, random_length(), t + 2);
+      wait_accepted(c);
+      if (accept_cycle_of[c] != t + 2 || accept_cycle_of[a] != t) begin
+        fail("scenario: zero-length packets not taken back to back");
+      end
+      expect_decision(a, KIND_ENQUEUE, 0, 1);
+      expect_decision(b, KIND_ZERO_LENGTH, 0);
+      expect_decision(c, KIND_ENQUEUE, 0);
+      wait_drained();
+      set_mask(5, 8'h10);
+      send_now(a, flow_f);
+      expect_decision(a, KIND_ENQUEUE, 4, 0, 1);
+      set_mask(5, 8'hFF);
+      b = offer(flow_f, 0, accept_cycle_of[a] + 200);
+      c = offer(flow_f, random_length(), accept_cycle_of[a] + 400);
+      wait_accepted(c);
+      if (accept_cycle_of[c] != accept_cycle_of[a] + 400) begin
+        fail("scenario: packet after the zero-length one taken late");
+      end
+      expect_decision(c, KIND_ENQUEUE, 0, 1);
+      wait_drained();
+
+      // shedding above the high mark, strict
+      write_reg(ADDR_GAP_THRESHOLD, 60000);
+      flow_f = fresh_flow(2);
+      flow_shed = fresh_flow(7);
+      for (int m = 2; m <= 7; m++) begin
+        set_mask(m, 8'h02);
+      end
+      for (int g = 0; g < 4; g++) begin
+        flow_g[g] = fresh_flow(3 + g);
+      end
+      send_now(a, flow_f);
+      send_now(b, flow_shed);
+      expect_decision(a, KIND_ENQUEUE, 1);
+      expect_decision(b, KIND_ENQUEUE, 1);
+      wait_drained();
+      set_mask(2, 8'hFF);
+      set_mask(7, 8'hFF);
+      write_reg(ADDR_HIGH_MARK + 1, 5);
+      mac_exit_enable[1] = 0;
+      begin
+        longint base;
+        base = sent_since_reset[1];
+        for (int i = 0; i < 69; i++) begin
+          void'(offer(flow_g[i % 4], random_length()));
+        end
+        wait_offered();
+        while (sent_since_reset[1] < base + 64) @(posedge clk);
+        wait_cycles(30);
+      end
+      check_reg(ADDR_OCCUPANCY + 1, 5, "OCCUPANCY[1] with five held");
+      check_reg(ADDR_CREDIT + 1, 0, "CREDIT[1] with the window full");
+      send_now(a, flow_f);
+      expect_decision(a, KIND_ENQUEUE, 1);
+      send_now(b, flow_shed);
+      expect_decision(b, KIND_ENQUEUE, 0, 1);
+      send_now(c, flow_f);
+      expect_decision(c, KIND_ENQUEUE, 1);
+
+      // cap: the flowlet's own link at its cap discards, a new flowlet of a module with no other link is unreachable
+      write_reg(ADDR_CAP + 1, 7);
+      send_now(a, flow_f);
+      expect_decision(a, KIND_CAP, 1);
+      send_now(b, fresh_flow(3));
+      expect_decision(b, KIND_UNREACHABLE, 0);
+      send_now(c, flow_g[1]);
+      expect_decision(c, KIND_CAP, 1);
+      send_now(h, fresh_flow(2));
+      expect_decision(h, KIND_ENQUEUE, 0);
+      write_reg(ADDR_CAP + 1, 512);
+      mac_exit_enable[1] = 1;
+      wait_drained();
+      for (int m = 2; m <= 7; m++) begin
+        set_mask(m, 8'hFF);
+      end
+      write_reg(ADDR_HIGH_MARK + 1, 256);
+
+      // unreachable module, discards leave the table untouched, forced moves by mask and by LINK_DOWN
+      flow_f = fresh_flow(6);
+      set_mask(6, 8'h04);
+      send_now(a, flow_f);
+      expect_decision(a, KIND_ENQUEUE, 2);
+      wait_drained();
+      set_mask(6, 8'h00);
+      send_now(a, flow_f);
+      expect_decision(a, KIND_UNREACHABLE, 0);
+      send_now(b, fresh_flow(6));
+      expect_decision(b, KIND_UNREACHABLE, 0);
+      set_mask(6, 8'h0C);
+      send_now(a, flow_f);
+      expect_decision(a, KIND_ENQUEUE, 2);
+      wait_drained();
+      set_mask(6, 8'h08);
+      send_now(a, flow_f);
+      expect_decision(a, KIND_ENQUEUE, 3, 0, 1);
+      wait_drained();
+      write_reg(ADDR_LINK_DOWN, 8'h08);
+      send_now(a, flow_f);
+      expect_decision(a, KIND_UNREACHABLE, 0);
+      set_mask(6, 8'hFF);
+      send_now(a, flow_f);
+      expect_decision(a, KIND_ENQUEUE, 0, 0, 1);
+      write_reg(ADDR_LINK_DOWN, 0);
+      wait_drained();
+
+      check_all_left();
+      check_counters_quiet(0, 1);
+      check_credits(64);
+    endtask
+
+    // ORDER AT LINK EXIT
+    static task run_order();
+      int flow_ids [32];
+      int next_time [32];
+      int h;
+      int f_alias;
+      int g [4];
+      int flow_full;
+      int full_handles [$];
+      watchdog_limit = 250000;
+      all_macs(12, 20);
+      wait_init();
+
+      // MACs keep their windows full, flowlets move at gaps and under shedding
+      write_reg(ADDR_TICK_DIV, 1);
+      write_reg(ADDR_GAP_THRESHOLD, 200);
+      for (int l = 0; l < 8; l++) begin
+        write_reg(ADDR_HIGH_MARK + l, 24);
+      end
+      for (int f = 0; f < 32; f++) begin
+        flow_ids[f] = fresh_flow(random.range(0, 7));
+        next_time[f] = random.range(0, 200);
+      end
+      // per flow: bursts of a few packets, then a gap around the threshold
+      begin
+        longint base;
+        int events [longint];
+        longint when;
+        base = cycle + 10;
+        for (int f = 0; f < 32; f++) begin
+          when = next_time[f];
+          while (when < 20000) begin
+            int burst;
+            burst = random.range(1, 6);
+            for (int k = 0; k < burst; k++) begin
+              while (events.exists(when)) when++;
+              events[when] = f;
+              when += random.range(1, 20);
+            end
+            when += random.range(150, 260);
+          end
+        end
+        foreach (events[e]) begin
+          void'(offer(flow_ids[events[e]], random_length(), base + e));
+        end
+      end
+      wait_drained(100000);
+      check_all_left();
+      $display("order: %0d flowlet moves counted by the model's rule", model.move_count[0] + model.move_count[1] +
+               model.move_count[2] + model.move_count[3] + model.move_count[4] + model.move_count[5] +
+               model.move_count[6] + model.move_count[7]);
+      check_counters_quiet();
+      for (int l = 0; l < 8; l++) begin
+        write_reg(ADDR_HIGH_MARK + l, 256);
+      end
+
+      // sequence aliasing: one flowlet waits while its queue carries 4,096 descriptors at line rate
+      all_macs(1, 30);
+      write_reg(ADDR_TICK_DIV, 2);
+      write_reg(ADDR_GAP_THRESHOLD, 2000);
+      clear_counters();
+      set_mask(6, 8'h04);
+      f_alias = fresh_flow(6);
+      for (int i = 0; i < 4; i++) begin
+        g[i] = fresh_flow(6);
+      end
+      send_now(h, f_alias);
+      wait_drained();
+      begin
+        longint t;
+        int last;
+        t = cycle + 5;
+        for (int i = 0; i < 4096; i++) begin
+          last = offer(g[i % 4], random_length(), t);
+          t += 7;
+          if (i == 100) begin
+            wait_accepted(last);
+            set_mask(6, 8'h06);
+          end
+        end
+        wait_accepted(last);
+        h = offer(f_alias, random_length(), cycle + 2);
+        wait_accepted(h);
+        expect_link(h, 1);
+        wait_drained();
+        check_reg(ADDR_MOVE_COUNT + 1, 1, "MOVE_COUNT[1] after the aliased flowlet moved");
+      end
+      set_mask(6, 8'hFF);
+
+      // full store of a single flow under shedding: it never moves while its packets are outstanding
+      write_reg(ADDR_CAP + 4, 2047);
+      write_reg(ADDR_HIGH_MARK + 4, 16);
+      set_mask(5, 8'h10);
+      flow_full = fresh_flow(5);
+      send_now(h, flow_full);
+      wait_drained();
+      set_mask(5, 8'hFF);
+      mac_exit_enable[4] = 0;
+      for (int i = 0; i < 64 + 2030; i++) begin
+        full_handles.push_back(offer(flow_full, random_length()));
+      end
+      wait_offered(50000);
+      wait_cycles(100);
+      check_reg(ADDR_OCCUPANCY + 4, 2030, "OCCUPANCY[4] with one flow filling the store");
+      mac_exit_enable[4] = 1;
+      wait_drained();
+      foreach (full_handles[i]) begin
+        if (output_link_of[full_handles[i]] != 4) begin
+          fail($sformatf("full-store flow: packet %0d left on link %0d while its predecessors were outstanding", i,
+                         output_link_of[full_handles[i]]));
+          break;
+        end
+      end
+      write_reg(ADDR_CAP + 4, 512);
+      write_reg(ADDR_HIGH_MARK + 4, 256);
+      check_all_left();
+    endtask
+
+    // STALLED LINK, LINK_DOWN, DISCARDS
+    static task run_stall();
+      int flow_ids [64];
+      longint rate_before [8];
+      longint rate_during [8];
+      longint snapshot [8];
+      int h;
+      int f;
+      int late [$];
+      watchdog_limit = 200000;
+      all_macs(4, 30);
+      wait_init();
+      write_reg(ADDR_TICK_DIV, 1);
+      write_reg(ADDR_GAP_THRESHOLD, 3000);
+      for (int i = 0; i < 64; i++) begin
+        flow_ids[i] = fresh_flow(i % 8);
+      end
+
+      // balanced traffic, about one descriptor every two cycles
+      begin
+        longint t;
+        t = cycle + 5;
+        for (int i = 0; i < 6000; i++) begin
+          t += 2;
+          void'(offer(flow_ids[i % 64], random_length(), t));
+        end
+        wait_cycles(4000);
+        for (int l = 0; l < 8; l++) snapshot[l] = sent_since_reset[l];
+        wait_cycles(6000);
+        for (int l = 0; l < 8; l++) rate_before[l] = sent_since_reset[l] - snapshot[l];
+
+        // credits of link 3 stop
+        mac_return_enable[3] = 0;
+        t = cycle;
+        for (int i = 0; i < 15000; i++) begin
+          t += 2;
+          void'(offer(flow_ids[i % 64], random_length(), t));
+        end
+        wait_cycles(18000);
+        for (int l = 0; l < 8; l++) snapshot[l] = sent_since_reset[l];
+        wait_cycles(10000);
+        for (int l = 0; l < 8; l++) begin
+          rate_during[l] = sent_since_reset[l] - snapshot[l];
+          $display("link %0d: %0d sends per 6,000 cycles before the stall, %0d per 10,000 during it", l, rate_before[l],
+                   rate_during[l]);
+          if (l != 3 && rate_during[l] * 6 < rate_before[l] * 10 * 9 / 10) begin
+            fail($sformatf("link %0d lost its rate while link 3 was stalled", l));
+          end
+        end
+        if (rate_during[3] != 0) begin
+          fail("link 3 sent without credit");
+        end
+        if (nonzero_discards[3] == 0) begin
+          fail("no cap discards on the stalled link 3");
+        end
+        check_reg(ADDR_OCCUPANCY + 3, 512, "OCCUPANCY[3] at its cap");
+
+        // link 3 down: its queues drain as discards and its flowlets move
+        write_reg(ADDR_LINK_DOWN, 8'h08);
+        t = cycle;
+        for (int i = 0; i < 3000; i++) begin
+          t += 2;
+          void'(offer(flow_ids[i % 64], random_length(), t));
+        end
+        wait_offered();
+        wait_cycles(200);
+        check_reg(ADDR_OCCUPANCY + 3, 0, "OCCUPANCY[3] after LINK_DOWN");
+        begin
+          logic [31:0] forced;
+          read_reg(ADDR_FORCED_MOVE_COUNT, forced);
+          if (forced == 0) begin
+            fail("no forced move counted after link 3 went down");
+          end
+        end
+
+        // recovery, with one module pinned to link 3
+        mac_return_enable[3] = 1;
+        write_reg(ADDR_LINK_DOWN, 0);
+        set_mask(7, 8'h08);
+        for (int l = 0; l < 8; l++) snapshot[l] = sent_since_reset[l];
+        t = cycle;
+        for (int i = 0; i < 4000; i++) begin
+          t += 2;
+          if (i % 50 == 0) begin
+            void'(offer(fresh_flow(i % 8), random_length(), t));
+          end else begin
+            void'(offer(flow_ids[i % 64], random_length(), t));
+          end
+        end
+        wait_drained();
+        if (sent_since_reset[3] == snapshot[3]) begin
+          fail("link 3 carried nothing after recovery");
+        end
+        set_mask(7, 8'hFF);
+        check_all_left();
+        check_counters_quiet(1);
+      end
+
+      // a module masked off under traffic, then unreachable traffic with the output saturated
+      clear_counters();
+      all_macs(1, 30);
+      begin
+        longint t;
+        t = cycle + 5;
+        for (int i = 0; i < 6000; i++) begin
+          t += 1;
+          if (i == 1000) begin
+            void'(offer(flow_ids[i % 64], random_length(), t));
+          end else begin
+            void'(offer(flow_ids[i % 64], (random.range(0, 19) == 0) ? 0 : random_length(), t));
+          end
+        end
+        wait_cycles(1500);
+        set_mask(5, 8'h00);
+        wait_cycles(3000);
+        set_mask(5, 8'hFF);
+        wait_drained();
+        check_all_left();
+        check_counters_quiet();
+      end
+
+      // drains advance departures, also in cycles where a credit return advances the same queue
+      write_reg(ADDR_GAP_THRESHOLD, 300);
+      set_mask(6, 8'h04);
+      f = fresh_flow(6);
+      mac_exit_enable[2] = 0;
+      snapshot[2] = sent_since_reset[2];
+      for (int i = 0; i < 64 + 24; i++) begin
+        late.push_back(offer(f, random_length()));
+      end
+      wait_offered();
+      while (sent_since_reset[2] < snapshot[2] + 64) @(posedge clk);
+      wait_cycles(40);
+      check_reg(ADDR_OCCUPANCY + 2, 24, "OCCUPANCY[2] with 24 held behind a full window");
+      write_reg(ADDR_LINK_DOWN, 8'h04);
+      mac_exit_enable[2] = 1;
+      wait_drained();
+      write_reg(ADDR_LINK_DOWN, 0);
+      set_mask(6, 8'hFF);
+      wait_cycles(400);
+      h = offer(f, random_length(), cycle + 2);
+      expect_link(h, 0);
+      check_all_left();
+    endtask
+
+    // START-UP CREDITS, CREDIT ERRORS, FULL STORE
+    static task run_startup();
+      int f;
+      int h;
+      int moved;
+      int held;
+      watchdog_limit = 150000;
+      all_macs(12, 20);
+      for (int l = 0; l < 8; l++) begin
+        mac_startup_gap[l] = 40;
+      end
+      exact_mode = 1;
+      wait_init();
+      for (int l = 0; l < 8; l++) begin
+        mac_startup_at[l] = cycle + 300;
+      end
+
+      // one flowlet with gaps past the threshold while the start-up credits trickle in
+      write_reg(ADDR_TICK_DIV, 1);
+      write_reg(ADDR_GAP_THRESHOLD, 150);
+      set_mask(1, 8'h08);
+      f = fresh_flow(1);
+      h = offer(f, random_length(), cycle + 2);
+      wait_accepted(h);
+      set_mask(1, 8'hFF);
+      moved = 0;
+      for (int i = 0; i < 24; i++) begin
+        h = offer(f, random_length(), accept_cycle_of[h] + 200);
+        wait_accepted(h);
+        if (decision_of[h].moved) moved++;
+        if (cycle < mac_startup_at[3] + 64 * 40 && decision_of[h].link != 3) begin
+          fail("scenario: the flowlet left link 3 during start-up");
+        end
+      end
+      if (moved == 0) begin
+        fail("scenario: the flowlet never moved once start-up had ended");
+      end
+      wait_drained();
+      check_credits(64);
+
+      // a return with nothing outstanding
+      mac_extra[5] = 1;
+      wait_cycles(20);
+      check_reg(ADDR_CREDIT_ERROR_COUNT, 1, "CREDIT_ERROR_COUNT after one spare return");
+      check_reg(ADDR_CREDIT + 5, 64, "CREDIT[5] saturates at 64");
+      exact_mode = 0;
+      check_counters_quiet(0, 1);
+
+      // nearly full store, twice
+      all_macs(1, 30);
+      fill_store(held);
+      fill_store(held);
+      check_counters_quiet();
+    endtask
+
+    // ENQUEUE AROUND A LAST-DESCRIPTOR PICK
+    static task run_lastpick();
+      int x;
+      int filler;
+      int a;
+      int b;
+      int c;
+      int base_latency;
+      int held;
+      watchdog_limit = 150000;
+      all_macs(1, 20);
+      wait_init();
+      set_mask(3, 8'h40);
+      set_mask(4, 8'h80);
+      x = fresh_flow(3);
+      filler = fresh_flow(4);
+      send_now(a, x);
+      wait_output(a);
+      base_latency = int'(output_cycle_of[a] - 1 - accept_cycle_of[a]);
+      wait_drained();
+      for (int round = 0; round < 4; round++) begin
+        for (int delta = 1; delta <= base_latency + 8; delta++) begin
+          longint t;
+          for (int k = 0; k < round; k++) begin
+            void'(offer(filler, random_length()));
+          end
+          wait_offered();
+          t = cycle + 4;
+          a = offer(x, random_length(), t);
+          b = offer(x, random_length(), t + delta);
+          c = offer(x, random_length(), t + delta + ((round % 2 == 0) ? 1 : 7));
+          wait_drained();
+          if (!(output_cycle_of.exists(a) && output_cycle_of.exists(b) && output_cycle_of.exists(c))) begin
+            fail($sformatf("last-pick offset %0d: a descriptor was lost", delta));
+          end else if (!(output_cycle_of[a] < output_cycle_of[b] && output_cycle_of[b] < output_cycle_of[c])) begin
+            fail($sformatf("last-pick offset %0d: order lost", delta));
+          end
+        end
+      end
+      check_all_left();
+      check_counters_quiet();
+      set_mask(3, 8'hFF);
+      set_mask(4, 8'hFF);
+      fill_store(held);
+      fill_store(held);
+      check_counters_quiet();
+    endtask
+
+    // REGISTERS
+    static task run_registers();
+      logic [31:0] value;
+      logic [31:0] mask;
+      int probe_addresses [$];
+      int h;
+      int f;
+      longint bytes [2];
+      watchdog_limit = 300000;
+      all_macs(1, 20);
+      wait_init();
+      wait_cycles(200);
+
+      // reset values
+      for (int addr = 0; addr < 'h80; addr++) begin
+        if (addr == ADDR_STATUS) begin
+          check_reg(addr, 1, "STATUS after initialisation");
+        end else if (addr >= ADDR_CREDIT && addr < ADDR_CREDIT + 8) begin
+          check_reg(addr, 64, "CREDIT after start-up");
+        end else begin
+          check_reg(addr, registers.reset_value(addr), "reset value");
+        end
+      end
+      probe_addresses = '{'h005, 'h007, 'h027 + 1, 'h03F, 'h064, 'h067, 'h078, 'h080, 'h1FF, 'h200, 'h3FF, 'h2AA};
+      foreach (probe_addresses[i]) begin
+        check_reg(probe_addresses[i], 0, "unmapped address");
+      end
+
+      // every writable bit, then reset values back
+      for (int addr = 0; addr < 'h80; addr++) begin
+        if (!registers.is_mapped(addr)) continue;
+        mask = registers.write_mask(addr);
+        if (mask == 0) begin
+          read_reg(addr, value);
+          reg_access(1, addr, 32'hFFFF_FFFF, value);
+          if (addr == ADDR_ID) check_reg(addr, ID_VALUE, "ID after a write");
+          if (addr >= ADDR_CREDIT && addr < ADDR_CREDIT + 8) check_reg(addr, 64, "CREDIT after a write");
+          if (addr >= ADDR_OCCUPANCY && addr < ADDR_OCCUPANCY + 8) check_reg(addr, 0, "OCCUPANCY after a write");
+          if (addr == ADDR_STATUS) check_reg(addr, 1, "STATUS after a write");
+          continue;
+        end
+        reg_access(1, addr, 32'hFFFF_FFFF, value);
+        check_reg(addr, mask, "all ones written");
+        reg_access(1, addr, 32'hA5C3_5A3C, value);
+        check_reg(addr, 32'hA5C3_5A3C & mask, "pattern written");
+        reg_access(1, addr, 32'h5A3C_A5C3, value);
+        check_reg(addr, 32'h5A3C_A5C3 & mask, "inverse pattern written");
+        reg_access(1, addr, registers.reset_value(addr), value);
+      end
+      foreach (probe_addresses[i]) begin
+        reg_access(1, probe_addresses[i], 32'hFFFF_FFFF, value);
+        check_reg(probe_addresses[i], 0, "unmapped address after a write");
+      end
+      for (int addr = 0; addr < 'h80; addr++) begin
+        if (addr == ADDR_STATUS) continue;
+        if (addr >= ADDR_CREDIT && addr < ADDR_CREDIT + 8) continue;
+        check_reg(addr, registers.reset_value(addr), "value restored");
+      end
+
+      // counters against the bench's own counts, with every kind of event
+      exact_mode = 1;
+      clear_counters();
+      write_reg(ADDR_TICK_DIV, 1);
+      write_reg(ADDR_GAP_THRESHOLD, 200);
+      for (int m = 0; m < 8; m++) begin
+        set_mask(m, 8'h01 << m);
+      end
+      for (int m = 0; m < 8; m++) begin
+        f = fresh_flow(m);
+        for (int i = 0; i <= m; i++) begin
+          send_now(h, f);
+        end
+      end
+      wait_drained();
+      // cap discards on link 2 and unreachable ones
+      mac_exit_enable[2] = 0;
+      f = fresh_flow(2);
+      for (int i = 0; i < 64; i++) begin
+        void'(offer(f, random_length()));
+      end
+      wait_offered();
+      wait_cycles(500);
+      write_reg(ADDR_CAP + 2, 3);
+      for (int i = 0; i < 6; i++) begin
+        send_now(h, f);
+      end
+      wait_cycles(20);
+      check_reg(ADDR_CREDIT + 2, 0, "CREDIT[2] with the window full");
+      check_reg(ADDR_OCCUPANCY + 2, 3, "OCCUPANCY[2] at its cap");
+      set_mask(7, 8'h00);
+      send_now(h, fresh_flow(7));
+      expect_decision(h, KIND_UNREACHABLE, 0);
+      send_zero_at(h, f, cycle + 3);
+      mac_exit_enable[2] = 1;
+      write_reg(ADDR_CAP + 2, 512);
+      // moves and forced moves
+      set_mask(7, 8'h80);
+      f = fresh_flow(7);
+      send_now(h, f);
+      set_mask(7, 8'hC0);
+      wait_drained();
+      send_at(h, f, cycle + 450);
+      expect_decision(h, KIND_ENQUEUE, 6, 1);
+      set_mask(7, 8'h80);
+      send_now(h, f);
+      expect_decision(h, KIND_ENQUEUE, 7, 0, 1);
+      mac_extra[0] = 2;
+      wait_drained();
+      check_counters_quiet(0, 1);
+      exact_mode = 0;
+
+      // counter wrap and load
+      write_reg(ADDR_DEQ_COUNT + 1, 32'hFFFF_FFFE);
+      write_reg(ADDR_ENQ_COUNT + 1, 32'hFFFF_FFFF);
+      write_reg(ADDR_ZERO_LENGTH_COUNT, 32'h7FFF_FFFF);
+      f = fresh_flow(1);
+      for (int i = 0; i < 3; i++) begin
+        send_now(h, f);
+      end
+      send_zero_at(h, f, cycle + 3);
+      wait_drained();
+      check_reg(ADDR_DEQ_COUNT + 1, 32'h0000_0001, "DEQ_COUNT[1] wrapped");
+      check_reg(ADDR_ENQ_COUNT + 1, 32'h0000_0002, "ENQ_COUNT[1] wrapped");
+      check_reg(ADDR_ZERO_LENGTH_COUNT, 32'h8000_0000, "ZERO_LENGTH_COUNT carried");
+
+      // QUANTUM sets the byte share of two queues on one slow link
+      for (int round = 0; round < 2; round++) begin
+        int flow_a;
+        int flow_b;
+        int count;
+        set_mask(0, 8'h01);
+        set_mask(1, 8'h01);
+        write_reg(ADDR_QUANTUM + 0, (round == 0) ? 3000 : 1000);
+        write_reg(ADDR_QUANTUM + 1, 1000);
+        mac_settings(0, 20, 10);
+        flow_a = fresh_flow(0);
+        flow_b = fresh_flow(1);
+        bytes[0] = 0;
+        bytes[1] = 0;
+        for (int i = 0; i < 300; i++) begin
+          void'(offer(flow_a, 500));
+          void'(offer(flow_b, 500));
+        end
+        wait_offered();
+        count = 0;
+        while (count < 240) begin
+          @(posedge clk);
+          if (deq_valid === 1'b1 && output_length(deq_data) != 0 && output_link(deq_data) == 0) begin
+            if (output_module(deq_data) == 0) bytes[0] += 500;
+            if (output_module(deq_data) == 1) bytes[1] += 500;
+            count++;
+          end
+        end
+        $display("QUANTUM round %0d: bytes %0d and %0d", round, bytes[0], bytes[1]);
+        if (round == 0 && !(bytes[0] * 10 >= bytes[1] * 24 && bytes[0] * 10 <= bytes[1] * 36)) begin
+          fail($sformatf("QUANTUM 3000 against 1000 gave bytes %0d and %0d", bytes[0], bytes[1]));
+        end
+        if (round == 1 && !(bytes[0] * 10 >= bytes[1] * 8 && bytes[0] * 10 <= bytes[1] * 12)) begin
+          fail($sformatf("equal QUANTUM gave bytes %0d and %0d", bytes[0], bytes[1]));
+        end
+        mac_settings(0, 1, 20);
+        wait_drained();
+      end
+      check_all_left();
+    endtask
+
+    // RESETS
+    static task run_resets();
+      int flow_ids [32];
+      int k;
+      int x1;
+      int x2;
+      logic [31:0] value;
+      longint sends_before;
+      watchdog_limit = 150000;
+      all_macs(1, 30);
+      wait_init();
+
+      // traffic and changed settings, link 7 idle at full credit
+      write_reg(ADDR_TICK_DIV, 7);
+      write_reg(ADDR_GAP_THRESHOLD, 33);
+      write_reg(ADDR_CAP + 1, 100);
+      write_reg(ADDR_QUANTUM + 2, 77);
+      for (int m = 0; m < 8; m++) begin
+        set_mask(m, 8'h7F);
+      end
+      for (int f = 0; f < 32; f++) begin
+        flow_ids[f] = fresh_flow(f % 8);
+      end
+      for (int i = 0; i < 4000; i++) begin
+        void'(offer(flow_ids[i % 32], random_length()));
+      end
+      wait_cycles(2000);
+
+      // rst_n alone between edges, with in_valid high, and a register read waiting through it
+      begin
+        logic [31:0] during;
+        k = fresh_flow(2);
+        fork
+          begin
+            pulse_core_reset(40, 400);
+          end
+          begin
+            wait (rst_n === 1'b0);
+            #(period_ns * 2);
+            read_reg(ADDR_TICK_DIV, during);
+          end
+        join
+        if (during !== 900) begin
+          fail($sformatf("TICK_DIV read across rst_n returned %h, expected the reset value 900", during));
+        end
+      end
+      // a two-packet flowlet offered at once, taken in the first cycles in_ready is high
+      x1 = offer(k, random_length());
+      x2 = offer(k, random_length());
+      wait_accepted(x1);
+      wait_accepted(x2);
+      if (accept_cycle_of[x2] != accept_cycle_of[x1] + 1) begin
+        fail("the two-packet flowlet was not taken back to back after reset");
+      end
+      if (accept_cycle_of[x1] - release_cycle > 300) begin
+        fail("first descriptor after reset taken late");
+      end
+      check_reg(ADDR_CREDIT + 7, 0, "CREDIT[7] before the MAC re-advertises");
+      wait_output(x1);
+      wait_output(x2);
+      if (output_link_of[x1] != output_link_of[x2]) begin
+        fail("the two-packet flowlet after reset was split over two links");
+      end
+      wait_drained();
+      for (int addr = 0; addr < 'h80; addr++) begin
+        if (addr == ADDR_STATUS || (addr >= ADDR_CREDIT && addr < ADDR_CREDIT + 8)) continue;
+        if (registers.is_counter(addr)) continue;
+        check_reg(addr, registers.reset_value(addr), "after rst_n");
+      end
+      check_credits(64);
+      check_reg(ADDR_STATUS, 1, "STATUS after rst_n");
+      check_counters_quiet();
+
+      // traffic on every link after the core reset, link 7 included
+      for (int m = 0; m < 8; m++) begin
+        set_mask(m, 8'h01 << m);
+      end
+      for (int f = 0; f < 32; f++) begin
+        flow_ids[f] = fresh_flow(f % 8);
+      end
+      for (int i = 0; i < 3000; i++) begin
+        void'(offer(flow_ids[i % 32], random_length()));
+      end
+      wait_drained();
+      for (int l = 0; l < 8; l++) begin
+        if (sends[l] == 0) fail($sformatf("link %0d carried nothing after rst_n", l));
+      end
+      set_all_masks(8'hFF);
+      check_counters_quiet();
+
+      // reg_rst_n alone in the middle of a write, with traffic running
+      write_reg(ADDR_HIGH_MARK + 2, 77);
+      for (int i = 0; i < 20000; i++) begin
+        void'(offer(flow_ids[i % 32], random_length()));
+      end
+      sends_before = sent_since_reset[0];
+      for (int variant = 0; variant < 3; variant++) begin
+        logic [31:0] old_value;
+        logic [31:0] new_value;
+        int waited;
+        old_value = (variant == 0) ? 100 : 32'h0BCD;
+        new_value = 32'h1234 + variant;
+        read_reg(ADDR_GAP_THRESHOLD, value);
+        @(posedge reg_clk);
+        #1.0;
+        reg_idle = 0;
+        reg_req = 1;
+        reg_write = 1;
+        reg_addr = ADDR_GAP_THRESHOLD;
+        reg_wdata = new_value;
+        if (variant == 0) begin
+          // after the acknowledge, before the request falls
+          waited = 0;
+          do begin
+            @(posedge reg_clk);
+            #1.0;
+            waited++;
+          end while (reg_ack !== 1'b1 && waited < 400);
+        end else begin
+          repeat (variant) @(posedge reg_clk);
+        end
+        #2.1;
+        reg_rst_n = 0;
+        reg_req = 0;
+        reg_write = 0;
+        repeat (3) @(posedge reg_clk);
+        #4.0;
+        reg_rst_n = 1;
+        reg_idle = 1;
+        // an access in the first cycle after reg_rst_n
+        read_reg(ADDR_GAP_THRESHOLD, value);
+        if (variant == 0 && value !== new_value) begin
+          fail($sformatf("write acknowledged before reg_rst_n was lost: read %h, expected %h", value, new_value));
+        end
+        if (variant != 0 && value !== new_value && value !== old_value) begin
+          fail($sformatf("write cut by reg_rst_n left %h, neither the old %h nor the new %h", value, old_value, new_value));
+        end
+        write_reg(ADDR_GAP_THRESHOLD, 32'h0BCD);
+        check_reg(ADDR_GAP_THRESHOLD, 32'h0BCD, "written after reg_rst_n");
+        repeat (60) @(posedge reg_clk);
+        check_reg(ADDR_GAP_THRESHOLD, 32'h0BCD, "no replay after reg_rst_n");
+      end
+      check_reg(ADDR_HIGH_MARK + 2, 77, "core register kept through reg_rst_n");
+      if (sent_since_reset[0] == sends_before) begin
+        fail("traffic stopped during reg_rst_n");
+      end
+      wait_drained();
+      check_all_left();
+      check_counters_quiet();
+
+      // reg_rst_n with an access right after it, while idle
+      @(posedge reg_clk);
+      #1.0;
+      reg_rst_n = 0;
+      repeat (2) @(posedge reg_clk);
+      #1.0;
+      reg_rst_n = 1;
+      check_reg(ADDR_ID, ID_VALUE, "ID in the first cycle after reg_rst_n");
+
+      // a second core reset with traffic, request raised in the first cycle after release
+      for (int i = 0; i < 2000; i++) begin
+        void'(offer(flow_ids[i % 32], random_length()));
+      end
+      wait_cycles(800);
+      pulse_core_reset(3, 40);
+      read_reg(ADDR_ENQ_COUNT, value);
+      if (value !== 0) begin
+        fail($sformatf("ENQ_COUNT[0] %h in the first access after rst_n", value));
+      end
+      // STATUS follows initialisation, checked away from the edge where in_ready rises
+      for (int i = 0; i < 6; i++) begin
+        longint asked;
+        asked = cycle;
+        read_reg(ADDR_STATUS, value);
+        if (!init_seen && value !== 0) begin
+          fail($sformatf("STATUS %h before initialisation had finished", value));
+        end
+        if (init_seen && asked > init_cycle + 10 && value !== 1) begin
+          fail($sformatf("STATUS %h after initialisation had finished", value));
+        end
+      end
+      for (int f = 0; f < 32; f++) begin
+        flow_ids[f] = fresh_flow(f % 8);
+      end
+      for (int i = 0; i < 1000; i++) begin
+        void'(offer(flow_ids[i % 32], random_length()));
+      end
+      wait_drained();
+      check_all_left();
+      check_counters_quiet();
+    endtask
+
+    // RANDOM TRAFFIC AND SETTINGS
+    static task run_random();
+      int flow_ids [$];
+      watchdog_limit = 150000;
+      all_macs(random.range(1, 6), random.range(5, 60));
+      wait_init();
+      for (int f = 0; f < 48; f++) begin
+        flow_ids.push_back(fresh_flow(random.range(0, 7)));
+      end
+      write_reg(ADDR_TICK_DIV, random.range(0, 8));
+      write_reg(ADDR_GAP_THRESHOLD, random.range(20, 400));
+      for (int phase = 0; phase < 10; phase++) begin
+        longint t;
+        int load;
+        int choice;
+        load = random.range(1, 10);
+        t = cycle + 2;
+        for (int i = 0; i < 1000; i++) begin
+          t += (random.range(0, 9) < load) ? 1 : random.range(2, 12);
+          void'(offer(flow_ids[random.range(0, flow_ids.size() - 1)], (random.range(0, 24) == 0) ? 0 : random_length(),
+                      t, random.range(0, 1)));
+        end
+        for (int l = 0; l < 8; l++) begin
+          mac_settings(l, random.range(1, 16), random.range(5, 60));
+          mac_return_enable[l] = (random.range(0, 9) != 0);
+        end
+        choice = random.range(0, 7);
+        case (choice)
+          0: set_mask(random.range(0, 7), random.range(0, 255));
+          1: write_reg(ADDR_LINK_DOWN, 8'h01 << random.range(0, 7));
+          2: write_reg(ADDR_CAP + random.range(0, 7), random.range(20, 300));
+          3: write_reg(ADDR_HIGH_MARK + random.range(0, 7), random.range(4, 100));
+          4: write_reg(ADDR_GAP_THRESHOLD, random.range(10, 300));
+          5: write_reg(ADDR_TICK_DIV, random.range(0, 5));
+          6: write_reg(ADDR_QUANTUM + random.range(0, queues_per_link - 1), random.range(64, 4000));
+          default: flow_ids.push_back(fresh_flow(random.range(0, 7)));
+        endcase
+        wait_offered();
+        write_reg(ADDR_LINK_DOWN, 0);
+        for (int l = 0; l < 8; l++) begin
+          mac_return_enable[l] = 1;
+        end
+      end
+      set_all_masks(8'hFF);
+      for (int l = 0; l < 8; l++) begin
+        write_reg(ADDR_CAP + l, 512);
+      end
+      wait_drained();
+      check_all_left();
+      check_counters_quiet(1);
+      check_credits(64);
+    endtask
