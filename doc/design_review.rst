@@ -1,0 +1,201 @@
+Thirlmere-LAG design review
+===========================
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, each looking for
+one kind of failure with a worked case. A second review of the specification followed (S1 to S4), and the model
+checking of the flowlet rule added M1 and M2. The fixes below are part of the specification. The runs named
+``+test=...`` are runs of the top-level testbench, and all eleven pass in the simulator on the current RTL. The
+message and pipeline models are the two Murphi models, whose broken variants ``make model`` runs and expects to
+fail. The other runs are flow runs, P1 being the first placement with ideal clocks, followed by the first routed
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 22 18 18
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+     - result
+   * - R1
+     - Two flows of different modules share a flowlet entry. The second overwrites the sequence with one from its own
+       queue, and the first then tests that number against the wrong queue's departures and moves while its last
+       packet is still queued.
+     - serious
+     - The module forms the top three bits of the index, so flows that share an entry share a queue.
+     - ``+test=flowlet``, ``+test=random``, per-flow order in every run, pipeline model (index without the module
+       must fail)
+     - passes (testbench runs ``flowlet`` and ``random``), pipeline model variant fails as required
+   * - R2
+     - A half-range "has passed" test on 12-bit sequences aliases. A queue at line rate sends half the range (2,048
+       descriptors) in 27.5 us, so a flowlet idle for 52 us reads as not departed, and a full store as departed.
+     - serious
+     - Outstanding when ``(S - D) mod 4096 < (E - D) mod 4096``, with ``E`` counting decisions, and a drain mark per
+       queue for old entries.
+     - ``+test=order``, ``+test=flowlet``
+     - passes (testbench runs ``order`` and ``flowlet``)
+   * - R3
+     - Time is kept in whole ticks, so a gap of 49.002 us across two tick boundaries gives an age of 50 and moves a
+       flowlet whose threshold is 50.
+     - serious
+     - Move only when the age is greater than the threshold.
+     - ``+test=flowlet``
+     - passes (testbench run ``flowlet``)
+   * - R4
+     - A dequeued frame can wait in a MAC behind a full credit window for microseconds. Its flowlet's next packet
+       sheds to an idle link and arrives first.
+     - serious
+     - A packet departs when its credit returns. Per-link FIFOs of picked queue numbers, popped by the returns,
+       advance the departure counts.
+     - ``+test=order``
+     - passes (testbench run ``order``)
+   * - R5
+     - With only the head length in flops, each dequeue needs two bank reads and one refresh slot a cycle loses about
+       one pick in eight to bank clashes (0.889 per cycle).
+     - serious
+     - The whole head descriptor is held in flops, so a dequeue needs one bank read.
+     - ``+test=workload``
+     - passes (testbench run ``workload``, 1,000 dequeues per 1,000 cycles)
+   * - R6
+     - A queue holds one descriptor, which is picked. An enqueue one or two cycles later still sees the old tail, the
+       chase reads a stale next pointer, and the new descriptor is lost.
+     - serious
+     - Occupancy per queue. A pick of the last descriptor empties the queue at once and cancels the chase, and an
+       enqueue in the pick's cycle is forwarded.
+     - ``+test=lastpick``, pipeline model (no forward must fail)
+     - passes (testbench run ``lastpick``), pipeline model variant fails as required
+   * - R7
+     - The kit's bank model ORs each write into an unknown array, so written data reads back wrong.
+     - serious
+     - We write the simulation models of the three macros ourselves.
+     - ``+test=workload``, ``+test=lastpick``, the same runs on the netlist
+     - passes on the RTL (testbench runs ``workload`` and ``lastpick``), netlist runs not run yet
+   * - R8
+     - One link stops returning credits. Its queues fill the store in about 28 us, ``in_ready`` stays low and the
+       other seven links idle. Masking the link frees nothing.
+     - serious
+     - A programmable cap of slots per link with discards beyond it, and a link-down bit whose queues drain as
+       discards.
+     - ``+test=stall``, ``+test=startup``
+     - passes (testbench runs ``stall`` and ``startup``)
+   * - R9
+     - Descriptors for an unreachable module are dropped with a single last-handle register, which loses most of the
+       buffer handles within a millisecond.
+     - serious
+     - A discard leaves on ``deq_data`` with length 0 in an output cycle, so the buffer read unit frees its handle.
+     - ``+test=stall``, ``+test=flowlet``, handle scoreboard in every run
+     - passes (testbench runs ``stall`` and ``flowlet``, scoreboard in all eleven runs)
+   * - R10
+     - A core reset alone leaves the MACs' credits lost, ``in_ready`` high until the next edge, a descriptor decided
+       before the table is cleared, and gated flops without their synchronous reset.
+     - serious
+     - The MACs return their allowance after ``rst_n``. ``in_ready`` is gated by the synchronized reset and held low
+       through the clear and the free-list build. Clock gates are forced on during reset.
+     - ``+test=resets``
+     - passes (testbench run ``resets``, also in the four-state simulator)
+   * - R11
+     - M8 runs along the rails, so a rail cut off between two macros is fed only by an M9 strap of each net. At a 20 um
+       pitch a 16 um pocket misses one net in about four placements in ten.
+     - serious
+     - M9 straps at most 15 um apart per net, and pockets that a strap of each net does not cross are blocked.
+     - ``check_power_grid`` on both nets, the static IR run
+     - open: ``check_power_grid`` passed on VDD and VSS at the grid stage, static IR not run yet
+   * - R12
+     - An early macro tap of buffers is about half as long at FF. Register-file write pins fed from flops then miss
+       hold, and the macros' counted arrival falls outside the skew window.
+     - medium
+     - Taps sized at both corners, a minimum-delay budget on those pins, skew reported at SS and FF.
+     - FF hold to macro pins after the tree, clock report at SS and FF
+     - open: FF hold +0.6 ps after routing, but skew 144 ps at SS and 110 ps at FF with macro latency counted in
+       the first routed run
+   * - R13
+     - The 1,020 ps budget left out the scan flop's clock to output and setup and the macro setup and taps. A
+       same-cycle 64-to-1 head select left the enqueue's bank choice 90 ps.
+     - medium
+     - Budgets restated (880 ps flop to flop, about 735 ps flop to bank), and the read banks registered a cycle
+       ahead.
+     - SS setup with path groups per macro type
+     - setup +22 ps at SS with ideal clocks after placement (run P1)
+   * - R14
+     - With only R0 and MY, the south row's read-data pins sit at the core edge, adding 24 to 42 um to the one-cycle
+       decision loop. The north row's clock pins are the farthest sinks.
+     - medium
+     - Any orientation that keeps the pin edge vertical, read data toward the band. LVT drivers for the north row.
+     - SS setup (decision loop slack), clock report at SS and FF (north-row arrival)
+     - setup +22 ps at SS with ideal clocks (run P1), insertion 340 ps at SS in the first routed run
+   * - R15
+     - The stated outline gives 51% utilization, not 53%.
+     - minor
+     - The outline is computed by formula from the synthesized area.
+     - floorplan check
+     - passes (floorplan check of run P1, utilization 0.530, aspect 1.50, no supply shape on a reserved M7 track)
+   * - R16
+     - The plan gave a five-cycle cooldown after a pick. The chase, the refresh read and the eligibility register
+       make it six, so one dequeue per cycle needs more backlogged queues than the plan counted.
+     - minor
+     - The cooldown is stated as built, a queue picked in cycle ``t`` can be picked again in ``t + 6``, so six
+       backlogged queues with credit on different links sustain one dequeue per cycle. The workload uses 16 queues
+       over eight links.
+     - ``+test=workload``
+     - passes (testbench run ``workload``)
+   * - R17
+     - A toggle handshake on the register port replays the last access after ``reg_rst_n``.
+     - minor
+     - A four-phase level handshake.
+     - ``+test=resets``, ``+test=registers``
+     - passes (testbench runs ``resets`` and ``registers``)
+   * - S1
+     - The MAC's 64 start-up returns would pop the credit-order FIFO and advance departures up to 64 ahead of the
+       real ones, so a flowlet could move while its last frame waits in the MAC.
+     - serious
+     - The first 64 returns per link after ``rst_n`` add credit and pop nothing.
+     - ``+test=startup``, message model (start-up returns that pop must fail)
+     - passes (testbench run ``startup``), message model variant fails as required
+   * - S2
+     - Drains of a down link get no credit back, so their departures are not counted. ``E - D`` grows with
+       every drained descriptor until the window test wraps, and flowlets on the link read as outstanding for good.
+     - serious
+     - Drains advance the departure count of their queue (changed by M1 below).
+     - ``+test=stall``, message model
+     - passes (testbench run ``stall``), both models pass
+   * - S3
+     - Discards leave only in output cycles without a pick. With enough backlogged queues every cycle has a pick, the
+       discards do not leave and their handles are lost.
+     - serious
+     - A discard FIFO of 16 that goes first from 12 entries.
+     - ``+test=stall``
+     - passes (testbench run ``stall``)
+   * - S4
+     - A descriptor for an idle link waits behind round robin over up to seven busy links, beyond the 10-cycle
+       latency limit.
+     - medium
+     - A link that has just become active is served first, the oldest first.
+     - ``+test=latency``
+     - passes (testbench run ``latency``, 8 cycles at worst)
+   * - M1
+     - Model finding. Flowlets A and B share the queue of link 0. A's packet is sent and waits in the MAC, B's
+       packets are queued behind it. Link 0 is marked down, B's packets drain and advance the departure count past
+       A's sequence. Link 0 comes back up, A's next packet reads its last one as departed, moves after the gap and
+       leaves first.
+     - serious
+     - A drain counts as departed at once only when no send of its queue waits in the MAC and no drain of it is
+       deferred. Otherwise it is deferred (counts of sends in the FIFO and of deferred drains per queue), and
+       deferred drains count one a cycle once those sends have returned their credits.
+     - ``make model`` (message model with the drain counted at once must fail on order at link exit, the pipeline
+       model's on the departure invariant, and the shared-queue pipeline model must pass), per-flow order in every
+       run, drains in ``+test=stall``, the counterexample as a directed testbench case
+     - models as required, testbench runs ``stall`` and ``random`` pass, directed case not run yet
+   * - M2
+     - Model finding. A deferred drain counted in the cycle of the credit return that clears its queue's last send
+       moves the departure count by two and steps over the drain mark, which then stops. Once the old mark is more
+       than 32,767 ticks behind, entries of that queue read as departed for half of each time-base period, and a
+       flowlet whose last packet is in the MAC moves.
+     - serious
+     - Deferred drains count one a cycle from the registered count of sends, so the departure count moves by at most
+       one a cycle and the drain mark keeps its equality test.
+     - ``make model`` (pipeline model with the drain counted with the return must fail on the idle drain-mark
+       invariant), ``+test=stall`` (drains meeting credit returns of their queue), the counterexample as a
+       directed testbench case
+     - model as required, passes (testbench run ``stall``), directed case not run yet
