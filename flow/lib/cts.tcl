@@ -25,41 +25,6 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 estimate_parasitics -placement
 
-# TAP POINTS
-# Outputs of the tree's own buffers on the ungated part of each macro's clock, with their place
-# and arrival at each corner
-proc tap_points {clock net} {
-  global timing_corners
-  set points {}
-  set front [list $net]
-  while {[llength $front] > 0} {
-    set next {}
-    foreach net $front {
-      foreach pin [$net getITerms] {
-        set inst [$pin getInst]
-        if {![$pin isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
-          continue
-        }
-        set output [$inst findITerm Y]
-        set output_net [$output getNet]
-        if {$output_net eq "NULL"} {
-          continue
-        }
-        set name [string map {\\ {}} "[$inst getName]/Y"]
-        set times {}
-        foreach corner $timing_corners {
-          lappend times [clock_arrival $clock $name $corner]
-        }
-        lassign [$inst getLocation] x y
-        lappend points [list $output_net [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] {*}$times]
-        lappend next $output_net
-      }
-    }
-    set front $next
-  }
-  return $points
-}
-
 # Mean flop arrival of a clock at each corner
 proc flop_means {clock} {
   global timing_corners
@@ -85,123 +50,179 @@ proc flop_means {clock} {
   return $means
 }
 
-# Delay from a tap's input to its macro pin, at each corner, for a tap this far from the pin
-proc tap_delays {bases distance} {
-  global tap_wire_delay
-  return [lmap base $bases slope $tap_wire_delay { expr {$base + $slope * $distance} }]
+# Worst distance, over both corners, of the counted arrival of these macro pins from the flops' mean
+proc worst_offset {pins means} {
+  global macro_clock timing_corners
+  set worst 0.0
+  foreach item $pins {
+    lassign $item inst pin_name latency
+    set name [string map {\\ {}} "[$inst getName]/$pin_name"]
+    foreach corner $timing_corners mean $means {
+      set time [clock_arrival $macro_clock $name $corner]
+      set worst [expr {max($worst, abs($time + $latency - $mean))}]
+    }
+  }
+  return $worst
 }
 
-# The tap point within reach of a macro pin whose arrival, with the tap's delay and the macro's
-# latency, lands nearest the flops' mean at both corners at once; a net that already feeds its
-# share of taps is passed over
-proc best_tap {points x y latency bases means used} {
-  global macro_tap_reach taps_per_net
+# Where a macro clock pin's channel opens onto placeable rows: the middle of the channel in front
+# of the pin edge, on the nearest row toward the band
+proc channel_mouth {inst pin_name} {
+  global macro_channel core_middle
+  set pin_box [[$inst findITerm $pin_name] getBBox]
+  set box [$inst getBBox]
+  set pin_x [ord::dbu_to_microns [$pin_box xMin]]
+  set pin_y [ord::dbu_to_microns [$pin_box yMin]]
+  set west [ord::dbu_to_microns [$box xMin]]
+  set east [ord::dbu_to_microns [$box xMax]]
+  if {abs($pin_x - $west) < abs($pin_x - $east)} {
+    set x [expr {$west - $macro_channel / 2.0}]
+  } else {
+    set x [expr {$east + $macro_channel / 2.0}]
+  }
   set best ""
-  set best_cost 1e9
-  foreach point $points {
-    lassign $point net point_x point_y
-    if {[dict exists $used $net] && [dict get $used $net] >= $taps_per_net} {
+  foreach row [[ord::get_db_block] getRows] {
+    set row_box [$row getBBox]
+    if {[ord::dbu_to_microns [$row_box xMin]] + 1.0 > $x || [ord::dbu_to_microns [$row_box xMax]] - 1.0 < $x} {
       continue
     }
-    set distance [expr {abs($point_x - $x) + abs($point_y - $y)}]
-    set cost 0.0
-    foreach time [lrange $point 3 end] delay [tap_delays $bases $distance] mean $means {
-      set cost [expr {max($cost, abs($time + $delay + $latency - $mean))}]
+    set y [ord::dbu_to_microns [expr {([$row_box yMin] + [$row_box yMax]) / 2}]]
+    if {($y - $pin_y) * ($core_middle - $pin_y) < 0} {
+      continue
     }
-    if {$distance > $macro_tap_reach} {
-      set cost [expr {$cost + 1000.0 + $distance}]
-    }
-    if {$cost < $best_cost} {
-      set best_cost $cost
-      set best $point
+    if {$best eq "" || abs($y - $pin_y) < abs($best - $pin_y)} {
+      set best $y
     }
   }
-  return $best
+  return [list $x $best]
 }
 
-# Hangs a tap on a tree net, beside the buffer that drives that net
-proc hang_tap {tap point} {
-  lassign $point net x y
-  set input [$tap findITerm A]
-  if {[$input getNet] ne "NULL"} {
-    $input disconnect
+proc add_branch_buffer {name master net x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  [$inst findITerm A] connect $net
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc centre {points} {
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
   }
-  $input connect $net
-  $tap setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-  $tap setPlacementStatus PLACED
+  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
 }
 
-# MACRO TAPS
-# Each macro clock pin gets a tap buffer of its own, beside a tree buffer near the macro, so that
-# the tree nets carry no long wires. The feed is the tree net that brings the macro's counted
-# arrival nearest the flops' mean at both corners. Later rounds take each tap's measured delay
-# in place of the assumed one and move the taps that missed.
+# REGISTER TREE DELAY
+# The register tree's root moves behind a short chain of buffers that the macro branch skips.
+# The macro pins lie at the far end of channels closed to placement, so their branch cannot be
+# made shorter than the register tree by their latency alone.
 set clock_port [$block findBTerm $macro_clock]
-set points [tap_points $macro_clock [$clock_port getNet]]
-set means [flop_means $macro_clock]
-puts "tap points: [llength $points], flop mean arrival [lmap mean $means { format %.1f $mean }] ps"
-
-set tap_master [[ord::get_db] findMaster $macro_tap_buffer]
-set used {}
-set taps {}
+set port_net [$clock_port getNet]
+set tree_inputs {}
+set tree_points {}
+foreach pin [$port_net getITerms] {
+  if {[$pin isInputSignal]} {
+    lappend tree_inputs $pin
+    lassign [[$pin getInst] getLocation] x y
+    lappend tree_points [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+}
+lassign [centre $tree_points] x y
+set net $port_net
+set branch_cells {}
 set index 0
+foreach master $register_tree_delay {
+  set buffer [add_branch_buffer register_clock_delay_$index $master $net $x $y]
+  lappend branch_cells $buffer
+  set net [[$buffer findITerm Y] getNet]
+  incr index
+}
+foreach pin $tree_inputs {
+  $pin disconnect
+  $pin connect $net
+}
+
+# MACRO BRANCH
+# The macro clock pins hang on a branch of their own from the clock port: a root near the middle
+# of the macros, and a tap for each pin at the band end of its channel, since the channels are
+# closed to placement. A pin loads its wire with 25 fF, so each pin gets its own wire to keep
+# the slew at the far end of the channel low.
+set core_box [$block getCoreArea]
+set core_middle [ord::dbu_to_microns [expr {([$core_box yMin] + [$core_box yMax]) / 2}]]
+set taps {}
+set mouths {}
 foreach item $macro_pins {
   lassign $item inst pin_name latency
-  set pin [$inst findITerm $pin_name]
-  set box [$pin getBBox]
-  set x [ord::dbu_to_microns [$box xMin]]
-  set y [ord::dbu_to_microns [$box yMin]]
-  set tap [odb::dbInst_create $block $tap_master macro_clock_tap_$index]
-  set tap_net [odb::dbNet_create $block macro_clock_$index]
-  $tap_net setSigType CLOCK
-  [$tap findITerm Y] connect $tap_net
-  $pin connect $tap_net
-  set point [best_tap $points $x $y $latency $tap_base_delay $means $used]
-  hang_tap $tap $point
-  dict incr used [lindex $point 0]
-  lappend taps [list $tap $inst $pin_name $latency $x $y]
+  lappend taps $inst [list $item]
+  lappend mouths [channel_mouth $inst $pin_name]
+}
+lassign [centre $mouths] root_x root_y
+set root [add_branch_buffer macro_clock_root $macro_branch_root $port_net $root_x $root_y]
+set root_net [[$root findITerm Y] getNet]
+lappend branch_cells $root
+
+set tap_cells {}
+set index 0
+foreach {inst pins} $taps mouth $mouths {
+  set tap [add_branch_buffer macro_clock_tap_$index [lindex $macro_tap_buffers end] $root_net {*}$mouth]
+  foreach item $pins {
+    [$inst findITerm [lindex $item 1]] connect [[$tap findITerm Y] getNet]
+  }
+  lappend branch_cells $tap
+  lappend tap_cells [list $tap $pins]
   incr index
 }
 connect_supplies
 detailed_placement
-estimate_parasitics -placement
 
-for {set round 1} {$round <= $tap_rounds} {incr round} {
-  set moved 0
-  set worst_miss 0.0
-  foreach item $taps {
-    lassign $item tap inst pin_name latency x y
-    set tap_in [string map {\\ {}} "[$tap getName]/A"]
-    set macro_pin [string map {\\ {}} "[$inst getName]/$pin_name"]
-    lassign [$tap getLocation] tap_x tap_y
-    set distance [expr {abs([ord::dbu_to_microns $tap_x] - $x) + abs([ord::dbu_to_microns $tap_y] - $y)}]
-    set bases {}
-    set miss 0.0
-    foreach corner $timing_corners mean $means slope $tap_wire_delay {
-      set arrival [clock_arrival $macro_clock $macro_pin $corner]
-      set delay [expr {$arrival - [clock_arrival $macro_clock $tap_in $corner]}]
-      lappend bases [expr {$delay - $slope * $distance}]
-      set miss [expr {max($miss, abs($arrival + $latency - $mean))}]
-    }
-    set worst_miss [expr {max($worst_miss, $miss)}]
-    if {$miss <= $clock_tap_tolerance} {
-      continue
-    }
-    set net [[$tap findITerm A] getNet]
-    dict incr used $net -1
-    set point [best_tap $points $x $y $latency $bases $means $used]
-    dict incr used [lindex $point 0]
-    if {[lindex $point 0] ne $net} {
-      hang_tap $tap $point
-      incr moved
-    }
-  }
-  puts [format "tap round %d: worst miss %.1f ps, %d taps moved" $round $worst_miss $moved]
-  if {$moved == 0} {
+# TAP SIZES
+# Each tap takes the drive that brings its pin's counted arrival nearest the flops' mean at SS
+# and FF at once. The wire to a pin at the far end of a channel takes about as long at FF as at
+# SS, so the choice is made at both corners, on global-route parasitics.
+for {set round 0} {$round <= $tap_sizing_rounds} {incr round} {
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+  set means [flop_means $macro_clock]
+  puts [format "tap sizing round %d: flop mean %s ps, worst offset %.1f ps" $round \
+    [lmap mean $means { format %.1f $mean }] [worst_offset $macro_pins $means]]
+  if {$round == $tap_sizing_rounds} {
     break
   }
+  foreach item $tap_cells {
+    lassign $item tap pins
+    set best_master [$tap getMaster]
+    set best_cost [worst_offset $pins $means]
+    foreach name $macro_tap_buffers {
+      set master [[ord::get_db] findMaster $name]
+      $tap swapMaster $master
+      set cost [worst_offset $pins $means]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best_master $master
+      }
+    }
+    $tap swapMaster $best_master
+  }
   detailed_placement
-  estimate_parasitics -placement
+}
+foreach item $tap_cells {
+  lassign $item tap pins
+  puts [format "  %s %s: %s" [$tap getName] [[$tap getMaster] getName] \
+    [string map {\\ {}} [[lindex $pins 0 0] getName]]]
+}
+estimate_parasitics -placement
+
+# Repair leaves the branch as sized
+foreach inst $branch_cells {
+  set_dont_touch [get_cells [$inst getName]]
+  set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
 }
 
 # The tree and taps change the mean arrival that the port budgets count from

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage route
+load_stage repair
 
 # HAND-OFF VIEWS
 # The DEF is written ahead of any extraction, which drops the router's patches

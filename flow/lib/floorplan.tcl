@@ -58,6 +58,47 @@ puts "reserved tracks: [expr {([llength $tracks] + $reserved_period - 1) / $rese
 # MACROS AND PINS
 source $flow_dir/$design/floorplan.tcl
 
+# MACRO PIN EDGES
+# Where an M5 track runs over a macro's pin column, the router drops its via straight onto each
+# pin, and the via's M4 pad then comes within 13 nm of the macro's own wide supply straps (72 nm
+# needed). With macros on the reserved-track period, this happens at the east pin edge of the
+# 8.36 um wide register files.
+# An M5 keep-out over such a column has those pins reached on M4 from the channel instead, as at
+# a west pin edge, whose nearest M5 track lies just outside the macro.
+set pin_layer [[ord::get_db_tech] findLayer $macro_pin_access_layer]
+set access_tracks [[$block findTrackGrid $pin_layer] getGridX]
+set access_origin [lindex $access_tracks 0]
+set access_pitch [expr {[lindex $access_tracks 1] - $access_origin}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach edge {west east} {
+    set x0 ""
+    foreach pin [$inst getITerms] {
+      if {![$pin isInputSignal] && ![$pin isOutputSignal]} {
+        continue
+      }
+      set pin_box [$pin getBBox]
+      set on_edge [expr {$edge eq "west" ? [$pin_box xMin] == [$box xMin] : [$pin_box xMax] == [$box xMax]}]
+      if {$on_edge} {
+        set x0 [$pin_box xMin]
+        set x1 [$pin_box xMax]
+        break
+      }
+    }
+    if {$x0 eq ""} {
+      continue
+    }
+    set track [expr {$access_origin + (($x0 - $access_origin + $access_pitch - 1) / $access_pitch) * $access_pitch}]
+    if {$track <= $x1} {
+      odb::dbObstruction_create $block $pin_layer $x0 [$box yMin] $x1 [$box yMax]
+      puts [format "pin keep-out on %s over %s, %s edge" $macro_pin_access_layer [$inst getName] $edge]
+    }
+  }
+}
+
 # POCKETS
 # Rails follow the rows, and a row piece cut off by macros is fed only by the vertical mesh
 # straps that cross it. A piece that misses a strap of either net, or is too short for a tap,

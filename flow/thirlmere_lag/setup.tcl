@@ -15,6 +15,7 @@ set tap_row_minimum 14.0 ;# row pieces shorter than this get no tap
 
 # Macro orientations that keep the pin edge vertical
 set macro_orientations {R0 MX MY R180}
+set macro_pin_access_layer M5 ;# vias onto the macros' M4 pins come from here
 
 # PINS
 set pin_layer_horizontal M4
