@@ -1,4 +1,5 @@
 include tools/tools.mk
+include tools/equiv.mk
 
 DESIGN ?= thirlmere_lag
 BUILD_DIR ?= build/$(DESIGN)
@@ -10,8 +11,8 @@ export DESIGN BUILD_DIR SDC_FILE FLOW_HOME
 
 FLOW_COMMON = flow/lib/kit.tcl flow/lib/common.tcl flow/$(DESIGN)/setup.tcl tools/tools.mk
 
-.PHONY: all synth floorplan grid scan place stitch cts grt route final gds picture route_picture \
-  check_floorplan check_floorplan_bad clean FORCE
+.PHONY: all synth floorplan grid scan place stitch cts grt route repair final gds picture route_picture \
+  check_floorplan check_floorplan_bad equiv equiv_bad check_place check_place_bad early test ci clean FORCE
 all: place picture check_floorplan
 
 # INPUT HASHES
@@ -26,7 +27,8 @@ INPUTS_stitch = $(BUILD_DIR)/place/place.odb $(FLOW_COMMON) flow/lib/stitch.tcl
 INPUTS_cts = $(BUILD_DIR)/stitch/stitch.odb $(FLOW_COMMON) flow/lib/cts.tcl flow/$(DESIGN)/clock.tcl
 INPUTS_grt = $(BUILD_DIR)/cts/cts.odb $(FLOW_COMMON) flow/lib/grt.tcl flow/$(DESIGN)/clock.tcl
 INPUTS_route = $(BUILD_DIR)/grt/grt.odb $(FLOW_COMMON) flow/lib/route.tcl flow/$(DESIGN)/clock.tcl
-INPUTS_final = $(BUILD_DIR)/route/route.odb $(FLOW_COMMON) flow/lib/final.tcl
+INPUTS_repair = $(BUILD_DIR)/route/route.odb $(FLOW_COMMON) flow/lib/repair.tcl flow/$(DESIGN)/clock.tcl
+INPUTS_final = $(BUILD_DIR)/repair/repair.odb $(FLOW_COMMON) flow/lib/final.tcl
 
 $(BUILD_DIR)/%/inputs.sha256: FORCE
 	@mkdir -p $(@D)
@@ -44,7 +46,7 @@ $(1): $(BUILD_DIR)/$(1)/$(1).odb
 $(BUILD_DIR)/$(1)/$(1).odb: $(BUILD_DIR)/$(1)/inputs.sha256
 	$$(call pnr_run,flow/lib/$(1).tcl,$(BUILD_DIR)/$(1)/$(1).log) || { tail -20 $(BUILD_DIR)/$(1)/$(1).log; exit 1; }
 endef
-$(foreach stage,floorplan grid scan place stitch cts grt route final,$(eval $(call stage_rule,$(stage))))
+$(foreach stage,floorplan grid scan place stitch cts grt route repair final,$(eval $(call stage_rule,$(stage))))
 
 # A stage's hash needs the previous stage's result first
 $(BUILD_DIR)/floorplan/inputs.sha256: $(BUILD_DIR)/synth/synth.v
@@ -55,7 +57,8 @@ $(BUILD_DIR)/stitch/inputs.sha256: $(BUILD_DIR)/place/place.odb
 $(BUILD_DIR)/cts/inputs.sha256: $(BUILD_DIR)/stitch/stitch.odb
 $(BUILD_DIR)/grt/inputs.sha256: $(BUILD_DIR)/cts/cts.odb
 $(BUILD_DIR)/route/inputs.sha256: $(BUILD_DIR)/grt/grt.odb
-$(BUILD_DIR)/final/inputs.sha256: $(BUILD_DIR)/route/route.odb
+$(BUILD_DIR)/repair/inputs.sha256: $(BUILD_DIR)/route/route.odb
+$(BUILD_DIR)/final/inputs.sha256: $(BUILD_DIR)/repair/repair.odb
 
 # The chain list is written by the stitch stage
 $(BUILD_DIR)/scan/chains.txt: $(BUILD_DIR)/stitch/stitch.odb
@@ -94,6 +97,75 @@ check_floorplan_bad:
 	  $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl < /dev/null > $(BUILD_DIR)/check_floorplan_bad.log 2>&1; \
 	  then echo "floorplan check passed a bad floorplan"; exit 1; fi
 	grep -c "^FAIL" $(BUILD_DIR)/check_floorplan_bad.log
+
+# CI GATES
+# Last database of the CI flow: placed, with the chains stitched
+CI_STAGE ?= stitch
+CI_ODB = $(BUILD_DIR)/$(CI_STAGE)/$(CI_STAGE).odb
+
+# EQUIVALENCE
+# The checker refuses paths through symbolic links, so it runs in the resolved build folder
+EQUIV_DIR = $(shell mkdir -p $(BUILD_DIR) && cd $(BUILD_DIR) && pwd -P)/equiv
+EQUIV_BAD_DIR = $(shell mkdir -p $(BUILD_DIR) && cd $(BUILD_DIR) && pwd -P)/equiv_bad
+
+$(BUILD_DIR)/equiv/in/net.v: $(CI_ODB) scripts/write_netlist.tcl
+	mkdir -p $(@D)
+	$(call equiv_netlist,$<,$(BUILD_DIR)/equiv) || { tail -20 $(BUILD_DIR)/equiv/netlist.log; exit 1; }
+
+$(BUILD_DIR)/equiv/files.f: $(RTL_FILES)
+	mkdir -p $(@D)
+	printf '%s\n' $(abspath $(RTL_FILES)) > $@
+
+equiv: $(BUILD_DIR)/equiv/in/net.v $(BUILD_DIR)/equiv/files.f
+	$(call equiv_run,$(BUILD_DIR)/equiv/files.f,$(EQUIV_DIR))
+
+# The check must find a netlist with one gate changed different from the RTL
+equiv_bad: $(BUILD_DIR)/equiv/in/net.v $(BUILD_DIR)/equiv/files.f
+	rm -rf $(EQUIV_BAD_DIR)
+	mkdir -p $(EQUIV_BAD_DIR)/in
+	tclsh tests/cases/swap_gate.tcl $(BUILD_DIR)/equiv/in/net.v $(EQUIV_BAD_DIR)/in/net.v
+	$(call equiv_run,$(BUILD_DIR)/equiv/files.f,$(EQUIV_BAD_DIR)); status=$$?; \
+	  if [ $$status -ne $(EQUIV_DIFFERENT) ]; then echo "changed gate gave exit $$status, not $(EQUIV_DIFFERENT)"; exit 1; fi
+
+# PLACEMENT CHECK
+# Each mode's constraints against the placed database
+MODE_SDC_FILES = constraints/func.sdc constraints/shift.sdc
+check_place: $(CI_ODB)
+	status=0; \
+	for sdc in $(MODE_SDC_FILES); do \
+	  log=$(BUILD_DIR)/check_place_$$(basename $$sdc .sdc).log; \
+	  PLACED_ODB=$< SDC_FILE=$$sdc $(call pnr_run,scripts/check_place.tcl,$$log) || status=1; \
+	  grep "^FAIL\|^placement check" $$log; \
+	done; \
+	exit $$status
+
+# The check must fail on each kind of fault in a broken copy of the placed database
+check_place_bad: $(CI_ODB)
+	PLACED_ODB=$< BAD_ODB=$(BUILD_DIR)/check_place_bad.odb \
+	  $(call pnr_run,tests/cases/break_place.tcl,$(BUILD_DIR)/check_place_break.log)
+	if PLACED_ODB=$(BUILD_DIR)/check_place_bad.odb SDC_FILE=tests/cases/bad_place.sdc \
+	  $(call pnr_run,scripts/check_place.tcl,$(BUILD_DIR)/check_place_bad.log); \
+	  then echo "placement check passed a broken placement"; exit 1; fi
+	for fault in "match nothing" "endpoint: probe_out" "not placed" "macro grid" "outside the core" \
+	  "overlaps" "not on its net" "power grid of"; do \
+	  grep -q "^FAIL.*$$fault" $(BUILD_DIR)/check_place_bad.log || { echo "missed: $$fault"; exit 1; }; \
+	done
+	grep -c "^FAIL" $(BUILD_DIR)/check_place_bad.log
+
+# EARLY SIGN-OFF
+early: $(CI_ODB)
+	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/$(CI_STAGE)/$(CI_STAGE).def --out build/signoff/early -j 4
+
+# TESTS
+# The testbench on the RTL with coverage and mutants, under the sign-off command
+test:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/test
+
+# Everything CI runs
+ci: test stitch check_floorplan check_floorplan_bad check_place check_place_bad equiv equiv_bad early
+
+# PROTOCOL MODELS (outside CI)
+include model/murphi/model.mk
 
 clean:
 	rm -rf $(BUILD_DIR)
