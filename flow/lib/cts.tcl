@@ -101,7 +101,8 @@ proc add_branch_buffer {name master net x y} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   [$inst findITerm A] connect $net
-  set output [odb::dbNet_create $block $name]
+  # The netlist reader used at sign-off refuses a net and a cell of one name
+  set output [odb::dbNet_create $block ${name}_clock]
   $output setSigType CLOCK
   [$inst findITerm Y] connect $output
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]

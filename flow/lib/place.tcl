@@ -6,6 +6,17 @@ set_layout_rules
 # PORT BUFFERS
 buffer_ports -inputs -outputs
 
+# Timing repair removed the buffer of reg_rst_n, whose only loads are the reset synchronizer's
+# flops, and every port that switches must meet a buffer first
+foreach port [concat [all_inputs] [all_outputs]] {
+  foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port]] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property [get_lib_cells -of_objects $cell] is_buffer]} {
+      set_dont_touch $cell
+    }
+  }
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 
