@@ -77,6 +77,14 @@ proc reserved_track_grid {} {
   return [list $origin [expr {$pitch * $reserved_period}]]
 }
 
+# Extracted parasitics for the timer, passed through a SPEF
+proc extract_for_timing {spef} {
+  global platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+}
+
 proc connect_supplies {} {
   add_global_connection -net VDD -pin_pattern {^VDD$} -power
   add_global_connection -net VSS -pin_pattern {^VSS$} -ground

@@ -12,7 +12,7 @@ file mkdir $report_dir
 # HOLD
 # Extracted wires can leave a few ends just short of hold. Only then are hold buffers added at
 # both corners, and the nets that they touch routed again.
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_for_timing $report_dir/repair.spef
 set worst_hold 1.0
 foreach corner $timing_corners {
   set worst_hold [expr {min($worst_hold, [sta::worst_slack_scene [sta::find_scene $corner] min])}]
@@ -48,7 +48,7 @@ save_stage repair
 
 # REPORTS
 # Written after the database, because extraction drops the router's patches
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_for_timing $report_dir/repair.spef
 report_checks -scenes ss -path_delay max -group_path_count 5 -format full_clock_expanded > $report_dir/setup_ss.rpt
 report_checks -scenes ss -path_delay min -group_path_count 5 > $report_dir/hold_ss.rpt
 report_checks -scenes ff -path_delay min -group_path_count 5 > $report_dir/hold_ff.rpt

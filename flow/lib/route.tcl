@@ -38,7 +38,7 @@ save_stage route
 
 # REPORTS
 # Written after the database, because extraction drops the router's patches
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_for_timing $report_dir/route.spef
 report_checks -scenes ss -path_delay max -group_path_count 5 -format full_clock_expanded > $report_dir/setup_ss.rpt
 report_checks -scenes ss -path_delay min -group_path_count 5 > $report_dir/hold_ss.rpt
 report_checks -scenes ff -path_delay min -group_path_count 5 > $report_dir/hold_ff.rpt
