@@ -140,11 +140,14 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   } else {
     set old_net [[$driver findITerm A] getNet]
     if {$old_net ne "NULL"} {
+      # The port buffer is kept through repair, so it is released for its new input alone
+      $driver setDoNotTouch 0
       [$driver findITerm A] disconnect
       lappend freed_ties $old_net
     }
   }
   [$driver findITerm A] connect $net
+  $driver setDoNotTouch 1
 }
 
 # Tie cells left without a load go
