@@ -1,5 +1,6 @@
 include tools/tools.mk
 include tools/equiv.mk
+include tools/sim.mk
 
 DESIGN ?= thirlmere_lag
 BUILD_DIR ?= build/$(DESIGN)
@@ -12,7 +13,9 @@ export DESIGN BUILD_DIR SDC_FILE FLOW_HOME
 FLOW_COMMON = flow/lib/kit.tcl flow/lib/common.tcl flow/$(DESIGN)/setup.tcl tools/tools.mk
 
 .PHONY: all synth floorplan grid scan place stitch cts grt route repair final gds picture route_picture \
-  check_floorplan check_floorplan_bad equiv equiv_bad check_place check_place_bad early test ci clean FORCE
+  check_floorplan check_floorplan_bad equiv equiv_bad check_place check_place_bad early test ci readme_picture \
+  scan_sim scan_sim_bad four_state four_state_netlist four_state_bad check_targets check_targets_bad \
+  clock_report signoff clean FORCE
 all: place picture check_floorplan
 
 # INPUT HASHES
@@ -83,6 +86,10 @@ $(BUILD_DIR)/place/place.png: $(BUILD_DIR)/place/place.odb flow/lib/picture.tcl
 route_picture: $(BUILD_DIR)/final/final.png
 $(BUILD_DIR)/final/final.png: $(BUILD_DIR)/final/final.odb flow/lib/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=final $(OPENROAD) -no_splash -exit flow/lib/picture.tcl > $(@D)/picture.log 2>&1
+
+# The README's picture, reduced from the routed picture
+readme_picture: $(BUILD_DIR)/final/final.png
+	convert $< -resize 640x -colors 64 -strip doc/images/layout.png
 
 check_floorplan: $(BUILD_DIR)/place/place.odb
 	PLACED_DEF=$(BUILD_DIR)/place/place.def FLOORPLAN_DEF=$(BUILD_DIR)/floorplan/floorplan.def \
@@ -156,13 +163,125 @@ check_place_bad: $(CI_ODB)
 early: $(CI_ODB)
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/$(CI_STAGE)/$(CI_STAGE).def --out build/signoff/early -j 4
 
+# SIMULATION CHECKS
+# The netlist checks read the stitched netlist that CI writes for equivalence. Sign-off runs
+# them again on the routed one with SIM_NETLIST=$(BUILD_DIR)/final/final.v.
+SIM_DIR ?= $(BUILD_DIR)/sim
+SIM_NETLIST ?= $(BUILD_DIR)/equiv/netlist.v
+SCAN_CHAINS ?= $(BUILD_DIR)/scan/chains.txt
+MACRO_MODELS = $(wildcard rtl/models/*.sv)
+BAD_RTL_FILES = $(addprefix $(SIM_DIR)/bad_rtl/,$(notdir $(RTL_FILES)))
+
+$(BUILD_DIR)/final/final.v: $(BUILD_DIR)/final/final.odb
+$(BUILD_DIR)/equiv/netlist.v: $(BUILD_DIR)/equiv/in/net.v
+
+$(SIM_DIR)/cells.v: scripts/cell_models.tcl
+	tclsh scripts/cell_models.tcl $(SIM_CELL_DIR) $@
+
+# Every chain shifted in scan mode
+scan_sim: $(SIM_DIR)/cells.v $(SIM_NETLIST) $(SCAN_CHAINS)
+	SIM_COMMAND='$(SIM_CHECK_COMMAND)' tclsh scripts/check_scan.tcl $(SIM_NETLIST) $(SCAN_CHAINS) \
+	  $(SIM_DIR)/cells.v $(SIM_DIR)/scan $(MACRO_MODELS)
+
+# The scan check must fail on an open scan input and on two swapped stages
+scan_sim_bad: $(SIM_DIR)/cells.v $(SIM_NETLIST) $(SCAN_CHAINS)
+	for fault in open swap; do \
+	  tclsh tests/cases/break_scan.tcl $(SIM_NETLIST) $(SCAN_CHAINS) $(SIM_DIR)/scan_$$fault.v $$fault || exit 1; \
+	  if SIM_COMMAND='$(SIM_CHECK_COMMAND)' tclsh scripts/check_scan.tcl $(SIM_DIR)/scan_$$fault.v $(SCAN_CHAINS) \
+	    $(SIM_DIR)/cells.v $(SIM_DIR)/scan_$$fault $(MACRO_MODELS) > $(SIM_DIR)/scan_$$fault.log; \
+	    then echo "scan check passed a chain with a $$fault fault"; exit 1; fi; \
+	  grep -q "^flop mismatch: chain 3 " $(SIM_DIR)/scan_$$fault.log || { tail -5 $(SIM_DIR)/scan_$$fault.log; exit 1; }; \
+	  grep "^chain 3:" $(SIM_DIR)/scan_$$fault.log; \
+	done
+
+# No unknown control output from reset on, on the RTL and on a netlist
+four_state: $(SIM_DIR)/cells.v $(RTL_FILES)
+	SIM_COMMAND='$(SIM_CHECK_COMMAND)' tclsh scripts/check_four_state.tcl $(SIM_DIR)/four_state \
+	  $(SIM_DIR)/cells.v $(MACRO_MODELS) $(RTL_FILES)
+
+four_state_netlist: $(SIM_DIR)/cells.v $(SIM_NETLIST)
+	SIM_COMMAND='$(SIM_CHECK_COMMAND)' tclsh scripts/check_four_state.tcl $(SIM_DIR)/four_state_netlist \
+	  $(SIM_DIR)/cells.v $(MACRO_MODELS) $(SIM_NETLIST)
+
+# The four-state check must fail on RTL whose acknowledge flop has no reset
+four_state_bad: $(SIM_DIR)/cells.v $(RTL_FILES)
+	tclsh tests/cases/drop_reset.tcl rtl $(SIM_DIR)/bad_rtl
+	if SIM_COMMAND='$(SIM_CHECK_COMMAND)' tclsh scripts/check_four_state.tcl $(SIM_DIR)/four_state_bad \
+	  $(SIM_DIR)/cells.v $(MACRO_MODELS) $(BAD_RTL_FILES) > $(SIM_DIR)/four_state_bad.log; \
+	  then echo "four-state check passed RTL without a reset on reg_ack"; exit 1; fi
+	grep -q "^unknown: reg_ack" $(SIM_DIR)/four_state_bad.log || { tail -5 $(SIM_DIR)/four_state_bad.log; exit 1; }
+	grep "^four-state:" $(SIM_DIR)/four_state_bad.log
+
+# SIGN-OFF TARGETS
+# What the sign-off command does not measure, on the final database at SS and FF
+TARGETS_DIR = $(BUILD_DIR)/targets
+check_targets: $(BUILD_DIR)/final/final.odb
+	mkdir -p $(TARGETS_DIR)
+	FINAL_ODB=$(BUILD_DIR)/final/final.odb FLOORPLAN_ODB=$(BUILD_DIR)/floorplan/floorplan.odb REPORT_DIR=$(TARGETS_DIR) \
+	  $(call pnr_run,scripts/check_targets.tcl,$(TARGETS_DIR)/check_targets.log); status=$$?; \
+	  grep "^TARGET\|^  " $(TARGETS_DIR)/check_targets.log; exit $$status
+
+# Each target must fail on copies of the final and floorplan databases with a fault for each: late clock
+# pins on a bank and a register-port flop, a wire, via and pin on a reserved track, hold buffers, SLVT
+# swaps and cells added after the outline. The added cells are unrouted, so extraction refuses the copy
+# and every clock target fails as not measured; with estimated parasitics the clock targets fail on their
+# figures. A macro clock pin left without a clock must fail too, not drop out of the skew.
+TARGETS_BAD_DIR = $(BUILD_DIR)/targets_bad
+CLOCK_TARGETS = $(foreach clock,clk reg_clk,$(foreach corner,ss ff,$(clock)_skew_$(corner)_ps $(clock)_insertion_$(corner)_ps))
+CELL_TARGETS = hold_buffer_area_pct slvt_cell_pct cells reserved_track_shapes start_utilization_pct
+check_targets_bad: $(BUILD_DIR)/final/final.odb
+	mkdir -p $(TARGETS_BAD_DIR)
+	GOOD_FINAL_ODB=$(BUILD_DIR)/final/final.odb GOOD_FLOORPLAN_ODB=$(BUILD_DIR)/floorplan/floorplan.odb \
+	  BAD_FINAL_ODB=$(TARGETS_BAD_DIR)/final.odb BAD_OPEN_ODB=$(TARGETS_BAD_DIR)/final_open.odb \
+	  BAD_FLOORPLAN_ODB=$(TARGETS_BAD_DIR)/floorplan.odb \
+	  $(call pnr_run,tests/cases/break_targets.tcl,$(TARGETS_BAD_DIR)/break.log) || { tail -20 $(TARGETS_BAD_DIR)/break.log; exit 1; }
+	for parasitics in extracted estimated; do \
+	  if PARASITICS=$$parasitics FINAL_ODB=$(TARGETS_BAD_DIR)/final.odb FLOORPLAN_ODB=$(TARGETS_BAD_DIR)/floorplan.odb \
+	    REPORT_DIR=$(TARGETS_BAD_DIR)/$$parasitics $(call pnr_run,scripts/check_targets.tcl,$(TARGETS_BAD_DIR)/$$parasitics.log); \
+	    then echo "target check passed broken databases with $$parasitics parasitics"; exit 1; fi; \
+	done
+	for target in $(CLOCK_TARGETS); do \
+	  grep -q "^TARGET $$target - .* FAIL$$" $(TARGETS_BAD_DIR)/extracted.log || { echo "measured without parasitics: $$target"; exit 1; }; \
+	done
+	for target in $(CLOCK_TARGETS) $(CELL_TARGETS); do \
+	  grep -q "^TARGET $$target [0-9.]* .* FAIL$$" $(TARGETS_BAD_DIR)/estimated.log || { echo "missed: $$target"; exit 1; }; \
+	done
+	for kind in wire via pin; do \
+	  grep -q "^  $$kind of .* on a reserved track" $(TARGETS_BAD_DIR)/estimated.log || { echo "missed: $$kind on a reserved track"; exit 1; }; \
+	done
+	if PARASITICS=estimated FINAL_ODB=$(TARGETS_BAD_DIR)/final_open.odb FLOORPLAN_ODB=$(BUILD_DIR)/floorplan/floorplan.odb \
+	  REPORT_DIR=$(TARGETS_BAD_DIR)/open $(call pnr_run,scripts/check_targets.tcl,$(TARGETS_BAD_DIR)/open.log); \
+	  then echo "target check passed a macro clock pin without a clock"; exit 1; fi
+	grep -q "not measured: macro clock pins without an arrival or a latency: 1," $(TARGETS_BAD_DIR)/open.log
+	grep "^TARGET" $(TARGETS_BAD_DIR)/estimated.log
+	grep "^TARGET.*FAIL" $(TARGETS_BAD_DIR)/extracted.log $(TARGETS_BAD_DIR)/open.log
+
+# CLOCK REPORT
+# The report names the build folder and the commit checked out when it is made
+COMMIT ?= $(shell git describe --always --dirty)
+clock_report: doc/clock_report.rst
+doc/clock_report.rst: $(BUILD_DIR)/final/final.odb scripts/clock_report.tcl scripts/target_figures.tcl
+	mkdir -p $(TARGETS_DIR)
+	REPORT_DIR=$(TARGETS_DIR)/clock_report OUTPUT=$@ COMMIT=$(COMMIT) \
+	  $(call pnr_run,scripts/clock_report.tcl,$(TARGETS_DIR)/clock_report.log) || { tail -20 $(TARGETS_DIR)/clock_report.log; exit 1; }
+
 # TESTS
 # The testbench on the RTL with coverage and mutants, under the sign-off command
 test:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/test
 
 # Everything CI runs
-ci: test stitch check_floorplan check_floorplan_bad check_place check_place_bad equiv equiv_bad early
+ci: test stitch check_floorplan check_floorplan_bad check_place check_place_bad equiv equiv_bad early \
+  scan_sim scan_sim_bad four_state four_state_netlist four_state_bad
+
+# SIGN-OFF
+# The whole block from its sources to GDS, the sign-off command and the project's own checks of
+# what it does not measure, on the routed netlist and database
+signoff: gds
+	signoff run signoff/$(DESIGN).toml -j 8; status=$$?; \
+	$(MAKE) scan_sim four_state_netlist SIM_NETLIST=$(BUILD_DIR)/final/final.v SIM_DIR=$(BUILD_DIR)/sim_final || status=1; \
+	$(MAKE) check_targets || status=1; \
+	exit $$status
 
 # PROTOCOL MODELS (outside CI)
 include model/murphi/model.mk
