@@ -236,6 +236,11 @@ package thirlmere_model_pkg;
     logic [11:0] mark_seq [MAX_QUEUES];
     logic [15:0] mark_tick [MAX_QUEUES];
     logic [15:0] reached_tick [MAX_QUEUES];
+    int sent [MAX_QUEUES];                // sends waiting for their credit
+    int deferred [MAX_QUEUES];            // drains not yet counted in D
+    int sent_before [MAX_QUEUES];         // both as registered at the cycle start
+    int deferred_before [MAX_QUEUES];
+    int departure_step [MAX_QUEUES];      // D increment of this cycle
     int occupancy [LINKS];
     int credit [LINKS];
     int startup_left [LINKS];
@@ -284,6 +289,11 @@ package thirlmere_model_pkg;
         mark_seq[q] = 0;
         mark_tick[q] = 0;
         reached_tick[q] = 0;
+        sent[q] = 0;
+        deferred[q] = 0;
+        sent_before[q] = 0;
+        deferred_before[q] = 0;
+        departure_step[q] = 0;
       end
       unreach_count = 0;
       forced_move_count = 0;
@@ -339,7 +349,10 @@ package thirlmere_model_pkg;
       return !outstanding(entry.seq, queue) || before_mark(entry.last_seen, queue);
     endfunction
 
-    // Drain marks, once per clk cycle
+    // Drain marks and departures, once per clk cycle
+    // The mark compares the registered D, and D takes this cycle's step afterwards. A deferred drain
+    // is counted only while no send of its queue waits for credit, one a cycle, so D moves by at
+    // most one and never steps over the mark.
     function void mark_cycle(logic [15:0] now);
       for (int q = 0; q < queues_per_link * LINKS; q++) begin
         if (departure_seq[q] == mark_seq[q]) begin
@@ -347,6 +360,17 @@ package thirlmere_model_pkg;
           mark_seq[q] = enqueue_seq[q];
           mark_tick[q] = now;
         end
+        if (sent_before[q] == 0 && deferred_before[q] > 0) begin
+          departure_step[q]++;
+          deferred[q]--;
+        end
+        if (departure_step[q] > 1) begin
+          $error("model: D of queue %0d moved by %0d in one cycle", q, departure_step[q]);
+        end
+        departure_seq[q] = departure_seq[q] + 12'(departure_step[q]);
+        departure_step[q] = 0;
+        sent_before[q] = sent[q];
+        deferred_before[q] = deferred[q];
       end
     endfunction
 
@@ -437,6 +461,7 @@ package thirlmere_model_pkg;
 
     // A pick that sends on its link
     function void pick_send(int link, int module_id);
+      sent[queue_of(link, module_id)]++;
       occupancy[link]--;
       credit[link]--;
       deq_count[link]++;
@@ -449,7 +474,11 @@ package thirlmere_model_pkg;
       queue = queue_of(link, module_id);
       occupancy[link]--;
       discard_count[link]++;
-      departure_seq[queue] = departure_seq[queue] + 1;
+      if (sent_before[queue] == 0 && deferred_before[queue] == 0) begin
+        departure_step[queue]++;
+      end else begin
+        deferred[queue]++;
+      end
     endfunction
 
     // One crd_return pulse
@@ -461,7 +490,8 @@ package thirlmere_model_pkg;
         credit_error_count++;
       end else begin
         position = credit_order[link].pop_front();
-        departure_seq[link * queues_per_link + position] = departure_seq[link * queues_per_link + position] + 1;
+        departure_step[link * queues_per_link + position]++;
+        sent[link * queues_per_link + position]--;
       end
       if (credit[link] < ALLOWANCE) begin
         credit[link]++;

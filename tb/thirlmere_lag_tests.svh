@@ -54,6 +54,18 @@
       end
     endtask
 
+    static task wait_sends(int link, longint count);
+      longint start;
+      start = cycle;
+      while (sent_since_reset[link] < count) begin
+        @(posedge clk);
+        if (cycle - start > 20000) begin
+          fail($sformatf("link %0d: %0d sends, waited for %0d", link, sent_since_reset[link], count));
+          return;
+        end
+      end
+    endtask
+
     static task send_now(output int handle, input int flow);
       send_at(handle, flow, cycle + 3);
     endtask
@@ -131,6 +143,24 @@
         write_reg(ADDR_HIGH_MARK + l, 256);
       end
     endtask
+
+    // Packets a lone queue of equal lengths still sends at its turn after a given number of sends
+    static function int lone_queue_burst(int length, int quantum, int sends);
+      int deficit;
+      int sent;
+      deficit = (quantum > length) ? quantum : length;
+      sent = 0;
+      forever begin
+        if (deficit >= length) begin
+          if (sent == sends) break;
+          deficit -= length;
+          sent++;
+        end else begin
+          deficit = (deficit + quantum > length) ? deficit + quantum : length;
+        end
+      end
+      return deficit / length;
+    endfunction
 
     // WORKLOAD
     static task run_workload();
@@ -212,7 +242,7 @@
       int handle;
       int idle_flow;
       int probes [$];
-      watchdog_limit = 60000;
+      watchdog_limit = 200000;
       all_macs(1, 30);
       wait_init();
 
@@ -237,46 +267,55 @@
       wait_drained();
       measure_latency = 0;
 
-      // link 7 idle, links 0 to 6 backlogged
-      for (int m = 0; m < 7; m++) begin
-        set_mask(m, 8'h7F);
-      end
-      set_mask(7, 8'h80);
-      for (int f = 0; f < 56; f++) begin
-        busy[f] = fresh_flow(f % 7);
-      end
-      idle_flow = fresh_flow(7);
-      for (int l = 0; l < 7; l++) begin
-        mac_exit_enable[l] = 0;
-      end
-      for (int i = 0; i < 7000; i++) begin
-        if (i >= 1200 && i % 131 == 17) begin
-          probes.push_back(offer(idle_flow, random_length()));
-      
-        end else begin
-          void'(offer(busy[i % 56], random_length()));
+      // one link idle while the seven others carry a backlog, for every link
+      for (int idle_link = 0; idle_link < 8; idle_link++) begin
+        int link_worst;
+        link_worst = 0;
+        probes.delete();
+        for (int m = 0; m < 8; m++) begin
+          set_mask(m, (m == idle_link) ? (8'h01 << idle_link) : ~(8'h01 << idle_link));
         end
-      end
-      wait_cycles(900);
-      for (int l = 0; l < 7; l++) begin
-        mac_exit_enable[l] = 1;
-      end
-      wait_drained();
-      foreach (probes[p]) begin
-        int latency;
-        if (!output_cycle_of.exists(probes[p])) begin
-          fail($sformatf("probe handle %0d never left", probes[p]));
-          continue;
+        for (int f = 0; f < 56; f++) begin
+          busy[f] = fresh_flow((idle_link + 1 + f % 7) % 8);
         end
-        latency = int'(output_cycle_of[probes[p]] - 1 - accept_cycle_of[probes[p]]);
-      if (p < 4 || latency > 10) begin
-        $display("busy-link probe %0d: accepted at cycle %0d, latency %0d cycles", p, accept_cycle_of[probes[p]], latency);
-      end
-        if (latency > latency_worst) latency_worst = latency;
-        if (output_link_of[probes[p]] != 7) begin
-          fail($sformatf("probe handle %0d left on link %0d, not the idle link 7", probes[p], output_link_of[probes[p]]));
+        idle_flow = fresh_flow(idle_link);
+        for (int l = 0; l < 8; l++) begin
+          mac_exit_enable[l] = (l == idle_link);
         end
+        for (int i = 0; i < 7000; i++) begin
+          if (i >= 1200 && i % 131 == 17) begin
+            probes.push_back(offer(idle_flow, random_length()));
+          end else begin
+            void'(offer(busy[i % 56], random_length()));
+          end
+        end
+        wait_cycles(900);
+        for (int l = 0; l < 8; l++) begin
+          mac_exit_enable[l] = 1;
+        end
+        wait_drained();
+        foreach (probes[p]) begin
+          int latency;
+          if (!output_cycle_of.exists(probes[p])) begin
+            fail($sformatf("probe handle %0d never left", probes[p]));
+            continue;
+          end
+          latency = int'(output_cycle_of[probes[p]] - 1 - accept_cycle_of[probes[p]]);
+          if (latency > 10) begin
+            $display("busy-link probe %0d on link %0d: accepted at cycle %0d, latency %0d cycles", p, idle_link,
+                     accept_cycle_of[probes[p]], latency);
+          end
+          if (latency > link_worst) link_worst = latency;
+          if (output_link_of[probes[p]] != idle_link) begin
+            fail($sformatf("probe handle %0d left on link %0d, not the idle link %0d", probes[p],
+                           output_link_of[probes[p]], idle_link));
+          end
+        end
+        $display("link %0d idle, the others backlogged: %0d probes, worst latency %0d cycles", idle_link, probes.size(),
+                 link_worst);
+        if (link_worst > latency_worst) latency_worst = link_worst;
       end
+      set_all_masks(8'hFF);
       $display("FIGURE idle_latency_cycles %0d", latency_worst);
       if (latency_worst > 10) begin
         fail($sformatf("idle-link latency %0d cycles, above 10", latency_worst));
@@ -543,8 +582,172 @@
       write_reg(ADDR_LINK_DOWN, 0);
       wait_drained();
 
+      // every flowlet RAM and both halves of its words
+      // The held packet gets an odd sequence and its predecessor has departed, so an entry read back with
+      // a wrong sequence, link or valid bit sends the next packet elsewhere, mostly to link 0.
+      write_reg(ADDR_TICK_DIV, 1);
+      write_reg(ADDR_GAP_THRESHOLD, 600);
+      for (int m = 0; m < 8; m++) begin
+        for (int half = 0; half < 2; half++) begin
+          logic [127:0] key;
+          int link;
+          int queue;
+          link = 1 + (m + half) % 7;
+          do begin
+            key = fresh_key(m);
+          end while (int'(fold8(key) % 2) != half);
+          flow_f = add_flow(key, m);
+          set_mask(m, 8'h01 << link);
+          send_now(a, flow_f);
+          expect_decision(a, KIND_ENQUEUE, link);
+          set_mask(m, 8'hFF);
+          queue = model.queue_of(link, m);
+          if (model.enqueue_seq[queue][0] == 1'b0) begin
+            send_now(b, flow_f);
+            expect_decision(b, KIND_ENQUEUE, link);
+          end
+          wait_drained();
+          mac_exit_enable[link] = 0;
+          send_now(b, flow_f);
+          expect_decision(b, KIND_ENQUEUE, link);
+          if (decision_of[b].seq[0] != 1'b1) begin
+            fail("scenario: the held packet has an even sequence");
+          end
+          send_at(c, flow_f, accept_cycle_of[b] + 640);
+          expect_decision(c, KIND_ENQUEUE, link);
+          mac_exit_enable[link] = 1;
+          expect_link(c, link);
+          wait_drained();
+        end
+      end
+
       check_all_left();
       check_counters_quiet(0, 1);
+      check_credits(64);
+
+      // drains behind an earlier send of their queue
+      // A0 waits in the MAC while B0 and B1 of its queue drain. A1, past the threshold, must still see A0
+      // outstanding and stay on link 0. Drains counted at once would make A0 read as departed.
+      write_reg(ADDR_GAP_THRESHOLD, 200);
+      begin
+        int flow_a;
+        int flow_b;
+        int flow_c;
+        int flow_d;
+        int a0;
+        int a1;
+        int b0;
+        int b1;
+        int d0;
+        longint base;
+        longint t;
+        flow_a = fresh_flow(1);
+        flow_b = fresh_flow(1);
+        flow_c = fresh_flow(2);
+        flow_d = fresh_flow(3);
+        for (int m = 1; m <= 3; m++) begin
+          set_mask(m, 8'h01);
+        end
+        mac_exit_enable[0] = 0;
+        base = sent_since_reset[0];
+        send_now(a0, flow_a);
+        for (int i = 0; i < 63; i++) begin
+          void'(offer(flow_c, random_length()));
+        end
+        wait_offered();
+        wait_sends(0, base + 64);
+        exact_mode = 0;
+        send_now(b0, flow_b);
+        send_now(b1, flow_b);
+        exact_mode = 1;
+        wait_cycles(30);
+        check_reg(ADDR_OCCUPANCY + 0, 2, "OCCUPANCY[0] with B0 and B1 queued");
+        write_reg(ADDR_LINK_DOWN, 8'h01);
+        wait_output(b0);
+        wait_output(b1);
+        if (sent_since_reset[0] != base + 64) begin
+          fail("B0 and B1 were sent on link 0 while it was down");
+        end
+        write_reg(ADDR_LINK_DOWN, 0);
+        // link 0 the most loaded, so a move would leave it
+        send_now(d0, flow_d);
+        set_mask(1, 8'hFF);
+        t = accept_cycle_of[a0] + 210;
+        if (t < cycle + 20) begin
+          t = cycle + 20;
+        end
+        send_at(a1, flow_a, t);
+        expect_decision(a1, KIND_ENQUEUE, 0);
+        mac_exit_enable[0] = 1;
+        expect_link(a1, 0);
+        wait_drained();
+        if (output_cycle_of[a1] < output_cycle_of[a0]) begin
+          fail("A1 left before A0");
+        end
+        set_mask(2, 8'hFF);
+        set_mask(3, 8'hFF);
+      end
+
+      // a credit return and a deferred drain of one queue in the same cycles
+      // The return of B0 is swept across the drain picks of B1 to B4, and D must still move by one a cycle
+      // at most. Had it stepped over the drain mark, the mark would stop, and 32,768 ticks later a fresh
+      // entry of the queue would read as departed while its packet waits in the MAC.
+      write_reg(ADDR_GAP_THRESHOLD, 100);
+      begin
+        int flow_b;
+        int flow_c;
+        int flow_f;
+        int b0;
+        int f0;
+        int f1;
+        int drains [$];
+        longint base;
+        flow_b = fresh_flow(5);
+        flow_c = fresh_flow(6);
+        flow_f = fresh_flow(5);
+        set_mask(5, 8'h02);
+        set_mask(6, 8'h02);
+        mac_settings(1, 1, 1);
+        for (int offset = 0; offset < 10; offset++) begin
+          mac_exit_enable[1] = 0;
+          base = sent_since_reset[1];
+          send_now(b0, flow_b);
+          for (int i = 0; i < 63; i++) begin
+            void'(offer(flow_c, random_length()));
+          end
+          wait_offered();
+          wait_sends(1, base + 64);
+          drains.delete();
+          exact_mode = 0;
+          for (int i = 0; i < 4; i++) begin
+            drains.push_back(offer(flow_b, random_length()));
+          end
+          wait_offered();
+          exact_mode = 1;
+          wait_cycles(20);
+          write_reg(ADDR_LINK_DOWN, 8'h02);
+          wait_output(drains[0]);
+          wait_cycles(offset);
+          mac_exit_enable[1] = 1;
+          wait_output(drains[3]);
+          write_reg(ADDR_LINK_DOWN, 0);
+          wait_drained();
+        end
+        mac_settings(1, 1, 10);
+        wait_cycles(32800);
+        mac_exit_enable[1] = 0;
+        send_now(f0, flow_f);
+        expect_decision(f0, KIND_ENQUEUE, 1);
+        set_mask(5, 8'hFF);
+        send_at(f1, flow_f, accept_cycle_of[f0] + 200);
+        expect_decision(f1, KIND_ENQUEUE, 1);
+        mac_exit_enable[1] = 1;
+        expect_link(f1, 1);
+        wait_drained();
+        set_mask(6, 8'hFF);
+      end
+      check_all_left();
+      check_counters_quiet(1, 1);
       check_credits(64);
     endtask
 
@@ -675,7 +878,7 @@
       int h;
       int f;
       int late [$];
-      watchdog_limit = 200000;
+      watchdog_limit = 300000;
       all_macs(4, 30);
       wait_init();
       write_reg(ADDR_TICK_DIV, 1);
@@ -808,7 +1011,40 @@
       wait_cycles(400);
       h = offer(f, random_length(), cycle + 2);
       expect_link(h, 0);
+      wait_drained();
+
+      // drains of every link leave as discards and take no credit
+      for (int l = 0; l < 8; l++) begin
+        longint base;
+        longint discards;
+        int last;
+        set_mask(l, 8'h01 << l);
+        f = fresh_flow(l);
+        mac_exit_enable[l] = 0;
+        base = sent_since_reset[l];
+        for (int i = 0; i < 64 + 6; i++) begin
+          last = offer(f, random_length());
+        end
+        wait_offered();
+        wait_sends(l, base + 64);
+        wait_cycles(40);
+        check_reg(ADDR_OCCUPANCY + l, 6, $sformatf("OCCUPANCY[%0d] with six held behind a full window", l));
+        discards = nonzero_discards[l];
+        write_reg(ADDR_LINK_DOWN, 8'h01 << l);
+        wait_output(last);
+        if (sent_since_reset[l] != base + 64 || nonzero_discards[l] != discards + 6) begin
+          fail($sformatf("link %0d down: %0d sends and %0d discards, expected none and six", l,
+                         sent_since_reset[l] - base - 64, nonzero_discards[l] - discards));
+        end
+        check_reg(ADDR_CREDIT + l, 0, $sformatf("CREDIT[%0d] after drains", l));
+        write_reg(ADDR_LINK_DOWN, 0);
+        mac_exit_enable[l] = 1;
+        set_mask(l, 8'hFF);
+        wait_drained();
+      end
+
       check_all_left();
+      check_counters_quiet(1);
     endtask
 
     // START-UP CREDITS, CREDIT ERRORS, FULL STORE
@@ -988,27 +1224,33 @@
         end
       end
       wait_drained();
-      // cap discards on link 2 and unreachable ones
-      mac_exit_enable[2] = 0;
-      f = fresh_flow(2);
-      for (int i = 0; i < 64; i++) begin
-        void'(offer(f, random_length()));
+      // cap discards on every link, then unreachable ones
+      for (int l = 0; l < 8; l++) begin
+        longint base;
+        mac_exit_enable[l] = 0;
+        f = fresh_flow(l);
+        base = sent_since_reset[l];
+        for (int i = 0; i < 64; i++) begin
+          void'(offer(f, random_length()));
+        end
+        wait_offered();
+        wait_sends(l, base + 64);
+        wait_cycles(20);
+        write_reg(ADDR_CAP + l, 3);
+        for (int i = 0; i < 6; i++) begin
+          send_now(h, f);
+        end
+        expect_decision(h, KIND_CAP, l);
+        wait_cycles(20);
+        check_reg(ADDR_CREDIT + l, 0, $sformatf("CREDIT[%0d] with the window full", l));
+        check_reg(ADDR_OCCUPANCY + l, 3, $sformatf("OCCUPANCY[%0d] at its cap", l));
+        mac_exit_enable[l] = 1;
+        write_reg(ADDR_CAP + l, 512);
       end
-      wait_offered();
-      wait_cycles(500);
-      write_reg(ADDR_CAP + 2, 3);
-      for (int i = 0; i < 6; i++) begin
-        send_now(h, f);
-      end
-      wait_cycles(20);
-      check_reg(ADDR_CREDIT + 2, 0, "CREDIT[2] with the window full");
-      check_reg(ADDR_OCCUPANCY + 2, 3, "OCCUPANCY[2] at its cap");
       set_mask(7, 8'h00);
       send_now(h, fresh_flow(7));
       expect_decision(h, KIND_UNREACHABLE, 0);
       send_zero_at(h, f, cycle + 3);
-      mac_exit_enable[2] = 1;
-      write_reg(ADDR_CAP + 2, 512);
       // moves and forced moves
       set_mask(7, 8'h80);
       f = fresh_flow(7);
@@ -1025,18 +1267,24 @@
       check_counters_quiet(0, 1);
       exact_mode = 0;
 
-      // counter wrap and load
-      write_reg(ADDR_DEQ_COUNT + 1, 32'hFFFF_FFFE);
-      write_reg(ADDR_ENQ_COUNT + 1, 32'hFFFF_FFFF);
+      // counter wrap and long carries, every link
+      for (int l = 0; l < 8; l++) begin
+        write_reg(ADDR_DEQ_COUNT + l, (l % 2 == 1) ? 32'hFFFF_FFFE : 32'h03FF_FFFE);
+        write_reg(ADDR_ENQ_COUNT + l, (l % 2 == 1) ? 32'hFFFF_FFFF : 32'h01FF_FFFF);
+      end
       write_reg(ADDR_ZERO_LENGTH_COUNT, 32'h7FFF_FFFF);
-      f = fresh_flow(1);
-      for (int i = 0; i < 3; i++) begin
-        send_now(h, f);
+      for (int l = 0; l < 8; l++) begin
+        f = fresh_flow(l);
+        for (int i = 0; i < 3; i++) begin
+          send_now(h, f);
+        end
       end
       send_zero_at(h, f, cycle + 3);
       wait_drained();
-      check_reg(ADDR_DEQ_COUNT + 1, 32'h0000_0001, "DEQ_COUNT[1] wrapped");
-      check_reg(ADDR_ENQ_COUNT + 1, 32'h0000_0002, "ENQ_COUNT[1] wrapped");
+      for (int l = 0; l < 8; l++) begin
+        check_reg(ADDR_DEQ_COUNT + l, (l % 2 == 1) ? 32'h0000_0001 : 32'h0400_0001, $sformatf("DEQ_COUNT[%0d] carried", l));
+        check_reg(ADDR_ENQ_COUNT + l, (l % 2 == 1) ? 32'h0000_0002 : 32'h0200_0002, $sformatf("ENQ_COUNT[%0d] carried", l));
+      end
       check_reg(ADDR_ZERO_LENGTH_COUNT, 32'h8000_0000, "ZERO_LENGTH_COUNT carried");
 
       // QUANTUM sets the byte share of two queues on one slow link
@@ -1077,6 +1325,61 @@
         mac_settings(0, 1, 20);
         wait_drained();
       end
+
+      // deficit of a lone queue carried into a shared round, every queue of every link
+      // Queue j sends its window of 64 alone, so every turn tops it up from its own remainder. The next
+      // queue then joins while no credit is left, and queue j must send exactly what that deficit covers
+      // before it.
+      for (int j = 0; j < queues_per_link; j++) begin
+        write_reg(ADDR_QUANTUM + j, 3000);
+      end
+      for (int l = 0; l < 8; l++) begin
+        for (int m = 0; m < queues_per_link; m++) begin
+          set_mask(m, 8'h01 << l);
+        end
+        for (int j = 0; j < queues_per_link; j++) begin
+          int flow_a;
+          int flow_b;
+          int later [$];
+          int first_b;
+          int expected;
+          int count;
+          longint base;
+          flow_a = fresh_flow(j);
+          flow_b = fresh_flow((j + 1) % queues_per_link);
+          wait_drained();
+          mac_exit_enable[l] = 0;
+          base = sent_since_reset[l];
+          for (int i = 0; i < 64 + 10; i++) begin
+            h = offer(flow_a, 650);
+            if (i >= 64) later.push_back(h);
+          end
+          wait_offered();
+          wait_sends(l, base + 64);
+          wait_cycles(30);
+          for (int i = 0; i < 4; i++) begin
+            h = offer(flow_b, 650);
+            if (i == 0) first_b = h;
+          end
+          wait_offered();
+          wait_cycles(30);
+          mac_exit_enable[l] = 1;
+          wait_drained();
+          expected = lone_queue_burst(650, 3000, 64);
+          count = 0;
+          foreach (later[i]) begin
+            if (output_cycle_of[later[i]] < output_cycle_of[first_b]) count++;
+          end
+          if (count != expected) begin
+            fail($sformatf("link %0d: queue %0d sent %0d after 64 alone before queue %0d, its deficit covers %0d", l, j,
+                           count, (j + 1) % queues_per_link, expected));
+          end
+        end
+      end
+      for (int j = 0; j < queues_per_link; j++) begin
+        write_reg(ADDR_QUANTUM + j, 2048);
+      end
+      set_all_masks(8'hFF);
       check_all_left();
     endtask
 
