@@ -37,11 +37,11 @@ set reserved_period 3 ;# every third track of the reserved layer belongs to the 
 # POWER GRID
 set rail_width 0.018
 set macro_strap_width 0.12
-set macro_strap_pitch 3.84 ;# half of it a whole number of reserved periods
+set macro_strap_pitch 1.92 ;# half of it a whole number of reserved periods
 set mesh_horizontal_width 0.14 ;# fits between two rails
-set mesh_horizontal_pitch 10.8 ;# per net, a whole number of row pairs
+set mesh_horizontal_pitch 2.16 ;# per net, a whole number of row pairs
 set mesh_vertical_width 0.064
-set mesh_vertical_pitch 14.976 ;# per net, a multiple of the reserved period
+set mesh_vertical_pitch 7.68 ;# per net, an even multiple of the reserved period, below a macro's width
 set mesh_vertical_offset 3.0
 set grid_cut_pitch_m6_m7 {0.34 0.08}
 set grid_cut_pitch_m8_m9 0.114

@@ -1,0 +1,90 @@
+Runs
+====
+
+One row per run that decided something. Slack and hold are at SS for setup and at FF for hold, in ps, from the
+flow's own reports; clocks are ideal before the tree. Area is the standard-cell area in um2 without macros.
+Every figure rests on the abstract, typical-only SRAM views, so every timing figure is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - S1
+     - ``e1ded12``
+     - synthesis, QUEUES_PER_LINK 4 to 8
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 6,888 (QPL 4)
+     - :doc:`s1_queue_count`
+   * - P1
+     - ``e1ded12``
+     - placement
+     - +22.0
+     - 0
+     - +1.0
+     - n/a
+     - n/a
+     - 8,233
+     - :doc:`p1_first_placement`
+   * - R1
+     - ``eefb965``
+     - detailed route, GDS
+     - +31.0
+     - 0
+     - +0.6
+     - 0
+     - 1,895
+     - 8,575
+     - :doc:`r1_first_route`
+   * - R2
+     - ``a71a43d``
+     - detailed route, repair, GDS
+     - +35.9
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 8,559
+     - :doc:`r2_route_closed`
+   * - SO1
+     - ``a0cdbeb``
+     - whole sign-off on R2
+     - +44.0
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 8,559
+     - :doc:`so1_first_signoff`
+   * - R3
+     - ``8eb3a9d``
+     - detailed route, repair, GDS
+     - +14.5
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 8,608
+     - :doc:`r3_port_buffers`
+   * - SO2
+     - ``dda69e1``
+     - whole sign-off on R3
+     - +20.8
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 8,608
+     - :doc:`so2_signoff_ir`
