@@ -71,7 +71,8 @@ run.
      - serious
      - We write the simulation models of the three macros ourselves.
      - ``+test=workload``, ``+test=lastpick``, the same runs on the netlist
-     - passes on the RTL (testbench runs ``workload`` and ``lastpick``), netlist runs not run yet
+     - passes on the RTL (testbench runs ``workload`` and ``lastpick``) and in the sign-off command's gate-level
+       simulation of the synthesized and routed netlists (run SO2)
    * - R8
      - One link stops returning credits. Its queues fill the store in about 28 us, ``in_ready`` stays low and the
        other seven links idle. Masking the link frees nothing.
@@ -101,15 +102,16 @@ run.
      - serious
      - M9 straps at most 15 um apart per net, and pockets that a strap of each net does not cross are blocked.
      - ``check_power_grid`` on both nets, the static IR run
-     - open: ``check_power_grid`` passed on VDD and VSS at the grid stage, static IR not run yet
+     - passes after a denser grid: static IR 1.43% (10.0 mV) on the layout of run R4, against 11.5% on VDD and
+       15.1% on VSS with the first grid (run SO2); ``check_power_grid`` passes on both nets
    * - R12
      - An early macro tap of buffers is about half as long at FF. Register-file write pins fed from flops then miss
        hold, and the macros' counted arrival falls outside the skew window.
      - medium
      - Taps sized at both corners, a minimum-delay budget on those pins, skew reported at SS and FF.
      - FF hold to macro pins after the tree, clock report at SS and FF
-     - open: FF hold +0.6 ps after routing, but skew 144 ps at SS and 110 ps at FF with macro latency counted in
-       the first routed run
+     - passes: skew with macro latency 52.9 ps at SS and 46.5 ps at FF, FF hold +4.1 ps after routing (run R4,
+       clock report), after a macro branch of its own replaced the taps of the first routed run (144 and 110 ps)
    * - R13
      - The 1,020 ps budget left out the scan flop's clock to output and setup and the macro setup and taps. A
        same-cycle 64-to-1 head select left the enqueue's bank choice 90 ps.
@@ -117,14 +119,14 @@ run.
      - Budgets restated (880 ps flop to flop, about 735 ps flop to bank), and the read banks registered a cycle
        ahead.
      - SS setup with path groups per macro type
-     - setup +22 ps at SS with ideal clocks after placement (run P1)
+     - passes: setup +20.8 ps at the sign-off command's worst mode and corner (run SO2)
    * - R14
      - With only R0 and MY, the south row's read-data pins sit at the core edge, adding 24 to 42 um to the one-cycle
        decision loop. The north row's clock pins are the farthest sinks.
      - medium
      - Any orientation that keeps the pin edge vertical, read data toward the band. LVT drivers for the north row.
      - SS setup (decision loop slack), clock report at SS and FF (north-row arrival)
-     - setup +22 ps at SS with ideal clocks (run P1), insertion 340 ps at SS in the first routed run
+     - passes: setup +20.8 ps (run SO2), insertion 276 ps at SS with macro latency counted (run R4)
    * - R15
      - The stated outline gives 51% utilization, not 53%.
      - minor
@@ -186,7 +188,7 @@ run.
      - ``make model`` (message model with the drain counted at once must fail on order at link exit, the pipeline
        model's on the departure invariant, and the shared-queue pipeline model must pass), per-flow order in every
        run, drains in ``+test=stall``, the counterexample as a directed testbench case
-     - models as required, testbench runs ``stall`` and ``random`` pass, directed case not run yet
+     - models as required; the directed case passes (testbench run ``flowlet``), as do ``stall`` and ``random``
    * - M2
      - Model finding. A deferred drain counted in the cycle of the credit return that clears its queue's last send
        moves the departure count by two and steps over the drain mark, which then stops. Once the old mark is more
@@ -198,4 +200,4 @@ run.
      - ``make model`` (pipeline model with the drain counted with the return must fail on the idle drain-mark
        invariant), ``+test=stall`` (drains meeting credit returns of their queue), the counterexample as a
        directed testbench case
-     - model as required, passes (testbench run ``stall``), directed case not run yet
+     - model as required; the directed case passes (testbench run ``flowlet``), as does ``stall``

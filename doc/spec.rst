@@ -720,8 +720,17 @@ them are estimates.
 - Clock gates are the kit's ICG behind ``clock_gate``, with ``scan_en`` on the test enable.
 - ``reg_clk`` has a separate small tree in the north, by the register port.
 
-The clock report lists every macro's assumed internal latency and its arrival, the hold-buffer share of the cell
-area and the use of M7 tracks.
+As built, the macros hang on a branch of their own from the clock port, because their clock pins lie at the far
+end of channels closed to placement and no tap hung on the register tree reached them early enough. A root
+buffer sits in the middle of the channel mouths and one tap drives each macro clock pin (40 pins) from the mouth
+of its channel, on a wire of its own to keep the slew low. Three buffers in front of the register tree's root
+delay every flop by about the macros' latency. Each tap's drive is chosen on the run's global-route parasitics so
+that its pin's counted arrival lands nearest the flop mean at SS and FF together. In run R4 the register files land
+29 to 42 ps before the flop mean at SS and 4 to 18 ps after it at FF, and the banks 18 to 29 ps before and 26 to
+37 ps after, within the 80 ps window at both corners (estimates).
+
+The clock report (``doc/clock_report.rst``, generated) lists every macro's assumed internal latency and its
+arrival, the hold-buffer share of the cell area and the use of M7 tracks.
 
 Power grid
 ----------
@@ -733,11 +742,20 @@ Power grid
 - Via stacks are placed off the reserved M7 tracks.
 - The block's supply pins are the M9 straps.
 
+As built, the M9 straps are 0.064 um wide and repeat every 7.68 um for each net, centred between two reserved M7
+tracks so that the stacks from the rails pass M7 beside them. The pitch is below a macro's width, so both nets
+cross every macro. The M8 straps are 0.14 um wide, lie between two rails and repeat every 2.16 um for each net.
+The M5 macro straps are 0.12 um wide and repeat every 1.92 um for each net. With the first, sparser grid (M9 every
+15 um, M8 every 10.8 um, M5 every 3.84 um) the macros dropped up to 106 mV through narrow M8 to far M9 straps
+(run SO2).
+
 The static IR limit is 3% of the supply on each rail. We implement one level, so the whole 3% belongs to this grid,
 from the M9 straps to the cell rails. The analysis takes 1.5 mW for each bank and 2 mW for each register file at full
 rate, 44 mW for the 24 macros. That is pessimistic for the flowlet table, where only one RAM is read in a cycle. The
 cells' power comes from the activity of the sustained-rate workload. IR results that rest on the macro power
-figures are estimates.
+figures are estimates. Note that the sign-off analysis adds these figures to the power that the macros' Liberty
+views already give (1.345 pJ a clock edge), so it runs the macros at 144 mW rather than 44 mW, which makes its
+drop pessimistic.
 
 Implementation targets
 ----------------------
@@ -968,6 +986,11 @@ first runs and were synthesized at QPL = 4 only.
 At QPL = 8 the block came out about 14,000 cells above the estimate. We set ``QUEUES_PER_LINK`` to 4, the value
 nearest to 50,000 cells. Modules ``m`` and ``m + 4`` then share a queue on each link, and throughput does not change.
 The 48,146 cells take 7,048.7 um2, from which the outline above is sized.
+
+The RTL is frozen at commit ``e1ded12``: no RTL file has changed since, and later work changed only scripts,
+constraints and tests. The frozen netlist holds 48,122 standard cells (48,146 with the 24 macros), 7,048.7 um2
+of standard cells and 7,120.3 um2 of macros by their footprints. At 53% and 3:2 that gives a core of
+200.23 x 133.38 um and a die of 202.39 x 135.54 um (27,432 um2).
 
 Known limits
 ------------

@@ -27,7 +27,7 @@ Every figure rests on the abstract, typical-only SRAM views, so every timing fig
      - n/a
      - n/a
      - 6,888 (QPL 4)
-     - :doc:`s1_queue_count`
+     - ``s1_queue_count.rst``
    * - P1
      - ``e1ded12``
      - placement
@@ -37,7 +37,7 @@ Every figure rests on the abstract, typical-only SRAM views, so every timing fig
      - n/a
      - n/a
      - 8,233
-     - :doc:`p1_first_placement`
+     - ``p1_first_placement.rst``
    * - R1
      - ``eefb965``
      - detailed route, GDS
@@ -47,7 +47,7 @@ Every figure rests on the abstract, typical-only SRAM views, so every timing fig
      - 0
      - 1,895
      - 8,575
-     - :doc:`r1_first_route`
+     - ``r1_first_route.rst``
    * - R2
      - ``a71a43d``
      - detailed route, repair, GDS
@@ -57,7 +57,7 @@ Every figure rests on the abstract, typical-only SRAM views, so every timing fig
      - 0
      - 0
      - 8,559
-     - :doc:`r2_route_closed`
+     - ``r2_route_closed.rst``
    * - SO1
      - ``a0cdbeb``
      - whole sign-off on R2
@@ -67,7 +67,7 @@ Every figure rests on the abstract, typical-only SRAM views, so every timing fig
      - 0
      - 0
      - 8,559
-     - :doc:`so1_first_signoff`
+     - ``so1_first_signoff.rst``
    * - R3
      - ``8eb3a9d``
      - detailed route, repair, GDS
@@ -77,7 +77,7 @@ Every figure rests on the abstract, typical-only SRAM views, so every timing fig
      - 0
      - 0
      - 8,608
-     - :doc:`r3_port_buffers`
+     - ``r3_port_buffers.rst``
    * - SO2
      - ``dda69e1``
      - whole sign-off on R3
@@ -87,4 +87,24 @@ Every figure rests on the abstract, typical-only SRAM views, so every timing fig
      - 0
      - 0
      - 8,608
-     - :doc:`so2_signoff_ir`
+     - ``so2_signoff_ir.rst``
+   * - R4
+     - ``ad8453f``
+     - detailed route, repair, GDS
+     - +30.1
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 8,598
+     - ``r4_power_grid.rst``
+   * - SO3
+     - ``ad8453f``
+     - whole sign-off on R4: PASS
+     - +38.1
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 8,598
+     - ``so3_signoff_pass.rst``
