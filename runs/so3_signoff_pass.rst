@@ -49,3 +49,8 @@ listed, since no test at the ports reaches them:
 - 13, ``rtl/reg_port.sv:48``, the condition that clears ``reg_ack``: it differs only when ``reg_req`` falls before
   ``reg_ack`` rises, which the four-phase handshake forbids.
 - 97, ``rtl/free_list.sv:137``, the reset value of a release-buffer entry: every entry is written before it is read.
+
+Reproduction: ``make signoff`` in a clean clone of commit ``a28749b`` (after its CI run had built the stages
+through scan stitching) rebuilt the layout to GDS, gave SIGNOFF PASS with the same figures (setup +38.1 ps, hold
++4.2 ps, 156.93 mW, 399,530 um of wire) and passed the scan-shift, four-state and target checks, in 26 minutes.
+CI itself (``.ci/run`` with an empty home folder) passed in 11 minutes on the same clone.
