@@ -85,6 +85,31 @@ proc extract_for_timing {spef} {
   read_spef $spef
 }
 
+# Markers in a detailed router's report; none when the report is missing
+proc count_router_violations {report} {
+  set count 0
+  if {[file exists $report]} {
+    set handle [open $report]
+    foreach line [split [read $handle] "\n"] {
+      if {[string match "violation type*" $line]} {
+        incr count
+      }
+    }
+    close $handle
+  }
+  return $count
+}
+
+# Timing reports of a routed stage, on extracted wires. Written after the database, because
+# extraction drops the router's patches.
+proc write_routed_reports {stage report_dir} {
+  extract_for_timing $report_dir/$stage.spef
+  report_checks -scenes ss -path_delay max -group_path_count 5 -format full_clock_expanded > $report_dir/setup_ss.rpt
+  report_checks -scenes ss -path_delay min -group_path_count 5 > $report_dir/hold_ss.rpt
+  report_checks -scenes ff -path_delay min -group_path_count 5 > $report_dir/hold_ff.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.rpt
+}
+
 proc connect_supplies {} {
   add_global_connection -net VDD -pin_pattern {^VDD$} -power
   add_global_connection -net VSS -pin_pattern {^VSS$} -ground

@@ -34,25 +34,11 @@ if {$worst_hold < 0} {
 }
 set hold_buffers [expr {[llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] { $inst getName }] hold*]] - $hold_buffers_before}]
 
-set drc_count 0
-if {[file exists $drc_report]} {
-  set handle [open $drc_report]
-  foreach line [split [read $handle] "\n"] {
-    if {[string match "violation type*" $line]} {
-      incr drc_count
-    }
-  }
-  close $handle
-}
+set drc_count [count_router_violations $drc_report]
 save_stage repair
 
 # REPORTS
-# Written after the database, because extraction drops the router's patches
-extract_for_timing $report_dir/repair.spef
-report_checks -scenes ss -path_delay max -group_path_count 5 -format full_clock_expanded > $report_dir/setup_ss.rpt
-report_checks -scenes ss -path_delay min -group_path_count 5 > $report_dir/hold_ss.rpt
-report_checks -scenes ff -path_delay min -group_path_count 5 > $report_dir/hold_ff.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.rpt
+write_routed_reports repair $report_dir
 set figures [dict create drc_violations $drc_count post_route_hold_buffers $hold_buffers]
 set figures [dict merge $figures [clock_figures repair clk] [clock_figures repair reg_clk]]
 write_summary repair $figures

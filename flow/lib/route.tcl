@@ -24,25 +24,11 @@ connect_supplies
 check_placement -verbose
 
 # CHECKS
-set drc_count 0
-if {[file exists $report_dir/drc.rpt]} {
-  set handle [open $report_dir/drc.rpt]
-  foreach line [split [read $handle] "\n"] {
-    if {[string match "violation type*" $line]} {
-      incr drc_count
-    }
-  }
-  close $handle
-}
+set drc_count [count_router_violations $report_dir/drc.rpt]
 save_stage route
 
 # REPORTS
-# Written after the database, because extraction drops the router's patches
-extract_for_timing $report_dir/route.spef
-report_checks -scenes ss -path_delay max -group_path_count 5 -format full_clock_expanded > $report_dir/setup_ss.rpt
-report_checks -scenes ss -path_delay min -group_path_count 5 > $report_dir/hold_ss.rpt
-report_checks -scenes ff -path_delay min -group_path_count 5 > $report_dir/hold_ff.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.rpt
+write_routed_reports route $report_dir
 set figures [dict create drc_violations $drc_count antenna_violations $antenna_violations]
 set figures [dict merge $figures [clock_figures route clk] [clock_figures route reg_clk]]
 write_summary route $figures
