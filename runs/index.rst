@@ -108,3 +108,13 @@ Every figure rests on the abstract, typical-only SRAM views, so every timing fig
      - 0
      - 8,598
      - ``so3_signoff_pass.rst``
+   * - B1
+     - ``d738f10``
+     - RTL checks: bench, coverage, mutants (open)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``b1_mutants.rst``
