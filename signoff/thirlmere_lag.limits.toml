@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000
+cells = 100000 # twice the estimate of about 50,000, since synthesis settings alone move the count by half
 
 [limits]
 ir_drop_pct = 3
@@ -68,3 +68,9 @@ min = 1000
 [[goal]]
 figure = "bench_idle_latency_cycles"
 max = 10
+
+# OUTLINE
+# The 3:2 outline at 53% starting utilization of the netlist frozen with 48,146 cells
+[[goal]]
+figure = "die_area_um2"
+max = 27450
