@@ -15,7 +15,7 @@ FLOW_COMMON = flow/lib/kit.tcl flow/lib/common.tcl flow/$(DESIGN)/setup.tcl tool
 .PHONY: all synth floorplan grid scan place stitch cts grt route repair final gds picture route_picture \
   check_floorplan check_floorplan_bad equiv equiv_bad check_place check_place_bad early test ci readme_picture \
   scan_sim scan_sim_bad four_state four_state_netlist four_state_bad check_targets check_targets_bad \
-  clock_report signoff clean FORCE
+  check_clock_tree clock_report signoff clean FORCE
 all: place picture check_floorplan
 
 # INPUT HASHES
@@ -30,7 +30,7 @@ INPUTS_stitch = $(BUILD_DIR)/place/place.odb $(FLOW_COMMON) flow/lib/stitch.tcl
 INPUTS_cts = $(BUILD_DIR)/stitch/stitch.odb $(FLOW_COMMON) flow/lib/cts.tcl flow/$(DESIGN)/clock.tcl
 INPUTS_grt = $(BUILD_DIR)/cts/cts.odb $(FLOW_COMMON) flow/lib/grt.tcl flow/$(DESIGN)/clock.tcl
 INPUTS_route = $(BUILD_DIR)/grt/grt.odb $(FLOW_COMMON) flow/lib/route.tcl flow/$(DESIGN)/clock.tcl
-INPUTS_repair = $(BUILD_DIR)/route/route.odb $(FLOW_COMMON) flow/lib/repair.tcl flow/$(DESIGN)/clock.tcl
+INPUTS_repair = $(BUILD_DIR)/route/route.odb $(FLOW_COMMON) flow/lib/repair.tcl flow/$(DESIGN)/clock.tcl flow/$(DESIGN)/eco.tcl
 INPUTS_final = $(BUILD_DIR)/repair/repair.odb $(FLOW_COMMON) flow/lib/final.tcl
 
 $(BUILD_DIR)/%/inputs.sha256: FORCE
@@ -220,6 +220,20 @@ check_targets: $(BUILD_DIR)/final/final.odb
 	FINAL_ODB=$(BUILD_DIR)/final/final.odb FLOORPLAN_ODB=$(BUILD_DIR)/floorplan/floorplan.odb REPORT_DIR=$(TARGETS_DIR) \
 	  $(call pnr_run,scripts/check_targets.tcl,$(TARGETS_DIR)/check_targets.log); status=$$?; \
 	  grep "^TARGET\|^  " $(TARGETS_DIR)/check_targets.log; exit $$status
+
+# Clock targets on the clock tree database, with parasitics estimated from placement. Only the
+# clock lines are judged, since the cell and track targets belong to the routed database.
+CLOCK_TREE_DIR = $(BUILD_DIR)/clock_tree
+check_clock_tree: $(BUILD_DIR)/cts/cts.odb
+	mkdir -p $(CLOCK_TREE_DIR)
+	PARASITICS=estimated FINAL_ODB=$< FLOORPLAN_ODB=$(BUILD_DIR)/floorplan/floorplan.odb REPORT_DIR=$(CLOCK_TREE_DIR) \
+	  $(call pnr_run,scripts/check_targets.tcl,$(CLOCK_TREE_DIR)/check_targets.log) || true
+	grep "^TARGET clk_\|^TARGET reg_clk_\|^  not measured" $(CLOCK_TREE_DIR)/check_targets.log || true
+	status=0; \
+	for target in $(CLOCK_TARGETS); do \
+	  grep -q "^TARGET $$target [0-9.]* .* PASS$$" $(CLOCK_TREE_DIR)/check_targets.log || { echo "clock tree target failed: $$target"; status=1; }; \
+	done; \
+	exit $$status
 
 # Each target must fail on copies of the final and floorplan databases with a fault for each: late clock
 # pins on a bank and a register-port flop, a wire, via and pin on a reserved track, hold buffers, SLVT

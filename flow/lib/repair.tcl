@@ -9,30 +9,16 @@ unset_case_analysis [get_ports scan_en]
 set report_dir $build_dir/repair
 file mkdir $report_dir
 
-# HOLD
-# Extracted wires can leave a few ends just short of hold. Only then are hold buffers added at
-# both corners, and the nets that they touch routed again.
-extract_for_timing $report_dir/repair.spef
-set worst_hold 1.0
-foreach corner $timing_corners {
-  set worst_hold [expr {min($worst_hold, [sta::worst_slack_scene [sta::find_scene $corner] min])}]
+# BLOCK ECO
+# The block's own steps on the routed database. One that routes again names its router report
+# in drc_report.
+proc hold_buffer_count {} {
+  llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] { $inst getName }] hold*]
 }
-puts [format "worst hold slack after routing: %.1f ps" [expr {$worst_hold * 1e12}]]
 set drc_report $build_dir/route/drc.rpt
-set hold_buffers_before [llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] { $inst getName }] hold*]]
-if {$worst_hold < 0} {
-  remove_fillers
-  global_route -start_incremental
-  repair_timing -hold -hold_margin $post_route_hold_margin
-  detailed_placement
-  global_route -end_incremental
-  set drc_report $report_dir/drc.rpt
-  detailed_route -output_drc $drc_report -verbose 1
-  filler_placement $fill_cells
-  connect_supplies
-  check_placement -verbose
-}
-set hold_buffers [expr {[llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] { $inst getName }] hold*]] - $hold_buffers_before}]
+set hold_buffers_before [hold_buffer_count]
+source $flow_dir/$design/eco.tcl
+set hold_buffers [expr {[hold_buffer_count] - $hold_buffers_before}]
 
 set drc_count [count_router_violations $drc_report]
 save_stage repair

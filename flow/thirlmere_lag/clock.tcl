@@ -32,4 +32,3 @@ set skew_limit 80 ;# ps, flops and macros with their internal latency
 
 # REPAIR
 set hold_margin 5 ;# ps at both corners
-set post_route_hold_margin 2 ;# ps, after extraction of the routed wires
