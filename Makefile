@@ -15,7 +15,7 @@ FLOW_COMMON = flow/lib/kit.tcl flow/lib/common.tcl flow/$(DESIGN)/setup.tcl tool
 .PHONY: all synth floorplan grid scan place stitch cts grt route repair final gds picture route_picture \
   check_floorplan check_floorplan_bad equiv equiv_bad check_place check_place_bad early test ci readme_picture \
   scan_sim scan_sim_bad four_state four_state_netlist four_state_bad check_targets check_targets_bad \
-  check_clock_tree clock_report signoff clean FORCE
+  check_clock_tree clock_report handoff check_lef check_lef_bad signoff clean FORCE
 all: place picture check_floorplan
 
 # INPUT HASHES
@@ -279,6 +279,67 @@ doc/clock_report.rst: $(BUILD_DIR)/final/final.odb scripts/clock_report.tcl scri
 	REPORT_DIR=$(TARGETS_DIR)/clock_report OUTPUT=$@ COMMIT=$(COMMIT) \
 	  $(call pnr_run,scripts/clock_report.tcl,$(TARGETS_DIR)/clock_report.log) || { tail -20 $(TARGETS_DIR)/clock_report.log; exit 1; }
 
+# HAND-OFF VIEWS
+# Every view comes from the final database. The timing models are written one corner to a
+# session, from the functional constraints, and each mode's constraints as the block was timed.
+HANDOFF_DIR = $(BUILD_DIR)/handoff
+HANDOFF_INPUTS = $(BUILD_DIR)/final/final.odb flow/lib/handoff.tcl $(FLOW_COMMON)
+HANDOFF_CORNERS = ss ff
+HANDOFF_MODES = func shift
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v _physical.v \
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
+handoff: $(HANDOFF_VIEWS)
+
+$(HANDOFF_DIR)/$(DESIGN).gds: $(BUILD_DIR)/final/final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)_physical.v &: $(HANDOFF_INPUTS)
+	mkdir -p $(HANDOFF_DIR)/work
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=layout \
+	  $(call pnr_run,flow/lib/handoff.tcl,$(HANDOFF_DIR)/work/layout.log) || { tail -20 $(HANDOFF_DIR)/work/layout.log; exit 1; }
+
+$(HANDOFF_DIR)/$(DESIGN)_%.lib $(HANDOFF_DIR)/$(DESIGN)_%.spef: $(HANDOFF_INPUTS) constraints/func.sdc
+	mkdir -p $(HANDOFF_DIR)/work
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=timing CORNER=$* SDC_FILE=constraints/func.sdc \
+	  $(call pnr_run,flow/lib/handoff.tcl,$(HANDOFF_DIR)/work/timing_$*.log) || { tail -20 $(HANDOFF_DIR)/work/timing_$*.log; exit 1; }
+
+$(HANDOFF_DIR)/$(DESIGN)_%.sdc: constraints/%.sdc $(HANDOFF_INPUTS)
+	mkdir -p $(HANDOFF_DIR)/work
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=sdc MODE=$* SDC_FILE=$< \
+	  $(call pnr_run,flow/lib/handoff.tcl,$(HANDOFF_DIR)/work/sdc_$*.log) || { tail -20 $(HANDOFF_DIR)/work/sdc_$*.log; exit 1; }
+
+# The abstract against the pin edges and layers, the supply pins and the reserved tracks
+check_lef: handoff
+	tclsh scripts/check_lef.tcl $(HANDOFF_DIR)/$(DESIGN).lef $(BUILD_DIR)/final/final.def $(TECH_LEF)
+
+# The check must fail on each kind of fault in a broken abstract, and on a missing file, an
+# abstract without a macro and one without pins
+LEF_BAD_DIR = $(BUILD_DIR)/check_lef_bad
+LEF_FAULTS = "unparsed: PROPERTY" "routed die is" "in_valid on the south edge, not west" "on M8, not a signal layer" \
+  "is INPUT, not OUTPUT" "does not reach an edge" "reg_req lies on a reserved track" "not a port of the block" \
+  "ports have no pin" "VDD has a shape on M4" "VSS has no shape on M9" "no obstruction on M3" \
+  "M5 leaves the outline open" "M6 leaves the outline open" "obstructions on M7 lie on a reserved track" \
+  "are not obstructed"
+check_lef_bad:
+	mkdir -p $(LEF_BAD_DIR)
+	if tclsh scripts/check_lef.tcl tests/cases/bad_abstract.lef tests/cases/bad_abstract.def $(TECH_LEF) \
+	  > $(LEF_BAD_DIR)/faults.log; then echo "LEF check passed a broken abstract"; exit 1; fi
+	for fault in $(LEF_FAULTS); do \
+	  grep -q "^FAIL.*$$fault" $(LEF_BAD_DIR)/faults.log || { echo "missed: $$fault"; exit 1; }; \
+	done
+	rm -f $(LEF_BAD_DIR)/absent.lef
+	for case in "$(LEF_BAD_DIR)/absent.lef|no file" "tests/cases/bad_abstract_empty.lef|no MACRO" \
+	  "tests/cases/bad_abstract_nopins.lef|no pins"; do \
+	  lef=$${case%|*}; fault=$${case#*|}; log=$(LEF_BAD_DIR)/$$(basename $$lef .lef).log; \
+	  if tclsh scripts/check_lef.tcl $$lef tests/cases/bad_abstract.def $(TECH_LEF) > $$log; \
+	    then echo "LEF check passed $$lef"; exit 1; fi; \
+	  grep -q "^FAIL $$fault" $$log || { echo "missed: $$fault in $$lef"; exit 1; }; \
+	done
+	grep -c "^FAIL" $(LEF_BAD_DIR)/*.log
+
 # TESTS
 # The testbench on the RTL with coverage and mutants, under the sign-off command
 test:
@@ -286,7 +347,7 @@ test:
 
 # Everything CI runs
 ci: test stitch check_floorplan check_floorplan_bad check_place check_place_bad equiv equiv_bad early \
-  scan_sim scan_sim_bad four_state four_state_netlist four_state_bad
+  scan_sim scan_sim_bad four_state four_state_netlist four_state_bad check_lef_bad
 
 # SIGN-OFF
 # The whole block from its sources to GDS, the sign-off command and the project's own checks of
@@ -295,6 +356,7 @@ signoff: gds
 	signoff run signoff/$(DESIGN).toml -j 8; status=$$?; \
 	$(MAKE) scan_sim four_state_netlist SIM_NETLIST=$(BUILD_DIR)/final/final.v SIM_DIR=$(BUILD_DIR)/sim_final || status=1; \
 	$(MAKE) check_targets || status=1; \
+	$(MAKE) check_lef || status=1; \
 	exit $$status
 
 # PROTOCOL MODELS (outside CI)
