@@ -15,7 +15,7 @@ FLOW_COMMON = flow/lib/kit.tcl flow/lib/common.tcl flow/$(DESIGN)/setup.tcl tool
 .PHONY: all synth floorplan grid scan place stitch cts grt route repair final gds picture route_picture \
   check_floorplan check_floorplan_bad equiv equiv_bad check_place check_place_bad early test ci readme_picture \
   scan_sim scan_sim_bad four_state four_state_netlist four_state_bad check_targets check_targets_bad \
-  check_clock_tree clock_report handoff check_lef check_lef_bad signoff clean FORCE
+  check_clock_tree clock_report handoff check_lef check_lef_bad margin_report signoff clean FORCE
 all: place picture check_floorplan
 
 # INPUT HASHES
@@ -339,6 +339,17 @@ check_lef_bad:
 	  grep -q "^FAIL $$fault" $$log || { echo "missed: $$fault in $$lef"; exit 1; }; \
 	done
 	grep -c "^FAIL" $(LEF_BAD_DIR)/*.log
+
+# MARGIN REPORT
+# Worst paths and hold buffers by class of start and end, on the final database in each mode
+MARGIN_DIR = $(BUILD_DIR)/margins
+margin_report: $(BUILD_DIR)/final/final.odb
+	mkdir -p $(MARGIN_DIR)
+	for sdc in $(MODE_SDC_FILES); do \
+	  log=$(MARGIN_DIR)/$$(basename $$sdc .sdc).log; \
+	  SDC_FILE=$$sdc REPORT_DIR=$(MARGIN_DIR) $(call pnr_run,scripts/margin_report.tcl,$$log) || { tail -20 $$log; exit 1; }; \
+	done
+	cat $(MARGIN_DIR)/func_classes.txt $(MARGIN_DIR)/shift_classes.txt $(MARGIN_DIR)/hold_buffer_classes.txt
 
 # TESTS
 # The testbench on the RTL with coverage and mutants, under the sign-off command

@@ -118,3 +118,13 @@ Every figure rests on the abstract, typical-only SRAM views, so every timing fig
      - n/a
      - n/a
      - ``b1_mutants.rst``
+   * - M1
+     - uncommitted
+     - margins by class on the layout of R4 and SO3
+     - +30.1
+     - 0
+     - +4.0
+     - n/a
+     - n/a
+     - 8,598
+     - ``m1_margins.rst``

@@ -41,6 +41,87 @@ set cells [cell_figures]
 set hold_pct [expr {100.0 * [dict get $cells hold_area] / [dict get $cells area]}]
 lassign [reserved_track_use] on_reserved used_tracks free_tracks signal_length free_length
 
+# LATENCY TOLERANCE
+# Every macro of a type moves by the same amount. Skew counts its pins against the flops and the
+# other types; hold and setup take the worst path into or out of the type at the same corner.
+set flops {}
+set macro_cells {}
+foreach cell [all_registers -edge_triggered] {
+  if {[is_macro_instance [get_full_name $cell]]} {
+    dict lappend macro_cells [get_property $cell ref_name] $cell
+  } else {
+    lappend flops $cell
+  }
+}
+set inputs [all_inputs -no_clocks]
+set outputs [all_outputs]
+
+# Worst slack in ps of the paths between two sets at one corner; empty where no path is timed
+proc worst_slack_between {from to delay corner} {
+  set paths [find_timing_paths -from $from -to $to -path_delay $delay -scenes $corner -group_path_count 1 \
+    -sort_by_slack]
+  if {[llength $paths] == 0} {
+    return ""
+  }
+  return [expr {[[lindex $paths 0] slack] * 1e12}]
+}
+
+# The smallest of the named limits, skipping those without a path; {value name}
+proc tightest {limits} {
+  set best {}
+  foreach {name value} $limits {
+    if {$value ne "" && ($best eq "" || $value < [lindex $best 0])} {
+      set best [list $value $name]
+    }
+  }
+  return $best
+}
+
+set tolerances {}
+foreach corner $timing_corners {
+  set table [dict get $tables $macro_clock $corner]
+  dict for {master macro_list} $macro_cells {
+    set own {}
+    set others [list [dict get $table earliest] [dict get $table latest]]
+    set latency ""
+    foreach row [dict get $table macro_pins] {
+      lassign $row pin row_master row_latency arrival counted
+      if {$row_master eq $master} {
+        lappend own $counted
+        set latency $row_latency
+      } else {
+        lappend others $counted
+      }
+    }
+    if {[llength $own] == 0} {
+      puts "no clock report: no clock pin of $master in the clock table at $corner"
+      exit 1
+    }
+    set skew_later [expr {$skew_limit - ([tcl::mathfunc::max {*}$own] - [tcl::mathfunc::min {*}$others])}]
+    set skew_earlier [expr {$skew_limit - ([tcl::mathfunc::max {*}$others] - [tcl::mathfunc::min {*}$own])}]
+    set other_cells {}
+    dict for {other other_list} $macro_cells {
+      if {$other ne $master} {
+        lappend other_cells {*}$other_list
+      }
+    }
+    set sources [concat $flops $inputs $other_cells]
+    set sinks [concat $flops $outputs $other_cells]
+    set hold_in [worst_slack_between $sources $macro_list min $corner]
+    set hold_out [worst_slack_between $macro_list $sinks min $corner]
+    set setup_in [worst_slack_between $sources $macro_list max $corner]
+    set setup_out [worst_slack_between $macro_list $sinks max $corner]
+    if {$hold_in eq "" && $hold_out eq ""} {
+      puts "no clock report: no timed path into or out of $master at $corner"
+      exit 1
+    }
+    set earlier [tightest [list skew $skew_earlier hold $hold_out setup $setup_in]]
+    set later [tightest [list skew $skew_later hold $hold_in setup $setup_out]]
+    lappend tolerances [list $corner $master $latency $earlier $later $skew_earlier $skew_later $hold_out $hold_in \
+      $setup_in $setup_out]
+  }
+}
+
 # A simple table from a header and rows, each column as wide as its longest entry
 proc simple_table {handle header rows} {
   set widths {}
@@ -115,6 +196,38 @@ foreach item [dict get $tables $macro_clock ss macro_pins] {
 }
 simple_table $handle {"macro clock pin" master latency "SS pin" "SS counted" "SS offset" "FF pin" "FF counted" \
   "FF offset"} $rows
+
+puts $handle "Macro latency tolerance"
+puts $handle "-----------------------"
+puts $handle ""
+puts $handle "The timer sees a macro only at its clock pin, with the Liberty's clock-to-output, setup and hold"
+puts $handle "times, and the internal latency enters no path. We take those times to hold for the assumed latency,"
+puts $handle "so a latency later than assumed acts as if the pin's clock came that much later: hold into the macro"
+puts $handle "and setup out of it shrink by the same amount, while hold out of it and setup into it grow."
+puts $handle ""
+puts $handle "Every macro of a type is moved together. Skew counts the type's pins against the flops and the other"
+puts $handle "types, with the limit of 80 ps. Hold and setup come from the worst path into or out of the type at"
+puts $handle "the same corner, with the scan enable left free, so that both modes are covered. A limit that no"
+puts $handle "path reaches is left out. Every figure here is an estimate."
+puts $handle ""
+set rows {}
+foreach item $tolerances {
+  lassign $item corner master latency earlier later
+  lappend rows [list [string toupper $corner] $master $latency [format %.1f [lindex $earlier 0]] \
+    [format %.1f [lindex $later 0]] "[lindex $earlier 1] / [lindex $later 1]"]
+}
+simple_table $handle {corner "macro type" "assumed (ps)" "earlier (ps)" "later (ps)" "binds (earlier / later)"} $rows
+
+puts $handle "The limits one by one, in ps. Hold out of the type and setup into it bound an earlier latency, hold"
+puts $handle "into the type and setup out of it a later one."
+puts $handle ""
+set rows {}
+foreach item $tolerances {
+  lassign $item corner master latency earlier later skew_earlier skew_later hold_out hold_in setup_in setup_out
+  lappend rows [concat [list [string toupper $corner] $master] [lmap value [list $skew_earlier $skew_later $hold_out \
+    $hold_in $setup_in $setup_out] { expr {$value eq "" ? "no path" : [format %.1f $value]} }]]
+}
+simple_table $handle {corner "macro type" "skew earlier" "skew later" "hold out" "hold in" "setup in" "setup out"} $rows
 
 puts $handle "Hold buffers and reserved tracks"
 puts $handle "--------------------------------"
