@@ -1,0 +1,609 @@
+Thirlmere-LAG integration notes
+===============================
+
+Thirlmere-LAG goes into the chip as a hard macro, the flat level ``thirlmere_lag``. It is 202.392 um wide and
+135.540 um high (27,432 um2), holds 24 SRAM macros and 55,358 standard cells after routing, routes its signals on
+M1 to M7 and carries its power grid on M8 and M9. The packet pipeline meets it on the west edge, the buffer read
+unit and the stack MACs on the east edge, and software on the north edge through the register port, which brings
+its clock and reset with it. ``clk``, ``rst_n`` and the scan ports are on the south edge.
+
+The layout we hand over is that of run R4, which the whole sign-off command passed in run SO3 at commit
+``ad8453f``. Positions, layers and counts below were read from the final database of R4 with read-only queries, and
+they are layout facts. Every timing, clock, power and IR figure rests on the kit's abstract, typical-only SRAM
+views and on the macro clock latencies that we assumed, so each is an estimate and is marked as one. The
+behaviour at the ports is specified in the *Thirlmere-LAG interface* and is not repeated here.
+
+Placement
+---------
+
+The die runs from (0, 0) to (202.392, 135.540) um and the core is inset by 1.080 um on all four sides. All
+coordinates below are from the block's lower-left die corner.
+
+The block carries the kit's track offsets from its origin. M4 (horizontal) and M5 (vertical) tracks start at
+0.012 um and repeat every 0.048 um, and M7 (vertical) tracks start at 0.016 um and repeat every 0.064 um. With the
+chip's grids at the same offsets from the chip's origin, an origin on a multiple of 0.192 um in x and of 0.048 um in
+y keeps the pins on the chip's M4 and M5 tracks and lines up the M7 tracks. No other x phase does both, because
+0.192 um is the least common multiple of the two pitches. The reserved tracks then lie at x = 0.016 um plus a
+multiple of 0.192 um in the chip's coordinates as well, so the chip's buses must use that third of its M7 tracks.
+
+The block is prepared for R0 only. Its width is not a whole number of M7 pitches (3,162.375), so a placement
+mirrored in x puts its M7 tracks, reserved ones included, off the chip's grid. Mirrored in y, the M4 pins leave the
+chip's tracks and the register port moves to the south side.
+
+Pins
+----
+
+.. list-table:: Signal pins (final database of R4)
+   :header-rows: 1
+   :widths: 10 44 8 8 30
+
+   * - edge
+     - ports
+     - pins
+     - layer
+     - span of pin centres (um)
+   * - west
+     - ``in_valid``, ``in_data[161:0]``, ``in_ready``
+     - 164
+     - M4
+     - y 28.044 to 88.140
+   * - east
+     - ``deq_valid``, ``deq_data[36:0]``, ``crd_return[7:0]``
+     - 46
+     - M4
+     - y 1.260 to 134.412, most between 43.4 and 79.2
+   * - north
+     - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_write``, ``reg_addr[9:0]``, ``reg_wdata[31:0]``, ``reg_ack``,
+       ``reg_rdata[31:0]``
+     - 79
+     - M5
+     - x 69.132 to 82.092
+   * - south
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 19
+     - M5
+     - x 0.780 to 201.612
+
+.. list-table:: Clock, reset, control and scan pins (final database of R4)
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - port
+     - edge
+     - pin centre (um)
+   * - ``clk``
+     - south
+     - x 105.132
+   * - ``rst_n``
+     - south
+     - x 70.668
+   * - ``scan_en``
+     - south
+     - x 62.220
+   * - ``scan_in[2:0]``
+     - south
+     - x 0.780, 0.876, 0.972
+   * - ``scan_in[7:3]``
+     - south
+     - x 200.748, 200.844, 200.940, 201.516, 201.612
+   * - ``scan_out[7:0]``
+     - south
+     - x 110.412 to 114.924 (see Scan)
+   * - ``reg_clk``
+     - north
+     - x 74.796
+   * - ``reg_rst_n``
+     - north
+     - x 70.572
+   * - ``reg_req``, ``reg_ack``
+     - north
+     - x 71.532, 72.396
+
+Each pin is a rectangle on the die edge, 0.024 um wide (the layer's minimum width) and 0.084 um deep, centred on a
+track of its layer. The closest pins are 0.096 um apart, two tracks.
+
+The floorplan fixes the edge of each port and the span of the register port, which stands above the gap in the
+north macro row between the flowlet RAMs and the queue group. Positions along an edge are the pin placer's
+choice and follow no bit order (``deq_data[2]`` is at y 1.260 and ``deq_data[33]`` at y 134.220). A rebuild can move
+them, so the chip must take them from the LEF abstract of each hand-off.
+
+Reserved M7 tracks
+------------------
+
+The chip runs its packet-buffer read buses across the block on every third M7 track. The block keeps free the
+track at x = 0.016 um and every third one after it, that is x = 0.016 + 0.192 k um for k = 0 to 1,053, the last at
+202.192 um. Each of these 1,054 tracks carries a routing blockage 0.032 um wide (the M7 wire width), centred on
+the track and running the full die height from y = 0 to 135.540 um. No block wire, pin or via lies on them.
+``make check_targets`` found no block shape on a reserved track in the final database of R4, and the routing check
+of run SO3 passed.
+
+The block's own signals use the other 2,108 M7 tracks. The clock report (section Hold buffers and reserved tracks)
+gives 1,506 of them with signal wire and 32,317 um of M7 signal wire in R4.
+
+- The buses must be minimum-width M7 wires that cross the block straight from north to south. M6 below is
+  taken by the block's signals and M8 above by its power mesh.
+- Each track that the block uses lies next to a reserved one, so each bus wire runs at minimum spacing
+  (0.032 um) beside block wires. About 1,100 um of the block's M7 wire is clock wire (our count on the final
+  database of R4).
+- The block was extracted and timed with the reserved tracks empty. Coupling to the chip's buses is in none of
+  the block's figures, and the chip's extraction and timing must add it. The block's margins are small, setup
+  +38.1 ps and hold +4.2 ps in run SO3 (estimates).
+
+Power
+-----
+
+The block's supply pins are its M9 straps, 26 a net. Via stacks join the M1 and M2 cell rails to them, an M8 mesh
+runs across them, and an M5 grid over each macro (0.12 um straps every 1.92 um a net) rises to M8. The vertical
+straps are centred between two reserved M7 tracks, so their via stacks pass M7 beside them.
+
+.. list-table:: Power straps (final database of R4)
+   :header-rows: 1
+   :widths: 8 8 10 36 10 28
+
+   * - layer
+     - net
+     - straps
+     - centres (um)
+     - width (um)
+     - extent (um)
+   * - M9
+     - VDD
+     - 26
+     - x = 4.144 + 7.68 k, to 196.144
+     - 0.064
+     - y 1.071 to 134.469
+   * - M9
+     - VSS
+     - 26
+     - x = 7.984 + 7.68 k, to 199.984
+     - 0.064
+     - y 1.040 to 134.500
+   * - M8
+     - VDD
+     - 61
+     - y = 3.915 + 2.16 k, to 133.515
+     - 0.14
+     - x 4.112 to 196.176
+   * - M8
+     - VSS
+     - 60
+     - y = 4.995 + 2.16 k, to 132.435
+     - 0.14
+     - x 7.952 to 200.016
+
+The block puts nothing above M9. The LEF abstract lists the M8 straps as supply pins too, but the IR analysis fed
+the block through the M9 straps alone, so the chip should connect there. It should connect each M9 strap along its
+length, with chip straps on the layer above (Pad) crossing them and V9 vias onto each, at the pitch that the chip's
+budget needs. Feeding the straps only at their ends will not do, because a strap 0.064 um wide and 133 um long is
+about 2,100 squares of M9, far more resistance than the budget allows. The straps stop 1.04 to 1.07 um short of the
+north and south die edges.
+
+.. list-table:: Static IR drop and power (estimates)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - value
+     - run
+   * - drop on the worse rail, M9 straps to cell and macro pins
+     - 1.43% (10.0 mV)
+     - SO3
+   * - drop on VDD, at next-pointer RAM 6
+     - 1.432% (10.0 mV)
+     - R4, grid, power and IR checks alone
+   * - drop on VSS, at next-pointer RAM 4
+     - 1.428% (10.0 mV)
+     - R4, grid, power and IR checks alone
+   * - power at TT, sustained-rate workload
+     - 156.9 mW, about 224 mA a rail
+     - SO3
+   * - of which in the macros, as the analysis takes them
+     - 144.0 mW
+     - R4, grid, power and IR checks alone
+
+The analysis runs at TT on a 0.7 V supply with the activity of the sustained-rate workload, and it holds each
+M9 strap at the supply over its whole length. The block's figure therefore starts at the straps, and any drop
+along them belongs to the chip.
+
+The specification allows 3% a rail, and because the block is one level the whole of it went to the block's grid
+(*Thirlmere-LAG specification*, section Power grid). In the chip the drops add. The block takes 10.0 mV of the
+21 mV that 3% of 0.7 V gives, so a chip that holds the total to the same 3% has 11.0 mV (1.57%) left for the chip
+grid up to the straps over this block.
+
+The block's figure is pessimistic. The sign-off analysis adds the specification's macro power (1.5 mW a bank,
+2 mW a register file, 44 mW in all) to the 1.345 pJ a clock edge that the macros' Liberty views already give, so
+it runs the macros at 144 mW.
+
+Clocks
+------
+
+.. list-table:: Clock ports (final database of R4)
+   :header-rows: 1
+   :widths: 12 24 32 32
+
+   * - port
+     - frequency
+     - first load
+     - load at the pin, SS and FF
+   * - ``clk``
+     - 900 MHz (1,111 ps), 100 MHz in ``shift``
+     - the register tree's delay chain (``BUFx12f_ASAP7_75t_L``) and the macro branch root
+       (``BUFx24_ASAP7_75t_L``), 60 to 70 um north of the pin
+     - 11.0 to 12.2 fF, 12.0 to 13.1 fF
+   * - ``reg_clk``
+     - 100 MHz, asynchronous to ``clk``, 100 MHz in ``shift``
+     - the root of a separate small tree (``BUFx12f_ASAP7_75t_L``) by the register port
+     - 5.0 to 5.5 fF, 5.5 to 6.0 fF
+
+The block's constraints drive all inputs, the clocks included, from a ``BUFx4_ASAP7_75t_R``. In a timing session on
+the final database of R4 with its extracted parasitics, that cell gives a rising slew at the ``clk`` pin of 55 to 59
+ps at SS and 26 to 28 ps at FF, and at ``reg_clk`` of 30 to 32 ps and 15 to 16 ps. The loads in the table come from
+the same session. The chip's clocks should reach the pins no slower.
+
+.. list-table:: Clock arrival from the port (clock report, final database of R4, estimates)
+   :header-rows: 1
+   :widths: 12 10 10 13 13 13 14 15
+
+   * - clock
+     - corner
+     - flops
+     - first flop (ps)
+     - last flop (ps)
+     - flop mean (ps)
+     - skew (ps)
+     - insertion (ps)
+   * - ``clk``
+     - SS
+     - 11,218
+     - 252.4
+     - 276.3
+     - 265.5
+     - 52.9
+     - 276.3
+   * - ``clk``
+     - FF
+     - 11,218
+     - 149.3
+     - 166.4
+     - 158.6
+     - 46.5
+     - 195.8
+   * - ``reg_clk``
+     - SS
+     - 84
+     - 62.3
+     - 63.2
+     - 62.8
+     - 0.9
+     - 63.2
+   * - ``reg_clk``
+     - FF
+     - 84
+     - 35.8
+     - 37.0
+     - 36.6
+     - 1.2
+     - 37.0
+
+Skew and insertion count each macro clock pin at its arrival plus the macro's assumed internal latency, so the FF
+insertion of ``clk`` is set by a descriptor bank. The limits are 80 ps of skew and 350 ps of insertion.
+
+The port budgets count from the mean clock arrival at the block's registers (*Thirlmere-LAG interface*, section
+Ports). The chip must therefore balance its flops that talk to the block against the flop mean, not against the
+``clk`` pin. In R4 that means the edge reaches the ``clk`` pin about 265.5 ps (SS) and 158.6 ps (FF) before it
+reaches the chip's flops (estimates). The block's figures fall by a factor of 0.60 from SS to FF. A chip tree that
+scales differently leaves the difference as skew at one corner, and that skew comes out of the chip's side of the
+port budgets.
+
+The clock report counts from the input of the driving cell that the constraints assume, so its arrivals include that
+cell's delay. That delay is 16 to 19 ps at SS in a timing session on the final database of R4 with its extracted
+parasitics. The Liberty views are written without it (see Hand-off views), and their latencies are lower by about
+that much. The chip should balance to the views at each corner.
+
+``reg_clk`` runs only the ``reg_clk`` side of the register port, 84 flops in the north of the block. Its 4 ns budgets
+leave ample room for balancing.
+
+In scan shift both clocks run at 100 MHz on the same pins and through the same trees, with ``scan_en`` high. The
+clock gates then pass the clock.
+
+Macro clock latencies
+---------------------
+
+The kit's macro views are abstract and typical-only. They give 218 ps clock to output and 50 ps setup and hold,
+and no internal clock latency, so we assumed one for each macro (``flow/thirlmere_lag/clock.tcl``). The constraints
+derate the macros by 10% each way in place of the 5% OCV on the cells.
+
+.. list-table:: Assumed internal clock latencies (estimates)
+   :header-rows: 1
+   :widths: 30 10 20 40
+
+   * - macro
+     - count
+     - clock pins
+     - assumed latency
+   * - ``fakeregfile_128x64`` (flowlet table)
+     - 8
+     - ``rclk``, ``wclk``
+     - 60 ps
+   * - ``fakeram7_256x34`` (descriptor banks)
+     - 8
+     - ``clk``
+     - 90 ps
+   * - ``fakeregfile_64x64`` (next pointers)
+     - 8
+     - ``rclk``, ``wclk``
+     - 60 ps
+
+The macros hang on a separate branch from ``clk``, with one tap for each of their 40 clock pins. Three buffers delay
+the register tree by about the macros' latency, so that each pin's arrival plus its latency lands near the flop mean
+at SS and at FF. The clock report (section Macro clock pins) lists the pins.
+
+When real macro views arrive, the following changes, and each change needs a new hand-off:
+
+- The latencies are replaced by the views' figures. The taps are sized again and the register tree's delay can
+  change, so the flop mean, the chip's balancing point, moves.
+- SS and FF macro views replace the 10% derate. Paths into and out of the macros are timed again against the
+  setup margin of +38.1 ps and the hold margin of +4.2 ps of run SO3. The port paths pass through no macro, since
+  each data port is registered at the edge, so the budgets stay.
+- The views' macro power replaces the assumed figures, and the power and IR checks are run again.
+- The footprints (8.36 x 33.6, 8.93 x 42.0 and 8.36 x 28.0 um) come from the abstract LEF views. A macro of
+  another size or pin layout changes the floorplan, and can change the outline and the pin map.
+- The GDS holds the macros as empty cells, since the kit has no layout for them, and the block's DRC and LVS
+  treated them as black boxes. The chip's merge and checks need the real layouts.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 12 58
+
+   * - port
+     - pin
+     - domain
+     - behaviour
+   * - ``rst_n``
+     - south, x 70.668
+     - ``clk``
+     - active low, asserted asynchronously, released through a two-flop ``reset_sync`` in ``clk``
+   * - ``reg_rst_n``
+     - north, x 70.572
+     - ``reg_clk``
+     - active low, asserted asynchronously, released through a two-flop ``reset_sync`` in ``reg_clk``
+
+Each reset must reach its synchronizer within one ``clk`` period (``set_max_delay`` of 1,111 ps in
+``constraints/func.sdc``). It has no hold or removal check, because the synchronizer takes care of the release. A
+domain stays in reset until the second edge of its clock after the reset rises, or the third when the release falls
+close to an edge. Both clocks must run while their resets are asserted, because all other flops take a synchronous
+reset. At power-up both resets are asserted together, as in the testbench. In scan shift the tester holds both high.
+
+``rst_n`` alone resets the core domain:
+
+- ``in_ready`` falls at once, without an edge, because it is gated by the synchronized reset. The sender must
+  treat that fall as asynchronous. ``deq_valid`` is 0 from the first ``clk`` edge after ``rst_n`` falls.
+- Descriptors held in the block are lost with their buffer handles, which the buffer manager must reclaim.
+  Registers and counters return to their reset values.
+- ``in_ready`` stays low after the release until ``STATUS.init_done`` is set, after the synchronizer's two or three
+  cycles and the 128-cycle table clear.
+- Each link's credit is 0. Each MAC must then return its whole allowance of 64 credits, which only add credit, and
+  must not start before the fourth rising ``clk`` edge after ``rst_n`` rises, because earlier pulses can be lost in the
+  synchronizer. The MACs' credit state must therefore be reset with the core domain.
+- The ``reg_clk`` side keeps its state. A register request raised during the reset waits and is served after the
+  release. A request that the core still sees high at the release is performed then, even if it was performed
+  before the reset, so a write can land again on the reset values.
+
+``reg_rst_n`` alone resets the ``reg_clk`` side of the register port. ``reg_ack`` and ``reg_rdata`` go to 0, and
+traffic, configuration and counters are not disturbed. An access the core has started finishes once. A request
+still high at the release is ignored until ``reg_req`` has been seen low, and one raised in the first ``reg_clk``
+cycle after the release is served.
+
+The *Thirlmere-LAG interface*, sections Resets and Where requests meet, gives the full rules, and the
+*Thirlmere-LAG specification*, section Credits and departures, gives the allowance.
+
+Register port
+-------------
+
+All ``reg_`` ports belong to ``reg_clk``. The master must be clocked by the clock that enters the ``reg_clk`` pin,
+launching ``reg_req``, ``reg_write``, ``reg_addr`` and ``reg_wdata`` and sampling ``reg_ack`` and ``reg_rdata`` within
+4 ns budgets each way.
+
+The handshake is a four-phase level handshake. The master raises ``reg_req`` with the other three inputs stable
+and holds all four until ``reg_ack`` is 1. ``reg_rdata`` is valid while ``reg_ack`` is 1 (0 for a write). The master
+then lowers ``reg_req`` and may raise it again once ``reg_ack`` is 0.
+
+The block performs the access in ``clk``. The request level crosses into ``clk`` and the done level back into
+``reg_clk`` through two-flop synchronizers, while address, data and read data cross as qualified data, bounded to
+one ``clk`` period. The chip has nothing to constrain inside. Because the access needs ``clk``, that clock must run
+for a request to be acknowledged. The number of ``reg_clk`` cycles from request to acknowledge depends on the phase
+of the two clocks and is not fixed, so the master must wait for the levels. The *Thirlmere-LAG interface*, sections
+Register port and Registers, specifies the rest.
+
+Port budgets
+------------
+
+The budgets are the specification's, set in ``constraints/func.sdc``. An input delay is the time after the edge by
+which the input arrives at the pin, and an output delay is the time that the outside needs before the next edge.
+Both count from the mean clock arrival at the block's registers, and all minimum delays are 0. They are targets, not
+estimates, and the block met all of them in run SO3.
+
+.. list-table:: Port budgets in ``func``
+   :header-rows: 1
+   :widths: 40 14 23 23
+
+   * - ports
+     - clock
+     - input delay (ps)
+     - output delay (ps)
+   * - ``in_valid``, ``in_data``
+     - ``clk``
+     - 450
+     -
+   * - ``in_ready``
+     - ``clk``
+     -
+     - 450
+   * - ``deq_valid``, ``deq_data``
+     - ``clk``
+     -
+     - 500
+   * - ``crd_return``
+     - ``clk``
+     - 580
+     -
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - ``reg_clk``
+     - 4,000
+     -
+   * - ``reg_ack``, ``reg_rdata``
+     - ``reg_clk``
+     -
+     - 4,000
+   * - ``scan_in[0]``, ``scan_out[0]``
+     - ``reg_clk``
+     - 4,000 (40%)
+     - 4,000 (40%)
+   * - ``scan_in[7:1]``, ``scan_out[7:1]``
+     - ``clk``
+     - 444.4 (40%)
+     - 444.4 (40%)
+   * - ``rst_n``, ``reg_rst_n``
+     - none
+     - 1,111 maximum delay to the synchronizer
+     -
+   * - ``scan_en``
+     - none
+     - held at 0
+     -
+
+The block takes the 35 ps setup and 10 ps hold uncertainty and its OCV derates on its side of each port path, so
+the chip's side has the whole budget, at SS with the chip's derates.
+
+- All inputs are assumed driven by a ``BUFx4_ASAP7_75t_R`` and all outputs loaded with 4 fF. The chip must drive no
+  weaker, and must buffer close to an output where its wire and load would pass 4 fF.
+- Data ports are driven by a flop or drive only a flop. ``in_ready`` is the exception, a flop gated by the
+  synchronized core reset, and so it also has a path from ``rst_n``.
+- The block's hold margin is +4.2 ps in run SO3 (estimate). We advise flat hold timing at the chip with the block's
+  netlist and SPEF, rather than the Liberty views alone.
+
+Scan
+----
+
+Both domains have full scan in eight chains, stitched after placement (``flow/lib/scan.tcl`` swaps in the scan flops,
+``flow/lib/stitch.tcl`` stitches them). Chain 0 holds the ``reg_clk`` flops, and chains 1 to 7 split the core flops
+into columns from west to east. Only the four flops of the two reset synchronizers are on no chain. No chain
+crosses between the clocks, so the chains need no lockup latches, and no chain ends on the first stage of a
+synchronizer.
+
+.. list-table:: Chains (``build/thirlmere_lag/scan/chains.txt`` and the final database of R4)
+   :header-rows: 1
+   :widths: 10 14 22 22 14
+
+   * - chain
+     - clock
+     - ``scan_in`` at x (um)
+     - ``scan_out`` at x (um)
+     - flops
+   * - 0
+     - ``reg_clk``
+     - 0.780
+     - 111.756
+     - 82
+   * - 1
+     - ``clk``
+     - 0.876
+     - 114.924
+     - 1,602
+   * - 2
+     - ``clk``
+     - 0.972
+     - 113.004
+     - 1,602
+   * - 3
+     - ``clk``
+     - 200.748
+     - 114.252
+     - 1,602
+   * - 4
+     - ``clk``
+     - 200.844
+     - 112.428
+     - 1,603
+   * - 5
+     - ``clk``
+     - 200.940
+     - 113.580
+     - 1,602
+   * - 6
+     - ``clk``
+     - 201.516
+     - 111.084
+     - 1,602
+   * - 7
+     - ``clk``
+     - 201.612
+     - 110.412
+     - 1,603
+
+In ``shift`` (``constraints/shift.sdc``) ``scan_en`` is high, both resets are held high, and both clocks run at
+100 MHz with the same 10 ns waveform. The scan ports then have 40% of the period, 4 ns, each way. In ``func`` the scan
+ports stay timed at 40% of their chain's clock.
+
+- Each flop's QN feeds the next scan input, so the data inverts at every stage. The chain list gives each chain's
+  flops in order from ``scan_in`` to ``scan_out``, under a line ``chain N scan_in[N] scan_out[N] CLOCK COUNT``.
+- The chain order follows placement, so the chain list must come from the same build as the netlist.
+- Each ``scan_in`` enters through a ``BUFx4_ASAP7_75t_R`` at its pin, and each ``scan_out`` is driven by a buffer
+  kept through repair.
+- ``scan_en`` is also the test enable of all clock gates. Both modes hold it constant, so its switching is not
+  timed, and the test controller must change it with the clocks stopped or allow its buffer tree time to settle.
+- The scan-shift simulation through all eight chains passed on the routed netlist of R4 (run SO3). No capture
+  mode is constrained apart from ``func``, no test patterns or fault coverage have been produced, and the macros
+  are not tested.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views into ``build/thirlmere_lag/handoff/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - view
+     - contents
+   * - GDS
+     - the routed block merged with the kit's cells, the 24 macros as empty cells
+   * - LEF abstract
+     - outline, signal pins, supply pins on the M9 and M8 straps, and obstructions, with an open channel on each
+       reserved M7 track wide enough for a minimum-width wire and its spacing
+   * - Liberty at SS and FF
+     - timing models of the ports with the block's clock latency inside the arcs (estimates)
+   * - netlists
+     - one with the physical-only cells (taps, fill and decap) and the supply connections for LVS, one without
+       them for simulation, equivalence and timing
+   * - SPEF at each corner
+     - the block's extracted parasitics, for flat timing
+   * - SDC for ``func`` and ``shift``
+     - the block's constraints for each mode as read on the final database, written out in full
+
+The Liberty views are written without a driving cell on the clock port, so the clock latency inside their arcs
+starts at the pin. Each corner's view is written in a session with only that corner loaded, so that the FF view
+carries FF clock-to-output figures. Three more points matter when the chip reads them:
+
+- The arcs already carry the block's 5% OCV derates and the 10% on the macros. A chip that derates the models
+  again counts them twice.
+- The models leave out the exceptions that have ``-through`` or ``-to``, which here are the bounds on the register
+  port's crossings inside the block. Those paths are then modelled tighter than the block timed them.
+- The arcs count from the ``clk`` pin and include the block's insertion delay. They must be timed with propagated
+  clocks at the chip, since with ideal clocks the timer takes the insertion back out and setup and hold look
+  about 256 ps better at SS than they are.
+
+Not checked
+-----------
+
+- Coupling between the chip's read buses and the block's M7 wires, clock wires included.
+- Real macro views, their latencies, power and layout.
+- The hand-off views have not been read back into a chip-level session, so the open channels on the reserved M7
+  tracks have not been tried with a chip router.
+- The drop of the chip's grid up to the M9 straps, and a chip-level IR analysis with the block's current in it.
+- Hold at the ports in flat timing at the chip.
+- Test patterns and fault coverage.
