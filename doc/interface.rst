@@ -278,10 +278,11 @@ address.
 
 #. The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and holds all four until it
    sees ``reg_ack`` at 1.
-#. The block performs the access in ``clk`` once per request level and then raises ``reg_ack``. ``reg_rdata`` holds the
+#. The block performs the access in ``clk`` once per request and then raises ``reg_ack``. ``reg_rdata`` holds the
    read data (0 for a write) and is stable while ``reg_ack`` is 1.
 #. The master lowers ``reg_req``. It may change the other inputs from then on.
-#. The block lowers ``reg_ack`` after it has seen ``reg_req`` low and the core side has returned to idle.
+#. The block lowers ``reg_ack`` one cycle after it samples ``reg_req`` at 0, that is at the second rising edge of
+   ``reg_clk`` after ``reg_req`` falls.
 #. The master may raise ``reg_req`` again once it sees ``reg_ack`` at 0.
 
 ``reg_rdata`` keeps its value after ``reg_ack`` falls, until the next acknowledge. It is 0 after ``reg_rst_n``.
@@ -289,8 +290,41 @@ The core-side read-data register takes no reset and is unknown until the first a
 before ``reg_rdata`` takes its value, so the unknown value never reaches the port.
 
 ``reg_ack`` is 0 whenever no request is open. The number of ``reg_clk`` cycles from request to acknowledge depends on
-the phase of the two clocks and is not fixed, so the master must wait for the levels. A master that lowers
-``reg_req`` before ``reg_ack`` rises, or changes address or data while it is high, gets an undefined result.
+the phase of the two clocks and is not fixed, so the master must wait for the levels.
+
+The port samples ``reg_req`` at every rising edge of ``reg_clk``, and a request is taken at the first edge that
+samples it at 1 while the port is ready. After each acknowledge the port is ready at the latest from the first edge
+after the one at which ``reg_ack`` falls, so a master that raises ``reg_req`` once it sees ``reg_ack`` at 0 always
+finds it ready. A request raised after ``reg_rst_n`` rises is taken from the fourth rising edge after the release
+(the fifth when the release falls close to an edge), and in those first cycles it must be held as in the normal
+handshake.
+
+Once taken, a request is performed once and acknowledged, whatever ``reg_req`` does afterwards. Resets during an
+access are covered under Where requests meet. The master may lower ``reg_req`` before ``reg_ack`` rises. The write
+then still takes effect, or the read still happens, and ``reg_ack`` is 1 for exactly one ``reg_clk`` cycle with
+``reg_rdata`` loaded as in the normal handshake. The access uses ``reg_write``, ``reg_addr`` and ``reg_wdata``,
+which the core can take at any ``reg_clk`` edge up to the acknowledge (later than usual while ``rst_n`` holds the
+core in reset). The master must therefore hold these three until it sees ``reg_ack`` at 1, even when it has lowered
+``reg_req``, and keep ``reg_req`` at 0 until that acknowledge has come.
+
+.. list-table:: Register requests
+   :header-rows: 1
+   :widths: 40 60
+
+   * - request
+     - outcome
+   * - held until ``reg_ack`` rises
+     - One access. ``reg_ack`` stays 1 while ``reg_req`` is 1 and falls one cycle after ``reg_req`` is sampled at 0.
+   * - at 1 for one or more edges while the port is ready, lowered before ``reg_ack`` rises
+     - One access. ``reg_ack`` is 1 for one ``reg_clk`` cycle with ``reg_rdata`` loaded. The next request may be
+       raised in the first cycle ``reg_ack`` is seen at 0 again.
+   * - at 1 only at edges where the port is not ready
+     - Not taken. No access and no acknowledge.
+   * - raised again before the acknowledge of a request lowered early (not allowed)
+     - No second access. ``reg_ack`` and ``reg_rdata`` are those of the first request, and ``reg_ack`` stays 1 while
+       ``reg_req`` is 1.
+   * - fields changed before ``reg_ack`` rises (not allowed)
+     - The access can use any mix of old and new field values.
 
 Registers
 ---------

@@ -334,11 +334,15 @@ Enqueue:
   after the edge, that is when it cannot take six more, and ``in_ready`` falls in the next cycle. A margin of six is
   exactly enough for the descriptors still on their way, and margins of 5 and 4 overflowed the buffer in the queue
   manager's unit runs.
-- The enqueue may use only a bank that holds a prefetched free slot and that the refresh read of that cycle does not
-  use. The refresh banks are registered a cycle ahead (D3), so the choice starts from flops. Among those banks, the
-  ones with released slots waiting come first, and within that set the choice rotates round robin from the bank the
-  previous enqueue used. A fixed lowest-bank priority piled heads, refresh reads and releases onto one bank and
-  cost up to 1.8% of enqueues in the unit runs.
+- The enqueue chooses its bank by one rule. A bank is eligible when it holds a prefetched free slot and the refresh
+  read of that cycle does not use it, so an enqueue never writes the bank being read. The refresh banks are
+  registered a cycle ahead (D3), so the choice starts from flops. When any eligible bank has released slots waiting
+  in its release buffer, only those banks are candidates, so that slots recycle without a trip through the RAM list.
+  Otherwise every eligible bank is a candidate. The enqueue takes the first candidate after the bank that the
+  previous enqueue used, counting upward and wrapping from 7 to 0, and that bank itself only when it is the sole
+  candidate. After ``rst_n`` the previous bank counts as 7, so the first enqueue takes the lowest candidate. An
+  enqueue waits while no bank is eligible. A fixed lowest-bank priority piled heads, refresh reads and releases
+  onto one bank and cost up to 1.8% of enqueues in the unit runs.
 - The old tail's next pointer is written with the new slot one cycle later, and the tail moves to it.
 - An enqueue to an empty queue loads head, tail and head descriptor directly and writes no next pointer.
 - The input buffer fills only while no bank can take a write for several cycles, which needs a nearly full store.

@@ -128,3 +128,13 @@ Every figure rests on the abstract, typical-only SRAM views, so every timing fig
      - n/a
      - 8,598
      - ``m1_margins.rst``
+   * - B2
+     - uncommitted
+     - RTL checks: bench, coverage, mutants (13 caught, 9 and 97 open)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``b2_survivors.rst``

@@ -137,6 +137,7 @@ module thirlmere_lag_tb;
   logic [7:0] reach_now [8];
   logic [7:0] reach_before [8];
   logic [7:0] link_down_shadow;
+  logic [7:0] link_up_pending;          // LINK_DOWN bits being cleared by a write not yet acknowledged
   logic [7:0] module_mask_shadow [8];
   bit config_transition;
   longint transition_end;
@@ -445,7 +446,7 @@ module thirlmere_lag_tb;
         fail($sformatf("handle %0d (module %0d) sent on link %0d, which did not reach the module (allowed %b)", handle,
                        module_id, link, record.allowed));
       end
-      if (link_down_shadow[link] && cycle > link_down_since[link] + 16) begin
+      if (link_down_shadow[link] && !link_up_pending[link] && cycle > link_down_since[link] + 16) begin
         fail($sformatf("handle %0d sent on link %0d, which is down", handle, link));
       end
       if (record.exact) begin
@@ -642,7 +643,12 @@ module thirlmere_lag_tb;
           epoch_of_module[m]++;
         end
       end
+      // a link coming up may send from any cycle before the acknowledge
+      if (addr == ADDR_LINK_DOWN) begin
+        link_up_pending = link_down_shadow & ~masked[7:0];
+      end
       reg_access(1, addr, value, unused);
+      link_up_pending = 8'h00;
       if ($test$plusargs("trace_registers")) begin
         $display("cycle %0d: write 0x%03h = %h acknowledged", cycle, addr, value);
       end
@@ -712,6 +718,7 @@ module thirlmere_lag_tb;
         epoch_of_module[m] += 2;
       end
       link_down_shadow = 0;
+      link_up_pending = 8'h00;
       for (int m = 0; m < 8; m++) begin
         reach_now[m] = reach_mask(m);
         reach_before[m] = reach_now[m];

@@ -1150,6 +1150,66 @@
       check_counters_quiet();
     endtask
 
+    // REQUEST LOWERED BEFORE ITS ACKNOWLEDGE
+    // Raised 1 ns after a reg_clk edge and lowered after high_edges rising edges. The fields stay until the
+    // acknowledge, which must last exactly one reg_clk cycle.
+    static task early_request(input bit write, input int addr, input logic [31:0] wdata, input int high_edges,
+                              output logic [31:0] rdata);
+      int waited;
+      rdata = 32'h0;
+      reg_idle = 0;
+      reg_req = 1;
+      reg_write = write;
+      reg_addr = addr[9:0];
+      reg_wdata = wdata;
+      repeat (high_edges) begin
+        @(posedge reg_clk);
+        #1.0;
+        if (reg_ack !== 1'b0) begin
+          fail($sformatf("scenario: reg_ack rose within %0d edges of the request to 0x%03h", high_edges, addr));
+        end
+      end
+      reg_req = 0;
+      waited = 0;
+      do begin
+        @(posedge reg_clk);
+        #1.0;
+        waited++;
+        if (waited > 400) begin
+          fail($sformatf("register %s of 0x%03h lowered after %0d edges: no reg_ack pulse in %0d reg_clk cycles",
+                         write ? "write" : "read", addr, high_edges, waited));
+          reg_idle = 1;
+          return;
+        end
+      end while (reg_ack !== 1'b1);
+      rdata = reg_rdata;
+      if (write && rdata !== 32'h0) begin
+        fail($sformatf("reg_rdata %h during the acknowledge of a write to 0x%03h lowered early", rdata, addr));
+      end
+      reg_write = 0;
+      reg_addr = 0;
+      reg_wdata = 0;
+      @(posedge reg_clk);
+      #1.0;
+      if (reg_ack !== 1'b0) begin
+        fail($sformatf("reg_ack of a request to 0x%03h lowered early lasted more than one reg_clk cycle", addr));
+      end
+      if (reg_rdata !== rdata) begin
+        fail($sformatf("reg_rdata changed from %h to %h after the acknowledge pulse", rdata, reg_rdata));
+      end
+      reg_idle = 1;
+    endtask
+
+    // Count the reg_clk cycles with reg_ack at 1 over a number of samples
+    static task count_ack(input int samples, output int high);
+      high = 0;
+      repeat (samples) begin
+        @(posedge reg_clk);
+        #1.0;
+        if (reg_ack === 1'b1) high++;
+      end
+    endtask
+
     // REGISTERS
     static task run_registers();
       logic [31:0] value;
@@ -1207,6 +1267,123 @@
         if (addr == ADDR_STATUS) continue;
         if (addr >= ADDR_CREDIT && addr < ADDR_CREDIT + 8) continue;
         check_reg(addr, registers.reset_value(addr), "value restored");
+      end
+
+      // requests lowered before the acknowledge
+      begin
+        logic [31:0] result;
+        int high;
+        int waited;
+        @(posedge reg_clk);
+        #1.0;
+        early_request(1, ADDR_GAP_THRESHOLD, 32'h0000_2D4B, 1, result);
+        check_reg(ADDR_GAP_THRESHOLD, 32'h2D4B, "after a write lowered one edge after it rose");
+        for (int edges = 1; edges <= 3; edges++) begin
+          @(posedge reg_clk);
+          #1.0;
+          early_request(0, ADDR_GAP_THRESHOLD, 0, edges, result);
+          if (result !== 32'h2D4B) begin
+            fail($sformatf("read lowered after %0d edges returned %h, expected 00002d4b", edges, result));
+          end
+        end
+
+        // next requests raised in the first cycle reg_ack is seen low again, one edge each
+        early_request(1, ADDR_GAP_THRESHOLD, 32'h0000_1E3C, 1, result);
+        early_request(0, ADDR_GAP_THRESHOLD, 0, 1, result);
+        if (result !== 32'h1E3C) begin
+          fail($sformatf("read right after an early acknowledge returned %h, expected 00001e3c", result));
+        end
+        early_request(0, ADDR_ID, 0, 1, result);
+        if (result !== ID_VALUE) begin
+          fail($sformatf("ID read lowered early returned %h", result));
+        end
+
+        // a request held past its acknowledge keeps reg_ack high, which falls one cycle after reg_req is seen low
+        reg_idle = 0;
+        reg_req = 1;
+        reg_write = 0;
+        reg_addr = ADDR_GAP_THRESHOLD;
+        waited = 0;
+        while (reg_ack !== 1'b1 && waited < 400) begin
+          @(posedge reg_clk);
+          #1.0;
+          waited++;
+        end
+        count_ack(4, high);
+        reg_req = 0;
+        if (high != 4 || reg_rdata !== 32'h1E3C) begin
+          fail($sformatf("held request: reg_ack high %0d of 4 cycles, reg_rdata %h", high, reg_rdata));
+        end
+        count_ack(1, high);
+        if (high != 1) fail("reg_ack fell in the cycle reg_req fell");
+        count_ack(1, high);
+        if (high != 0) fail("reg_ack still high one cycle after reg_req was sampled low");
+        reg_idle = 1;
+
+        // reg_req raised again before the acknowledge of a request lowered early: one access, one acknowledge
+        @(posedge reg_clk);
+        #1.0;
+        reg_idle = 0;
+        reg_req = 1;
+        reg_write = 0;
+        reg_addr = ADDR_GAP_THRESHOLD;
+        @(posedge reg_clk);
+        #1.0;
+        reg_req = 0;
+        @(posedge reg_clk);
+        #1.0;
+        reg_req = 1;
+        waited = 0;
+        while (reg_ack !== 1'b1 && waited < 400) begin
+          @(posedge reg_clk);
+          #1.0;
+          waited++;
+        end
+        if (reg_rdata !== 32'h1E3C) begin
+          fail($sformatf("request raised again before its acknowledge: reg_rdata %h, expected 00001e3c", reg_rdata));
+        end
+        count_ack(2, high);
+        reg_req = 0;
+        if (high != 2) fail("request raised again: reg_ack fell while reg_req was high");
+        count_ack(60, high);
+        if (high != 1) begin
+          fail($sformatf("request raised again: reg_ack high %0d cycles after reg_req fell, expected 1", high));
+        end
+        reg_idle = 1;
+
+        // one-edge writes after reg_rst_n: not taken at the third edge after the release, taken at the fourth
+        for (int edge_number = 3; edge_number <= 4; edge_number++) begin
+          @(posedge reg_clk);
+          #1.0;
+          reg_rst_n = 0;
+          repeat (3) @(posedge reg_clk);
+          #1.0;
+          reg_rst_n = 1;
+          repeat (edge_number - 1) @(posedge reg_clk);
+          #1.0;
+          reg_idle = 0;
+          reg_req = 1;
+          reg_write = 1;
+          reg_addr = ADDR_GAP_THRESHOLD;
+          reg_wdata = 32'h0600 + edge_number;
+          @(posedge reg_clk);
+          #1.0;
+          reg_req = 0;
+          count_ack(60, high);
+          reg_write = 0;
+          reg_addr = 0;
+          reg_wdata = 0;
+          reg_idle = 1;
+          if (edge_number == 3 && high != 0) begin
+            fail($sformatf("request high only at the third edge after reg_rst_n: reg_ack high %0d cycles", high));
+          end
+          if (edge_number == 4 && high != 1) begin
+            fail($sformatf("request high only at the fourth edge after reg_rst_n: reg_ack high %0d cycles", high));
+          end
+          check_reg(ADDR_GAP_THRESHOLD, (edge_number == 3) ? 32'h1E3C : 32'h0604,
+                    $sformatf("after a one-edge write at edge %0d after reg_rst_n", edge_number));
+        end
+        write_reg(ADDR_GAP_THRESHOLD, registers.reset_value(ADDR_GAP_THRESHOLD));
       end
 
       // counters against the bench's own counts, with every kind of event
