@@ -3,8 +3,8 @@ Thirlmere-LAG interface
 
 Thirlmere-LAG takes descriptors from the packet pipeline on its west edge and gives descriptors to the buffer read
 unit on its east edge, where the eight stack MACs also return their credits. Software reaches the configuration
-and the counters through a request and acknowledge register port on the north edge, clocked by ``reg_clk``. Clock,
-resets and scan enter on the south edge. The rules behind the port behaviour are in the specification.
+and the counters through a request and acknowledge register port on the north edge, which also takes ``reg_clk``
+and ``reg_rst_n``. ``clk``, ``rst_n`` and the scan ports enter on the south edge. The rules behind the port behaviour are in the specification.
 
 Ports
 -----
@@ -471,6 +471,8 @@ Resets
 - traffic, configuration and counters are not disturbed;
 - an access the core has started finishes, so a write in progress either has taken effect or will, once;
 - a request raised after ``reg_rst_n`` rises is served once the core side is idle.
+- a request still high when ``reg_rst_n`` rises is served again in the same way, whether or not it was served
+  before the reset.
 
 Both clocks must run while their resets are asserted, because all flops other than the reset synchronizers take a
 synchronous reset.
@@ -512,8 +514,10 @@ Where requests meet
        still sees high when it leaves reset is performed then, even if it had been performed before the reset, so a
        write can land once more on the reset values.
    * - register access during ``reg_rst_n``
-     - The request is not acknowledged during the reset. A request still high when the reset ends is ignored until
-       ``reg_req`` has been seen low, so an access is never repeated. A request raised in the first ``reg_clk`` cycle
+     - The request is not acknowledged during the reset. A request still high when the reset ends is taken as a new
+       one once the core side is idle, and performed and acknowledged even if it had been performed before the
+       reset. A write then lands twice, which leaves every register as if it had been written once, at the later
+       time (a counter loses the events counted between the two). A request raised in the first ``reg_clk`` cycle
        after the reset or later is served normally.
    * - access in the first cycle after a reset
      - After ``rst_n``: ``in_ready`` is still 0, a credit pulse in the first three edges can be lost, a register

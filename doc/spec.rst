@@ -118,8 +118,9 @@ synchronous reset.
   sees the request level low;
 - configuration, counters and traffic are not disturbed;
 - a request raised after the release waits until the core's done level has fallen and is then served normally;
-- a request that is still high when the release comes is ignored until ``reg_req`` has been seen low, so an access
-  is never repeated (the master is expected to be reset with the port and to drop its request).
+- a request that is still high when the release comes is served again, because the ``reg_clk`` side keeps no
+  record across its reset of whether it was served. A write then lands twice, with the result of a single write at
+  the later time (the master is expected to be reset with the port and to drop its request).
 
 Pipeline
 --------
@@ -630,7 +631,8 @@ Floorplan
 ---------
 
 Data flows from west to east. The descriptor input enters on the west edge, the dequeue output and the credits are
-on the east edge, the register port is on the north edge, and clock, resets and scan are on the south edge.
+on the east edge, the register port with ``reg_clk`` and ``reg_rst_n`` is on the north edge, and ``clk``, ``rst_n``
+and scan are on the south edge.
 
 .. list-table:: Regions
    :header-rows: 1
