@@ -15,7 +15,8 @@ FLOW_COMMON = flow/lib/kit.tcl flow/lib/common.tcl flow/$(DESIGN)/setup.tcl tool
 .PHONY: all synth floorplan grid scan place stitch cts grt route repair final gds picture route_picture \
   check_floorplan check_floorplan_bad equiv equiv_bad check_place check_place_bad early test ci readme_picture \
   scan_sim scan_sim_bad four_state four_state_netlist four_state_bad check_targets check_targets_bad \
-  check_clock_tree clock_report handoff check_lef check_lef_bad margin_report signoff clean FORCE
+  check_clock_tree clock_report handoff check_lef check_lef_bad margin_report bench_checks bench_checks_bad \
+  proof_release_buffer proof_release_buffer_bad signoff clean FORCE
 all: place picture check_floorplan
 
 # INPUT HASHES
@@ -351,6 +352,63 @@ margin_report: $(BUILD_DIR)/final/final.odb
 	done
 	cat $(MARGIN_DIR)/func_classes.txt $(MARGIN_DIR)/shift_classes.txt $(MARGIN_DIR)/hold_buffer_classes.txt
 
+# BOUND CHECKS
+# Every bench run with tb/queue_manager_checks.sv bound into the design, in the simulator. The
+# sign-off bench may not reach inside the design, so these assertions run here instead.
+BENCH_CHECKS_DIR = $(BUILD_DIR)/bench_checks
+BENCH_CHECK_FILE = tb/queue_manager_checks.sv
+BENCH_JOBS = 4
+
+$(BENCH_CHECKS_DIR)/cells.v: scripts/cell_models.tcl
+	tclsh scripts/cell_models.tcl $(SIM_CELL_DIR) $@
+
+bench_checks: $(BENCH_CHECKS_DIR)/cells.v
+	SIM_COMMAND='$(SIM_BENCH_COMMAND)' BENCH_JOBS=$(BENCH_JOBS) tclsh scripts/check_bench.tcl design.json rtl \
+	  $(BENCH_CHECK_FILE) $(BENCH_CHECKS_DIR)/runs $(BENCH_CHECKS_DIR)/cells.v $(MACRO_MODELS)
+
+# Each check must fire with its own message on a copy of the RTL with its patch applied
+BENCH_BAD_CASES = "bank_choice_mutant|bank choice:" "release_count_reset|release buffer of bank"
+BENCH_BAD_RUNS = +test=flowlet
+bench_checks_bad: $(BENCH_CHECKS_DIR)/cells.v
+	for case in $(BENCH_BAD_CASES); do \
+	  name=$${case%|*}; message=$${case#*|}; copy=$(BENCH_CHECKS_DIR)/$$name; \
+	  rm -rf $$copy; mkdir -p $$copy; cp -r rtl $$copy/; \
+	  patch -s -p1 -d $$copy < tests/cases/$$name.patch || exit 1; \
+	  if SIM_COMMAND='$(SIM_BENCH_COMMAND)' BENCH_RUNS='$(BENCH_BAD_RUNS)' tclsh scripts/check_bench.tcl design.json \
+	    $$copy/rtl $(BENCH_CHECK_FILE) $$copy/runs $(BENCH_CHECKS_DIR)/cells.v $(MACRO_MODELS) > $$copy/check.log; \
+	    then echo "bench checks passed $$name"; exit 1; fi; \
+	  grep "^run \|^  " $$copy/check.log; \
+	  grep -q "^run .*: FAIL, .*$$message" $$copy/check.log || { echo "missed: $$message on $$name"; exit 1; }; \
+	  for other in $(BENCH_BAD_CASES); do \
+	    if [ "$${other#*|}" != "$$message" ] && grep -q "$${other#*|}" $$copy/check.log; \
+	      then echo "$$name also fired: $${other#*|}"; exit 1; fi; \
+	  done; \
+	done
+
+# The release-buffer property of free_list, proved by k-induction with every input free. The
+# team's tools have no property prover, so SymbiYosys runs it.
+SBY ?= sby
+PROOF_DIR = $(BUILD_DIR)/proof_release_buffer
+proof_release_buffer:
+	mkdir -p $(PROOF_DIR)
+	$(SBY) -f -d $(PROOF_DIR)/good tests/formal/release_buffer.sby > $(PROOF_DIR)/good.log 2>&1 \
+	  || { tail -5 $(PROOF_DIR)/good.log; exit 1; }
+	grep -q "^PASS" $(PROOF_DIR)/good/status || { cat $(PROOF_DIR)/good/status; exit 1; }
+	test $$($(SBY) --status $(PROOF_DIR)/good | grep -c "written_on_leave *PASS$$") -eq 8
+	grep "DONE" $(PROOF_DIR)/good.log
+
+# The proof must fail on a copy of the RTL and the proof files with the count-reset patch applied
+proof_release_buffer_bad:
+	rm -rf $(PROOF_DIR)/bad
+	mkdir -p $(PROOF_DIR)/bad/tests
+	cp -r rtl $(PROOF_DIR)/bad/
+	cp -r tests/formal $(PROOF_DIR)/bad/tests/
+	patch -s -p1 -d $(PROOF_DIR)/bad < tests/cases/release_count_reset.patch
+	cd $(PROOF_DIR)/bad && if $(SBY) -f -d proof tests/formal/release_buffer.sby > proof.log 2>&1; \
+	  then echo "the proof passed with the count-reset patch"; exit 1; fi
+	grep -q "^FAIL" $(PROOF_DIR)/bad/proof/status || { cat $(PROOF_DIR)/bad/proof/status; exit 1; }
+	grep "failed assertion .*g_bank\[3\]\.written_on_leave" $(PROOF_DIR)/bad/proof.log
+
 # TESTS
 # The testbench on the RTL with coverage and mutants, under the sign-off command
 test:
@@ -358,7 +416,8 @@ test:
 
 # Everything CI runs
 ci: test stitch check_floorplan check_floorplan_bad check_place check_place_bad equiv equiv_bad early \
-  scan_sim scan_sim_bad four_state four_state_netlist four_state_bad check_lef_bad
+  scan_sim scan_sim_bad four_state four_state_netlist four_state_bad check_lef_bad bench_checks bench_checks_bad \
+  proof_release_buffer proof_release_buffer_bad
 
 # SIGN-OFF
 # The whole block from its sources to GDS, the sign-off command and the project's own checks of

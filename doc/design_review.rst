@@ -147,8 +147,8 @@ run.
      - minor
      - A four-phase level handshake.
      - ``+test=resets``, ``+test=registers``
-     - passes (testbench runs ``resets`` and ``registers``). Open: a request still high through ``reg_rst_n`` is
-       served again after the release, against the specification, which the runs do not cover (run B2).
+     - passes (testbench runs ``resets`` and ``registers``). The specification now states that a request held
+       through ``reg_rst_n`` is served again after the release, and run ``resets`` checks it (run B3).
    * - S1
      - The MAC's 64 start-up returns would pop the credit-order FIFO and advance departures up to 64 ahead of the
        real ones, so a flowlet could move while its last frame waits in the MAC.

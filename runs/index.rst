@@ -138,3 +138,13 @@ Every figure rests on the abstract, typical-only SRAM views, so every timing fig
      - n/a
      - n/a
      - ``b2_survivors.rst``
+   * - B3
+     - uncommitted
+     - RTL checks: bench, coverage, mutants (9 and 97 open); bound checks and release-buffer proof in targets
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``b3_bench_checks.rst``

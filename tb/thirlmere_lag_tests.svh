@@ -1702,6 +1702,86 @@
         repeat (60) @(posedge reg_clk);
         check_reg(ADDR_GAP_THRESHOLD, 32'h0BCD, "no replay after reg_rst_n");
       end
+
+      // reg_req held through reg_rst_n, pulsed after the acknowledge and while the write is in flight. The
+      // request is taken again after the release and must be acknowledged exactly once, leaving its value.
+      for (int variant = 0; variant < 2; variant++) begin
+        string when;
+        logic [31:0] held_value;
+        int waited;
+        int acks;
+        bit last_ack;
+        when = (variant == 0) ? "after its acknowledge" : "in flight";
+        held_value = 32'h0777 + variant;
+        @(posedge reg_clk);
+        #1.0;
+        reg_idle = 0;
+        reg_req = 1;
+        reg_write = 1;
+        reg_addr = ADDR_GAP_THRESHOLD;
+        reg_wdata = held_value;
+        if (variant == 0) begin
+          waited = 0;
+          do begin
+            @(posedge reg_clk);
+            #1.0;
+            waited++;
+          end while (reg_ack !== 1'b1 && waited < 400);
+          if (reg_ack !== 1'b1) begin
+            fail("scenario: no reg_ack before the reg_rst_n pulse of the held request");
+          end
+        end else begin
+          repeat (3) @(posedge reg_clk);
+          #1.0;
+          if (reg_ack !== 1'b0) begin
+            fail("scenario: reg_ack rose before the reg_rst_n pulse that should cut the held request");
+          end
+        end
+        #1.1;
+        reg_rst_n = 0;
+        repeat (3) @(posedge reg_clk);
+        #4.0;
+        reg_rst_n = 1;
+
+        // one acknowledge with reg_req still high, then none for 60 cycles after it falls
+        acks = 0;
+        last_ack = 0;
+        waited = 0;
+        do begin
+          @(posedge reg_clk);
+          #1.0;
+          waited++;
+          if (reg_ack === 1'b1 && !last_ack) begin
+            acks++;
+            if (reg_rdata !== 32'h0) begin
+              fail($sformatf("reg_rdata %h during the acknowledge of the write held through reg_rst_n", reg_rdata));
+            end
+          end
+          last_ack = (reg_ack === 1'b1);
+        end while (acks == 0 && waited < 400);
+        reg_req = 0;
+        reg_write = 0;
+        reg_addr = 0;
+        reg_wdata = 0;
+        repeat (60) begin
+          @(posedge reg_clk);
+          #1.0;
+          if (reg_ack === 1'b1 && !last_ack) begin
+            acks++;
+          end
+          last_ack = (reg_ack === 1'b1);
+        end
+        if (acks != 1) begin
+          fail($sformatf("write held through reg_rst_n %s: %0d acknowledges after the release, expected 1", when, acks));
+        end
+        if (reg_ack !== 1'b0) begin
+          fail($sformatf("reg_ack of the write held through reg_rst_n %s still high after reg_req fell", when));
+        end
+        reg_idle = 1;
+        check_reg(ADDR_GAP_THRESHOLD, held_value, $sformatf("written by the request held through reg_rst_n %s", when));
+        write_reg(ADDR_GAP_THRESHOLD, 32'h0BCD);
+        check_reg(ADDR_GAP_THRESHOLD, 32'h0BCD, "written after the held request");
+      end
       check_reg(ADDR_HIGH_MARK + 2, 77, "core register kept through reg_rst_n");
       if (sent_since_reset[0] == sends_before) begin
         fail("traffic stopped during reg_rst_n");
