@@ -241,6 +241,8 @@ package thirlmere_model_pkg;
     int sent_before [MAX_QUEUES];         // both as registered at the cycle start
     int deferred_before [MAX_QUEUES];
     int departure_step [MAX_QUEUES];      // D increment of this cycle
+    bit return_driven [LINKS];            // crd_return of this cycle
+    bit return_registered [LINKS];        // crd_return of the previous cycle, popped in the next
     int occupancy [LINKS];
     int credit [LINKS];
     int startup_left [LINKS];
@@ -272,6 +274,8 @@ package thirlmere_model_pkg;
         credit[l] = 0;
         startup_left[l] = ALLOWANCE;
         credit_order[l].delete();
+        return_driven[l] = 0;
+        return_registered[l] = 0;
         enq_count[l] = 0;
         deq_count[l] = 0;
         discard_count[l] = 0;
@@ -371,6 +375,16 @@ package thirlmere_model_pkg;
         departure_step[q] = 0;
         sent_before[q] = sent[q];
         deferred_before[q] = deferred[q];
+      end
+
+      // A return pops two cycles after its pulse, because the block registers the pulse at the port
+      // and pops in the next cycle. A pop therefore finds only sends of earlier cycles.
+      for (int l = 0; l < LINKS; l++) begin
+        if (return_registered[l]) begin
+          pop_return(l);
+        end
+        return_registered[l] = return_driven[l];
+        return_driven[l] = 0;
       end
     endfunction
 
@@ -483,6 +497,11 @@ package thirlmere_model_pkg;
 
     // One crd_return pulse
     function void credit_return(int link);
+      return_driven[link] = 1;
+    endfunction
+
+    // Pop of a registered return
+    function void pop_return(int link);
       int position;
       if (startup_left[link] > 0) begin
         startup_left[link]--;
