@@ -74,7 +74,8 @@
       "+test=registers",
       "+test=resets",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=random +seed=11"
     ]
   },
   "spec": "doc/spec.rst",

@@ -615,8 +615,11 @@ that a good state stays reachable, without fairness. Progress under a fair sched
 that a queued descriptor on an up link has a credit, a frame in its MAC or a return on the wire.
 
 Each broken variant has a testbench run that covers its case, listed in the design review. The directed cases
-written from the two drain counterexamples, with a frame held in a MAC while its queue drains, are not in the
-testbench yet. Drains that meet credit returns of their own queue are exercised only in run ``stall``.
+written from the two drain counterexamples are in run ``flowlet``: a frame held in a MAC while later descriptors of
+its queue drain, and a credit return swept across the drain picks of its own queue. Drains that meet credit returns
+of their own queue also occur in run ``stall`` and in the random runs. In run B4 a probe of the RTL's counters
+found the reference model's ``D`` equal to the RTL's in every cycle of every run, but the testbench itself does not
+compare them.
 
 Test
 ----

@@ -473,10 +473,13 @@ package thirlmere_model_pkg;
       return result;
     endfunction
 
+    // Picks are counted for the queue that the block picked, as seen on deq_data, and the occupancy for
+    // the model's own decision. The two differ only where the bench takes the model's decisions as
+    // inexact, so D still follows the block there.
+
     // A pick that sends on its link
     function void pick_send(int link, int module_id);
       sent[queue_of(link, module_id)]++;
-      occupancy[link]--;
       credit[link]--;
       deq_count[link]++;
       credit_order[link].push_back(module_id % queues_per_link);
@@ -486,13 +489,17 @@ package thirlmere_model_pkg;
     function void pick_drain(int link, int module_id);
       int queue;
       queue = queue_of(link, module_id);
-      occupancy[link]--;
       discard_count[link]++;
       if (sent_before[queue] == 0 && deferred_before[queue] == 0) begin
         departure_step[queue]++;
       end else begin
         deferred[queue]++;
       end
+    endfunction
+
+    // A descriptor that the model enqueued to the link has left deq_data
+    function void leave(int link);
+      occupancy[link]--;
     endfunction
 
     // One crd_return pulse

@@ -148,3 +148,13 @@ Every figure rests on the abstract, typical-only SRAM views, so every timing fig
      - n/a
      - n/a
      - ``b3_bench_checks.rst``
+   * - B4
+     - uncommitted
+     - RTL checks: bench, coverage, mutants (9 and 97 open); model's D equal to the RTL's in random runs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``b4_model_returns.rst``

@@ -121,6 +121,7 @@ module thirlmere_lag_tb;
 
   // BENCH COUNTS
   longint sends [8];
+  longint drains [8];
   longint sent_since_reset [8];
   int low_fill_cycles;
   longint nonzero_discards [8];
@@ -131,18 +132,31 @@ module thirlmere_lag_tb;
   int latency_worst;
   int latency_last;
   longint out_total;
+  longint idle_output_cycle;            // last cycle with deq_valid low
+  longint settled_by_model;             // words of length 0 taken as drain or discard by the model's decision
   bit measure_latency;
+
+  // Least cycles from acceptance to a word on deq_data as the bench sees it, one edge after the output
+  // register. A discard of the decision is loaded at e5 (C3 hands it to the discard FIFO) and a pick at
+  // e7 (the queue is loaded at e5 and seen by its scheduler in C5).
+  localparam int DISCARD_LATENCY = 6;
+  localparam int PICK_LATENCY = 8;
+
+  // Cycles after a LINK_DOWN acknowledge by which the picks and decisions surely follow the new value
+  localparam int LINK_DOWN_SLACK = 16;
 
   // CONFIGURATION SHADOW
   logic [7:0] reach_now [8];
   logic [7:0] reach_before [8];
   logic [7:0] link_down_shadow;
   logic [7:0] link_up_pending;          // LINK_DOWN bits being cleared by a write not yet acknowledged
+  logic [7:0] link_down_pending;        // LINK_DOWN bits being set by a write not yet acknowledged
   logic [7:0] module_mask_shadow [8];
   bit config_transition;
   longint transition_end;
   int epoch_of_module [8];
   longint link_down_since [8];
+  longint link_up_since [8];
 
   // MAC MODEL
   typedef struct {
@@ -206,6 +220,9 @@ module thirlmere_lag_tb;
       end
       finished = 1;
       $display("FIGURE cycles %0d", cycle);
+      if (settled_by_model != 0) begin
+        $display("note: %0d words of length 0 taken as drain or discard by the model's decision alone", settled_by_model);
+      end
       if (error_count == 0) begin
         $display("BENCH PASS");
       end else begin
@@ -323,6 +340,33 @@ module thirlmere_lag_tb;
       end
     endtask
 
+    // A word of length 0 for a descriptor of nonzero length is a drain when its link was down at the pick
+    // and the block had enqueued it there. A cap discard with the same link field, or an unreachable one on
+    // link 0, looks the same on deq_data. The model's decision is not exact in every run, so it settles only
+    // the cases that the link's history and the discard FIFO leave open.
+    static function bit drained(record_t record, int link);
+      if (!link_down_shadow[link] && !link_down_pending[link] && cycle > link_up_since[link] + LINK_DOWN_SLACK) begin
+        return 0;
+      end
+
+      // too early for a pick
+      if (cycle < record.accept_cycle + PICK_LATENCY) begin
+        return 0;
+      end
+
+      // decided while the link was down, so never enqueued there
+      if (link_down_shadow[link] && record.accept_cycle > link_down_since[link] + LINK_DOWN_SLACK) begin
+        return 0;
+      end
+
+      // the output was idle after the descriptor could have left as a discard, so the discard FIFO never held it
+      if (idle_output_cycle >= record.accept_cycle + DISCARD_LATENCY) begin
+        return 1;
+      end
+      settled_by_model++;
+      return record.expected.kind == KIND_ENQUEUE && record.expected.link == link;
+    endfunction
+
     // ACCEPTANCE
     static function void accept(pending_t item);
       record_t record;
@@ -434,7 +478,11 @@ module thirlmere_lag_tb;
             end
           endcase
         end
-        if (record.expected.kind == KIND_ENQUEUE && link == record.expected.link) begin
+        if (record.expected.kind == KIND_ENQUEUE) begin
+          model.leave(record.expected.link);
+        end
+        if (drained(record, link)) begin
+          drains[link]++;
           model.pick_drain(link, module_id);
         end
         return;
@@ -466,8 +514,9 @@ module thirlmere_lag_tb;
         fail($sformatf("queue (%0d,%0d): handle %0d left out of acceptance order", link, module_id, handle));
       end
       last_out_order[queue] = record.order;
+      model.pick_send(link, module_id);
       if (record.expected.kind == KIND_ENQUEUE) begin
-        model.pick_send(link, module_id);
+        model.leave(record.expected.link);
       end
 
       // latency
@@ -646,9 +695,11 @@ module thirlmere_lag_tb;
       // a link coming up may send from any cycle before the acknowledge
       if (addr == ADDR_LINK_DOWN) begin
         link_up_pending = link_down_shadow & ~masked[7:0];
+        link_down_pending = masked[7:0] & ~link_down_shadow;
       end
       reg_access(1, addr, value, unused);
       link_up_pending = 8'h00;
+      link_down_pending = 8'h00;
       if ($test$plusargs("trace_registers")) begin
         $display("cycle %0d: write 0x%03h = %h acknowledged", cycle, addr, value);
       end
@@ -669,6 +720,9 @@ module thirlmere_lag_tb;
           model.link_down[l] = masked[l];
           if (masked[l] && !link_down_shadow[l]) begin
             link_down_since[l] = cycle;
+          end
+          if (!masked[l] && link_down_shadow[l]) begin
+            link_up_since[l] = cycle;
           end
         end
         link_down_shadow = masked[7:0];
@@ -703,12 +757,14 @@ module thirlmere_lag_tb;
         mac_next_exit[l] = 0;
         returns_driven[l] = 0;
         sends[l] = 0;
+        drains[l] = 0;
         sent_since_reset[l] = 0;
         nonzero_discards[l] = 0;
         for (int k = 0; k < 8; k++) begin
           returns_history[l][k] = 0;
         end
         link_down_since[l] = 0;
+        link_up_since[l] = -LINK_DOWN_SLACK - 1;
       end
       for (int q = 0; q < 64; q++) begin
         last_out_order[q] = -1;
@@ -719,6 +775,7 @@ module thirlmere_lag_tb;
       end
       link_down_shadow = 0;
       link_up_pending = 8'h00;
+      link_down_pending = 8'h00;
       for (int m = 0; m < 8; m++) begin
         reach_now[m] = reach_mask(m);
         reach_before[m] = reach_now[m];
@@ -776,8 +833,8 @@ module thirlmere_lag_tb;
     endfunction
 
     // COUNTER CHECKS
-    // With no drain since the counters were last cleared, ENQ_COUNT equals the sends once drained
-    static task check_counters_quiet(bit drains_possible = 0, bit exact_model = 0);
+    // Once everything has left, ENQ_COUNT equals the sends and drains since the counters were last cleared
+    static task check_counters_quiet(bit exact_model = 0);
       logic [31:0] value;
       longint enq_sum;
       longint discard_sum;
@@ -795,8 +852,8 @@ module thirlmere_lag_tb;
         check_reg(ADDR_OCCUPANCY + l, 0, $sformatf("OCCUPANCY[%0d] when drained", l));
         read_reg(ADDR_ENQ_COUNT + l, value);
         enq_sum += value;
-        if (!drains_possible && value != sends[l]) begin
-          fail($sformatf("ENQ_COUNT[%0d] %0d, bench saw %0d sends and no drains", l, value, sends[l]));
+        if (value != sends[l] + drains[l]) begin
+          fail($sformatf("ENQ_COUNT[%0d] %0d, bench saw %0d sends and %0d drains", l, value, sends[l], drains[l]));
         end
         read_reg(ADDR_DISCARD_COUNT + l, value);
         discard_sum += value;
@@ -832,6 +889,7 @@ module thirlmere_lag_tb;
       end
       for (int l = 0; l < 8; l++) begin
         sends[l] = 0;
+        drains[l] = 0;
         nonzero_discards[l] = 0;
         model.enq_count[l] = 0;
         model.deq_count[l] = 0;
@@ -970,6 +1028,9 @@ module thirlmere_lag_tb;
     end
 
     // outputs
+    if (deq_valid !== 1'b1) begin
+      idle_output_cycle = cycle;
+    end
     if (rst_n && reset_edges == 0 && deq_valid === 1'b1) begin
       bench::observe_output(deq_data);
     end else if (rst_n && deq_valid !== 1'b0 && deq_valid !== 1'b1) begin

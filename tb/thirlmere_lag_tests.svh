@@ -21,17 +21,19 @@
       end
     endtask
 
+    static function bit fold_used(int module_id, logic [7:0] fold);
+      foreach (flows[f]) begin
+        if (flows[f].module_id == module_id && fold8(flows[f].key) == fold) return 1;
+      end
+      return 0;
+    endfunction
+
     // A key whose index in the module has not been used by the given flows
     static function logic [127:0] fresh_key(int module_id);
       logic [127:0] key;
-      bit clash;
       do begin
         key = random.key();
-        clash = 0;
-        foreach (flows[f]) begin
-          if (flows[f].module_id == module_id && fold8(flows[f].key) == fold8(key)) clash = 1;
-        end
-      end while (clash);
+      end while (fold_used(module_id, fold8(key)));
       return key;
     endfunction
 
@@ -190,7 +192,11 @@
         flow_ids[f] = fresh_flow(f % 8);
       end
       for (int i = 0; i < 16000; i++) begin
-        void'(offer(flow_ids[i % 64], random_length(), 0, random.range(0, 1)));
+        int length;
+        int copy;
+        length = random_length();
+        copy = random.range(0, 1);
+        void'(offer(flow_ids[i % 64], length, 0, copy));
       end
       window = 12000;
       wait_cycles(2500);
@@ -337,6 +343,8 @@
       int base_flows [24];
       int plan_flow [$];
       bit seen_index [int];
+      int other_flow;
+      int module_id;
       watchdog_limit = 200000;
       all_macs(1, 10);
       // no start-up credits yet: every decision below is made with nothing leaving
@@ -348,15 +356,22 @@
 
       // hash, index and placement with every link holding its descriptors
       for (int i = 0; i < 24; i++) begin
-        base_flows[i] = fresh_flow(random.range(0, 7));
+        module_id = random.range(0, 7);
+        base_flows[i] = fresh_flow(module_id);
       end
       for (int i = 0; i < 24; i++) begin
         logic [127:0] twin;
+        logic [127:0] key;
+        int byte_index;
         int other_module;
-        twin = key_with_fold(random.key(), fold8(flows[base_flows[i]].key), random.range(0, 15));
+        key = random.key();
+        byte_index = random.range(0, 15);
+        twin = key_with_fold(key, fold8(flows[base_flows[i]].key), byte_index);
         void'(add_flow(twin, flows[base_flows[i]].module_id));
         other_module = (flows[base_flows[i]].module_id + 1 + random.range(0, 6)) % 8;
-        twin = key_with_fold(random.key(), fold8(flows[base_flows[i]].key), random.range(0, 15));
+        key = random.key();
+        byte_index = random.range(0, 15);
+        twin = key_with_fold(key, fold8(flows[base_flows[i]].key), byte_index);
         void'(add_flow(twin, other_module));
       end
       for (int i = 0; i < 160; i++) begin
@@ -370,7 +385,10 @@
         // a decision that consults the least-loaded choice waits two cycles after the previous one
         t += seen_index.exists(index) ? 1 : 2;
         seen_index[index] = 1;
-        bursts = (random.range(0, 3) == 0) ? random.range(1, 3) : 0;
+        bursts = 0;
+        if (random.range(0, 3) == 0) begin
+          bursts = random.range(1, 3);
+        end
         void'(offer(plan_flow[i], random_length(), t));
         for (int k = 0; k < bursts; k++) begin
           t += 1;
@@ -385,7 +403,7 @@
       end
       wait_drained();
       check_all_left();
-      check_counters_quiet(0, 1);
+      check_counters_quiet(1);
       check_credits(64);
 
       // gaps at the reset TICK_DIV of 900 with a threshold of one tick
@@ -540,11 +558,13 @@
       write_reg(ADDR_CAP + 1, 7);
       send_now(a, flow_f);
       expect_decision(a, KIND_CAP, 1);
-      send_now(b, fresh_flow(3));
+      other_flow = fresh_flow(3);
+      send_now(b, other_flow);
       expect_decision(b, KIND_UNREACHABLE, 0);
       send_now(c, flow_g[1]);
       expect_decision(c, KIND_CAP, 1);
-      send_now(h, fresh_flow(2));
+      other_flow = fresh_flow(2);
+      send_now(h, other_flow);
       expect_decision(h, KIND_ENQUEUE, 0);
       write_reg(ADDR_CAP + 1, 512);
       mac_exit_enable[1] = 1;
@@ -563,7 +583,8 @@
       set_mask(6, 8'h00);
       send_now(a, flow_f);
       expect_decision(a, KIND_UNREACHABLE, 0);
-      send_now(b, fresh_flow(6));
+      other_flow = fresh_flow(6);
+      send_now(b, other_flow);
       expect_decision(b, KIND_UNREACHABLE, 0);
       set_mask(6, 8'h0C);
       send_now(a, flow_f);
@@ -621,8 +642,42 @@
         end
       end
 
+      // a write to one half of a word leaves the other half alone, in every flowlet RAM
+      // Flowlet A holds a packet in its stopped MAC, so its next packet must stay on its link. Flowlet B, in
+      // the other half of the same word, is written in between with a link that differs in all three bits.
+      for (int m = 0; m < 8; m++) begin
+        for (int half = 0; half < 2; half++) begin
+          logic [127:0] key;
+          int flow_a;
+          int flow_b;
+          int link_a;
+          int link_b;
+          link_a = 1 + (m + 3 * half) % 6;
+          link_b = 7 - link_a;
+          do begin
+            key = fresh_key(m);
+          end while (int'(fold8(key) % 2) != half || fold_used(m, fold8(key) ^ 8'h01));
+          flow_a = add_flow(key, m);
+          key = random.key();
+          flow_b = add_flow(key_with_fold(key, fold8(flows[flow_a].key) ^ 8'h01, 0), m);
+          mac_exit_enable[link_a] = 0;
+          set_mask(m, 8'h01 << link_a);
+          send_now(a, flow_a);
+          expect_decision(a, KIND_ENQUEUE, link_a);
+          set_mask(m, 8'h01 << link_b);
+          send_now(b, flow_b);
+          expect_decision(b, KIND_ENQUEUE, link_b);
+          set_mask(m, 8'hFF);
+          send_now(c, flow_a);
+          expect_decision(c, KIND_ENQUEUE, link_a);
+          expect_link(c, link_a);
+          mac_exit_enable[link_a] = 1;
+          wait_drained();
+        end
+      end
+
       check_all_left();
-      check_counters_quiet(0, 1);
+      check_counters_quiet(1);
       check_credits(64);
 
       // drains behind an earlier send of their queue
@@ -747,7 +802,7 @@
         set_mask(6, 8'hFF);
       end
       check_all_left();
-      check_counters_quiet(1, 1);
+      check_counters_quiet(1);
       check_credits(64);
     endtask
 
@@ -771,7 +826,9 @@
         write_reg(ADDR_HIGH_MARK + l, 24);
       end
       for (int f = 0; f < 32; f++) begin
-        flow_ids[f] = fresh_flow(random.range(0, 7));
+        int module_id;
+        module_id = random.range(0, 7);
+        flow_ids[f] = fresh_flow(module_id);
         next_time[f] = random.range(0, 200);
       end
       // per flow: bursts of a few packets, then a gap around the threshold
@@ -953,7 +1010,11 @@
         for (int i = 0; i < 4000; i++) begin
           t += 2;
           if (i % 50 == 0) begin
-            void'(offer(fresh_flow(i % 8), random_length(), t));
+            int flow;
+            int length;
+            flow = fresh_flow(i % 8);
+            length = random_length();
+            void'(offer(flow, length, t));
           end else begin
             void'(offer(flow_ids[i % 64], random_length(), t));
           end
@@ -964,7 +1025,7 @@
         end
         set_mask(7, 8'hFF);
         check_all_left();
-        check_counters_quiet(1);
+        check_counters_quiet();
       end
 
       // a module masked off under traffic, then unreachable traffic with the output saturated
@@ -978,13 +1039,76 @@
           if (i == 1000) begin
             void'(offer(flow_ids[i % 64], random_length(), t));
           end else begin
-            void'(offer(flow_ids[i % 64], (random.range(0, 19) == 0) ? 0 : random_length(), t));
+            int length;
+            length = 0;
+            if (random.range(0, 19) != 0) begin
+              length = random_length();
+            end
+            void'(offer(flow_ids[i % 64], length, t));
           end
         end
         wait_cycles(1500);
         set_mask(5, 8'h00);
         wait_cycles(3000);
         set_mask(5, 8'hFF);
+        wait_drained();
+        check_all_left();
+        check_counters_quiet();
+      end
+
+      // discard FIFO at its priority level
+      // Every link drains one queue, so a pick is ready in every cycle, while zero-length descriptors arrive
+      // one a cycle. The discards can only leave once the FIFO holds 12 and the picks wait. The bench counts
+      // a discard from the cycle it could first be on deq_data, which leaves out the one that entered the
+      // FIFO last, so a FIFO of 12 shows here as 11 waiting.
+      begin
+        int held_flows [8];
+        longint base [8];
+        int zero_flow;
+        int waiting;
+        int most_waiting;
+        longint t;
+        for (int l = 0; l < 8; l++) begin
+          set_mask(l, 8'h01 << l);
+          held_flows[l] = fresh_flow(l);
+          mac_exit_enable[l] = 0;
+          base[l] = sent_since_reset[l];
+        end
+        for (int i = 0; i < 8 * (64 + 30); i++) begin
+          void'(offer(held_flows[i % 8], random_length()));
+        end
+        wait_offered();
+        for (int l = 0; l < 8; l++) begin
+          wait_sends(l, base[l] + 64);
+        end
+        wait_cycles(40);
+        zero_flow = fresh_flow(0);
+        write_reg(ADDR_LINK_DOWN, 8'hFF);
+        t = cycle + 2;
+        for (int i = 0; i < 60; i++) begin
+          void'(offer(zero_flow, 0, t + i));
+        end
+        most_waiting = 0;
+        while (send_queue.size() != 0 || presenting || cycle < t + 80) begin
+          @(posedge clk);
+          waiting = 0;
+          foreach (live[h]) begin
+            if (live[h].length == 0 && cycle >= live[h].accept_cycle + DISCARD_LATENCY) waiting++;
+          end
+          if (waiting > most_waiting) most_waiting = waiting;
+        end
+        $display("discard FIFO: at most %0d zero-length descriptors waited past their first cycle on deq_data", most_waiting);
+        if (most_waiting < 11) begin
+          fail($sformatf("scenario: only %0d discards waited behind the picks, the FIFO never reached 12", most_waiting));
+        end
+        if (most_waiting > 11) begin
+          fail($sformatf("%0d discards waited behind the picks, so the FIFO passed 12 before they went first", most_waiting));
+        end
+        write_reg(ADDR_LINK_DOWN, 0);
+        for (int l = 0; l < 8; l++) begin
+          mac_exit_enable[l] = 1;
+          set_mask(l, 8'hFF);
+        end
         wait_drained();
         check_all_left();
         check_counters_quiet();
@@ -1044,7 +1168,7 @@
       end
 
       check_all_left();
-      check_counters_quiet(1);
+      check_counters_quiet();
     endtask
 
     // START-UP CREDITS, CREDIT ERRORS, FULL STORE
@@ -1093,7 +1217,7 @@
       check_reg(ADDR_CREDIT_ERROR_COUNT, 1, "CREDIT_ERROR_COUNT after one spare return");
       check_reg(ADDR_CREDIT + 5, 64, "CREDIT[5] saturates at 64");
       exact_mode = 0;
-      check_counters_quiet(0, 1);
+      check_counters_quiet(1);
 
       // nearly full store, twice
       all_macs(1, 30);
@@ -1217,6 +1341,7 @@
       int probe_addresses [$];
       int h;
       int f;
+      int other_flow;
       longint bytes [2];
       watchdog_limit = 300000;
       all_macs(1, 20);
@@ -1425,7 +1550,8 @@
         write_reg(ADDR_CAP + l, 512);
       end
       set_mask(7, 8'h00);
-      send_now(h, fresh_flow(7));
+      other_flow = fresh_flow(7);
+      send_now(h, other_flow);
       expect_decision(h, KIND_UNREACHABLE, 0);
       send_zero_at(h, f, cycle + 3);
       // moves and forced moves
@@ -1441,7 +1567,7 @@
       expect_decision(h, KIND_ENQUEUE, 7, 0, 1);
       mac_extra[0] = 2;
       wait_drained();
-      check_counters_quiet(0, 1);
+      check_counters_quiet(1);
       exact_mode = 0;
 
       // counter wrap and long carries, every link
@@ -1833,41 +1959,86 @@
     endtask
 
     // RANDOM TRAFFIC AND SETTINGS
+    // Every draw is a statement of its own, because the simulators evaluate the arguments of one call in
+    // opposite orders and a seed would otherwise give a different run in each
     static task run_random();
       int flow_ids [$];
+      int serial;
+      int wire_delay;
+      int value;
       watchdog_limit = 150000;
-      all_macs(random.range(1, 6), random.range(5, 60));
+      serial = random.range(1, 6);
+      wire_delay = random.range(5, 60);
+      all_macs(serial, wire_delay);
       wait_init();
       for (int f = 0; f < 48; f++) begin
-        flow_ids.push_back(fresh_flow(random.range(0, 7)));
+        value = random.range(0, 7);
+        flow_ids.push_back(fresh_flow(value));
       end
-      write_reg(ADDR_TICK_DIV, random.range(0, 8));
-      write_reg(ADDR_GAP_THRESHOLD, random.range(20, 400));
+      value = random.range(0, 8);
+      write_reg(ADDR_TICK_DIV, value);
+      value = random.range(20, 400);
+      write_reg(ADDR_GAP_THRESHOLD, value);
       for (int phase = 0; phase < 10; phase++) begin
         longint t;
         int load;
         int choice;
+        int target;
         load = random.range(1, 10);
         t = cycle + 2;
         for (int i = 0; i < 1000; i++) begin
-          t += (random.range(0, 9) < load) ? 1 : random.range(2, 12);
-          void'(offer(flow_ids[random.range(0, flow_ids.size() - 1)], (random.range(0, 24) == 0) ? 0 : random_length(),
-                      t, random.range(0, 1)));
+          int flow;
+          int length;
+          int copy;
+          if (random.range(0, 9) < load) begin
+            t += 1;
+          end else begin
+            t += random.range(2, 12);
+          end
+          flow = random.range(0, flow_ids.size() - 1);
+          length = 0;
+          if (random.range(0, 24) != 0) begin
+            length = random_length();
+          end
+          copy = random.range(0, 1);
+          void'(offer(flow_ids[flow], length, t, copy));
         end
         for (int l = 0; l < 8; l++) begin
-          mac_settings(l, random.range(1, 16), random.range(5, 60));
+          serial = random.range(1, 16);
+          wire_delay = random.range(5, 60);
+          mac_settings(l, serial, wire_delay);
           mac_return_enable[l] = (random.range(0, 9) != 0);
         end
         choice = random.range(0, 7);
+        target = random.range(0, 7);
         case (choice)
-          0: set_mask(random.range(0, 7), random.range(0, 255));
-          1: write_reg(ADDR_LINK_DOWN, 8'h01 << random.range(0, 7));
-          2: write_reg(ADDR_CAP + random.range(0, 7), random.range(20, 300));
-          3: write_reg(ADDR_HIGH_MARK + random.range(0, 7), random.range(4, 100));
-          4: write_reg(ADDR_GAP_THRESHOLD, random.range(10, 300));
-          5: write_reg(ADDR_TICK_DIV, random.range(0, 5));
-          6: write_reg(ADDR_QUANTUM + random.range(0, queues_per_link - 1), random.range(64, 4000));
-          default: flow_ids.push_back(fresh_flow(random.range(0, 7)));
+          0: begin
+            value = random.range(0, 255);
+            set_mask(target, value);
+          end
+          1: write_reg(ADDR_LINK_DOWN, 8'h01 << target);
+          2: begin
+            value = random.range(20, 300);
+            write_reg(ADDR_CAP + target, value);
+          end
+          3: begin
+            value = random.range(4, 100);
+            write_reg(ADDR_HIGH_MARK + target, value);
+          end
+          4: begin
+            value = random.range(10, 300);
+            write_reg(ADDR_GAP_THRESHOLD, value);
+          end
+          5: begin
+            value = random.range(0, 5);
+            write_reg(ADDR_TICK_DIV, value);
+          end
+          6: begin
+            target = random.range(0, queues_per_link - 1);
+            value = random.range(64, 4000);
+            write_reg(ADDR_QUANTUM + target, value);
+          end
+          default: flow_ids.push_back(fresh_flow(target));
         endcase
         wait_offered();
         write_reg(ADDR_LINK_DOWN, 0);
@@ -1881,6 +2052,6 @@
       end
       wait_drained();
       check_all_left();
-      check_counters_quiet(1);
+      check_counters_quiet();
       check_credits(64);
     endtask
