@@ -119,7 +119,7 @@ Every figure rests on the abstract, typical-only SRAM views, so every timing fig
      - n/a
      - ``b1_mutants.rst``
    * - M1
-     - uncommitted
+     - ``e2de881``
      - margins by class on the layout of R4 and SO3
      - +30.1
      - 0
@@ -129,7 +129,7 @@ Every figure rests on the abstract, typical-only SRAM views, so every timing fig
      - 8,598
      - ``m1_margins.rst``
    * - B2
-     - uncommitted
+     - ``6a4a297``
      - RTL checks: bench, coverage, mutants (13 caught, 9 and 97 open)
      - n/a
      - n/a
@@ -139,7 +139,7 @@ Every figure rests on the abstract, typical-only SRAM views, so every timing fig
      - n/a
      - ``b2_survivors.rst``
    * - B3
-     - uncommitted
+     - ``32a3261``
      - RTL checks: bench, coverage, mutants (9 and 97 open); bound checks and release-buffer proof in targets
      - n/a
      - n/a
@@ -149,7 +149,7 @@ Every figure rests on the abstract, typical-only SRAM views, so every timing fig
      - n/a
      - ``b3_bench_checks.rst``
    * - B4
-     - uncommitted
+     - ``76a905d``
      - RTL checks: bench, coverage, mutants (9 and 97 open); model's D equal to the RTL's in random runs
      - n/a
      - n/a
@@ -158,3 +158,13 @@ Every figure rests on the abstract, typical-only SRAM views, so every timing fig
      - n/a
      - n/a
      - ``b4_model_returns.rst``
+   * - SO4
+     - ``34f6be1``
+     - make signoff from a clean checkout, then the release bars
+     - +38.1
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 8,598
+     - ``so4_release_candidate.rst``
