@@ -6,31 +6,9 @@ set argv [lassign $argv design_file rtl_dir check_file out_dir]
 set models $argv
 set started [clock milliseconds]
 
-proc fail {message} {
-  puts "FAIL $message"
-  puts "bench checks: FAIL"
-  exit 1
-}
+set check_name "bench checks"
+source [file join [file dirname [file normalize [info script]]] sim_check.tcl]
 
-proc read_file {path} {
-  if {![file readable $path]} {
-    fail "cannot read $path"
-  }
-  set handle [open $path r]
-  set text [read $handle]
-  close $handle
-  return $text
-}
-
-# SIMULATOR
-# The command comes from the tools include, with {files}, {top} and {plusargs} to fill in
-if {![info exists env(SIM_COMMAND)] || [llength $env(SIM_COMMAND)] == 0} {
-  fail "SIM_COMMAND is not set"
-}
-set simulator [lindex $env(SIM_COMMAND) 0]
-if {[auto_execok $simulator] eq ""} {
-  fail "simulator $simulator is not installed"
-}
 if {[auto_execok timeout] eq ""} {
   fail "timeout is not installed"
 }

@@ -7,21 +7,8 @@ set sources $argv
 set script_dir [file dirname [file normalize [info script]]]
 set started [clock milliseconds]
 
-proc fail {message} {
-  puts "FAIL $message"
-  puts "four-state check: FAIL"
-  exit 1
-}
-
-# SIMULATOR
-# The command comes from the tools include, with {files} and {top} to fill in
-if {![info exists env(SIM_COMMAND)] || [llength $env(SIM_COMMAND)] == 0} {
-  fail "SIM_COMMAND is not set"
-}
-set simulator [lindex $env(SIM_COMMAND) 0]
-if {[auto_execok $simulator] eq ""} {
-  fail "simulator $simulator is not installed"
-}
+set check_name "four-state check"
+source [file join [file dirname [file normalize [info script]]] sim_check.tcl]
 
 # FILE LIST
 file mkdir $out_dir

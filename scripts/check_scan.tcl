@@ -7,31 +7,8 @@ set macro_models $argv
 set script_dir [file dirname [file normalize [info script]]]
 set started [clock milliseconds]
 
-proc fail {message} {
-  puts "FAIL $message"
-  puts "scan check: FAIL"
-  exit 1
-}
-
-proc read_file {path} {
-  if {![file readable $path]} {
-    fail "cannot read $path"
-  }
-  set handle [open $path r]
-  set text [read $handle]
-  close $handle
-  return $text
-}
-
-# SIMULATOR
-# The command comes from the tools include, with {files} and {top} to fill in
-if {![info exists env(SIM_COMMAND)] || [llength $env(SIM_COMMAND)] == 0} {
-  fail "SIM_COMMAND is not set"
-}
-set simulator [lindex $env(SIM_COMMAND) 0]
-if {[auto_execok $simulator] eq ""} {
-  fail "simulator $simulator is not installed"
-}
+set check_name "scan check"
+source [file join [file dirname [file normalize [info script]]] sim_check.tcl]
 
 # CHAIN LIST
 set chain_count 0
