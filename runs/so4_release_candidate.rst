@@ -63,5 +63,6 @@ Every timing, clock, power and IR figure rests on the abstract, typical-only SRA
 latencies, and is an estimate. Antenna rules do not exist in the kit, and DRC ran on the command's sample of
 windows. Mutants 9 and 97 stay survivors of the sign-off check (runs B2 and B3 give the tests outside it).
 
-After this run, the testbench and its reference model changed (run B4) and the documents were brought up to the
-release. None of those files is an input of the layout.
+After this run, the testbench and its reference model changed (run B4), the simulation checks took their common
+start from one file, CI came to require ``patch`` and SymbiYosys, and the documents were brought up to the release.
+None of those files is an input of the layout.
