@@ -168,3 +168,13 @@ Every figure rests on the abstract, typical-only SRAM views, so every timing fig
      - 0
      - 8,598
      - ``so4_release_candidate.rst``
+   * - SO5
+     - ``ba18969``
+     - release 1.0: make signoff from a clean checkout, record, release bars, hand-off views
+     - +38.1
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 8,598
+     - ``so5_release.rst``
