@@ -9,8 +9,8 @@ its clock and reset with it. ``clk``, ``rst_n`` and the scan ports are on the so
 
 The layout we hand over is that of run R4, which the whole sign-off command passed in run SO3 at commit
 ``ad8453f`` and again, rebuilt byte for byte from a clean checkout with the release bars, in runs SO4 and SO5
-(release 1.0, commit ``ba18969``, tag ``v1.0``). Positions, layers and counts below were read from the final database of R4 with read-only queries, and
-they are layout facts. Every timing, clock, power and IR figure rests on the kit's abstract, typical-only SRAM
+(release 1.0, commit ``ba18969``, tag ``v1.0``). Positions, layers and counts below were read from the final
+database of R4 with read-only queries, and they are layout facts. Every timing, clock, power and IR figure rests on the kit's abstract, typical-only SRAM
 views and on the macro clock latencies that we assumed, so each is an estimate and is marked as one. The
 behaviour at the ports is specified in the *Thirlmere-LAG interface* and is not repeated here.
 
