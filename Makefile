@@ -284,7 +284,7 @@ doc/clock_report.rst: $(BUILD_DIR)/final/final.odb scripts/clock_report.tcl scri
 # Every view comes from the final database. The timing models are written one corner to a
 # session, from the functional constraints, and each mode's constraints as the block was timed.
 HANDOFF_DIR = $(BUILD_DIR)/handoff
-HANDOFF_INPUTS = $(BUILD_DIR)/final/final.odb flow/lib/handoff.tcl $(FLOW_COMMON)
+HANDOFF_INPUTS = $(BUILD_DIR)/final/final.odb flow/lib/handoff.tcl scripts/target_figures.tcl $(FLOW_COMMON)
 HANDOFF_CORNERS = ss ff
 HANDOFF_MODES = func shift
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v _physical.v \

@@ -35,7 +35,8 @@ if {$view eq "timing"} {
   close $handle
 }
 
-source [file join [file dirname [info script]] common.tcl]
+# The target figures bring the flow's common setup and the walk of the reserved layer's shapes
+source [file join [file dirname [info script]] .. .. scripts target_figures.tcl]
 
 set ::clock_tree_built 1
 load_stage final
@@ -140,45 +141,11 @@ switch $view {
     # abstract would hide metal from the chip's router
     set first_track [lindex $reserved_tracks 0]
     set period [expr {[lindex $reserved_tracks 1] - $first_track}]
+    # The obstructions run the die's full height, so each shape is taken at that height too
     set reserved_shapes {}
-    set iterator [odb::dbWireShapeItr]
-    set shape [odb::dbShape]
-    foreach net [$block getNets] {
-      set wire [$net getWire]
-      if {$wire eq "NULL"} {
-        continue
-      }
-      $iterator begin $wire
-      while {[$iterator next $shape]} {
-        if {[$shape isVia]} {
-          lassign [$shape getViaXY] x y
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          foreach part [$via getBoxes] {
-            set layer [$part getTechLayer]
-            if {$layer ne "NULL" && [$layer getName] eq $reserved_layer} {
-              lappend reserved_shapes [list [expr {$x + [$part xMin]}] [expr {$y + [$part yMin]}] \
-                [expr {$x + [$part xMax]}] [expr {$y + [$part yMax]}] [$net getName]]
-            }
-          }
-        } elseif {[[$shape getTechLayer] getName] eq $reserved_layer} {
-          lappend reserved_shapes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] [$net getName]]
-        }
-      }
-      foreach item [supply_shapes $net $reserved_layer] {
-        lappend reserved_shapes [lreplace $item 4 4 [$net getName]]
-      }
-    }
-    foreach term [$block getBTerms] {
-      foreach pin [$term getBPins] {
-        foreach box [$pin getBoxes] {
-          if {[[$box getTechLayer] getName] eq $reserved_layer} {
-            lappend reserved_shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$term getName]]
-          }
-        }
-      }
+    foreach item [reserved_layer_shapes] {
+      lassign $item kind name x0 x1
+      lappend reserved_shapes [list $x0 [$die yMin] $x1 [$die yMax] $name]
     }
     set exposed 0
     foreach item $reserved_shapes {
