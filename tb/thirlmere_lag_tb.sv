@@ -494,7 +494,7 @@ module thirlmere_lag_tb;
         fail($sformatf("handle %0d (module %0d) sent on link %0d, which did not reach the module (allowed %b)", handle,
                        module_id, link, record.allowed));
       end
-      if (link_down_shadow[link] && !link_up_pending[link] && cycle > link_down_since[link] + 16) begin
+      if (link_down_shadow[link] && !link_up_pending[link] && cycle > link_down_since[link] + LINK_DOWN_SLACK) begin
         fail($sformatf("handle %0d sent on link %0d, which is down", handle, link));
       end
       if (record.exact) begin
