@@ -158,6 +158,16 @@ Every figure rests on the abstract, typical-only SRAM views, so every timing fig
      - n/a
      - n/a
      - ``b4_model_returns.rst``
+   * - F1
+     - ``a6155db``
+     - sign-off faults check alone: three design faults, the first macro-tap fault not caught
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``f1_faults.rst``
    * - SO4
      - ``34f6be1``
      - make signoff from a clean checkout, then the release bars
