@@ -1,6 +1,7 @@
 include tools/tools.mk
 include tools/equiv.mk
 include tools/sim.mk
+include tools/layout.mk
 
 DESIGN ?= thirlmere_lag
 BUILD_DIR ?= build/$(DESIGN)
@@ -16,7 +17,8 @@ FLOW_COMMON = flow/lib/kit.tcl flow/lib/common.tcl flow/$(DESIGN)/setup.tcl tool
   check_floorplan check_floorplan_bad equiv equiv_bad check_place check_place_bad early test ci readme_picture \
   scan_sim scan_sim_bad four_state four_state_netlist four_state_bad check_targets check_targets_bad \
   check_clock_tree clock_report handoff check_lef check_lef_bad margin_report bench_checks bench_checks_bad \
-  proof_release_buffer proof_release_buffer_bad signoff clean FORCE
+  proof_release_buffer proof_release_buffer_bad signoff recovery recovery_list check_recovery_list \
+  layout_checks power_classes clean FORCE
 all: place picture check_floorplan
 
 # INPUT HASHES
@@ -73,11 +75,40 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 CELL_GDS = $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)
 LAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
   $(wildcard $(PLATFORM_DIR)/lef/fake*.lef)
+# DEF and output
+gds_merge = klayout -zz -rd DEF=$(abspath $(1)) -rd OUT=$(abspath $(2)) \
+  -rd LYT=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd LEFS="$(LAYOUT_LEFS)" -rd CELLS="$(CELL_GDS)" \
+  -rd ALLOW_EMPTY='fake.*' -r flow/lib/gds.py > $(dir $(2))gds.log 2>&1 || { tail -20 $(dir $(2))gds.log; exit 1; }
+
 gds: $(BUILD_DIR)/final/final.gds
 $(BUILD_DIR)/final/final.gds: $(BUILD_DIR)/final/final.odb flow/lib/gds.py
-	klayout -zz -rd DEF=$(abspath $(BUILD_DIR)/final/final.def) -rd OUT=$(abspath $@) \
-	  -rd LYT=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd LEFS="$(LAYOUT_LEFS)" -rd CELLS="$(CELL_GDS)" \
-	  -rd ALLOW_EMPTY='fake.*' -r flow/lib/gds.py > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+	$(call gds_merge,$(BUILD_DIR)/final/final.def,$@)
+
+# RECOVERY ECO
+# Hold buffers that the routed wires do not need, taken out of the released layout. The stage starts
+# from the final database and writes its own folder, with a GDS merged as the final one is.
+RECOVERY_DIR = $(BUILD_DIR)/recovery
+INPUTS_recovery = $(BUILD_DIR)/final/final.odb $(FLOW_COMMON) flow/$(DESIGN)/recovery.tcl flow/$(DESIGN)/clock.tcl \
+  $(MODE_SDC_FILES) $(LAYOUT_HOOKS)
+$(RECOVERY_DIR)/inputs.sha256: $(BUILD_DIR)/final/final.odb
+
+recovery: $(RECOVERY_DIR)/recovery.gds
+$(RECOVERY_DIR)/recovery.odb: $(RECOVERY_DIR)/inputs.sha256
+	$(call pnr_run,flow/$(DESIGN)/recovery.tcl,$(RECOVERY_DIR)/recovery.log) || { rm -f $@; tail -20 $(RECOVERY_DIR)/recovery.log; exit 1; }
+	grep "^round\|^endpoints\|^summary\|^  " $(RECOVERY_DIR)/recovery.log
+
+$(RECOVERY_DIR)/recovery.gds: $(RECOVERY_DIR)/recovery.odb flow/lib/gds.py
+	$(call gds_merge,$(RECOVERY_DIR)/recovery.def,$@)
+
+$(RECOVERY_DIR)/recovery.v $(RECOVERY_DIR)/removed.toml: $(RECOVERY_DIR)/recovery.odb
+
+# The removed buffers stand in the sign-off configuration's frozen placement, a committed copy
+RECOVERY_LIST = signoff/$(DESIGN)_recovery.removed.toml
+recovery_list: $(RECOVERY_DIR)/removed.toml
+	cp $< $(RECOVERY_LIST)
+
+check_recovery_list: $(RECOVERY_DIR)/removed.toml
+	cmp $< $(RECOVERY_LIST) || { echo "$(RECOVERY_LIST) differs from the recovery stage's list: make recovery_list"; exit 1; }
 
 # PICTURE AND CHECKS
 picture: $(BUILD_DIR)/place/place.png
@@ -213,12 +244,22 @@ four_state_bad: $(SIM_DIR)/cells.v $(RTL_FILES)
 	grep -q "^unknown: reg_ack" $(SIM_DIR)/four_state_bad.log || { tail -5 $(SIM_DIR)/four_state_bad.log; exit 1; }
 	grep "^four-state:" $(SIM_DIR)/four_state_bad.log
 
+# LAYOUT UNDER CHECK
+# The target checks, margin report, clock report and hand-off views read the final database, or the
+# recovery ECO's with LAYOUT_STAGE=recovery, whose reports then go under its own folder
+LAYOUT_STAGE ?= final
+LAYOUT_ODB = $(BUILD_DIR)/$(LAYOUT_STAGE)/$(LAYOUT_STAGE).odb
+LAYOUT_DEF = $(BUILD_DIR)/$(LAYOUT_STAGE)/$(LAYOUT_STAGE).def
+LAYOUT_GDS = $(BUILD_DIR)/$(LAYOUT_STAGE)/$(LAYOUT_STAGE).gds
+LAYOUT_REPORTS = $(if $(filter final,$(LAYOUT_STAGE)),$(BUILD_DIR),$(BUILD_DIR)/$(LAYOUT_STAGE))
+export LAYOUT_STAGE
+
 # SIGN-OFF TARGETS
 # What the sign-off command does not measure, on the final database at SS and FF
-TARGETS_DIR = $(BUILD_DIR)/targets
-check_targets: $(BUILD_DIR)/final/final.odb
+TARGETS_DIR = $(LAYOUT_REPORTS)/targets
+check_targets: $(LAYOUT_ODB)
 	mkdir -p $(TARGETS_DIR)
-	FINAL_ODB=$(BUILD_DIR)/final/final.odb FLOORPLAN_ODB=$(BUILD_DIR)/floorplan/floorplan.odb REPORT_DIR=$(TARGETS_DIR) \
+	FINAL_ODB=$(LAYOUT_ODB) FLOORPLAN_ODB=$(BUILD_DIR)/floorplan/floorplan.odb REPORT_DIR=$(TARGETS_DIR) \
 	  $(call pnr_run,scripts/check_targets.tcl,$(TARGETS_DIR)/check_targets.log); status=$$?; \
 	  grep "^TARGET\|^  " $(TARGETS_DIR)/check_targets.log; exit $$status
 
@@ -275,7 +316,7 @@ check_targets_bad: $(BUILD_DIR)/final/final.odb
 # The report names the build folder and the commit checked out when it is made
 COMMIT ?= $(shell git describe --always --dirty)
 clock_report: doc/clock_report.rst
-doc/clock_report.rst: $(BUILD_DIR)/final/final.odb scripts/clock_report.tcl scripts/target_figures.tcl
+doc/clock_report.rst: $(LAYOUT_ODB) scripts/clock_report.tcl scripts/target_figures.tcl
 	mkdir -p $(TARGETS_DIR)
 	REPORT_DIR=$(TARGETS_DIR)/clock_report OUTPUT=$@ COMMIT=$(COMMIT) \
 	  $(call pnr_run,scripts/clock_report.tcl,$(TARGETS_DIR)/clock_report.log) || { tail -20 $(TARGETS_DIR)/clock_report.log; exit 1; }
@@ -283,8 +324,8 @@ doc/clock_report.rst: $(BUILD_DIR)/final/final.odb scripts/clock_report.tcl scri
 # HAND-OFF VIEWS
 # Every view comes from the final database. The timing models are written one corner to a
 # session, from the functional constraints, and each mode's constraints as the block was timed.
-HANDOFF_DIR = $(BUILD_DIR)/handoff
-HANDOFF_INPUTS = $(BUILD_DIR)/final/final.odb flow/lib/handoff.tcl scripts/target_figures.tcl $(FLOW_COMMON)
+HANDOFF_DIR = $(LAYOUT_REPORTS)/handoff
+HANDOFF_INPUTS = $(LAYOUT_ODB) flow/lib/handoff.tcl scripts/target_figures.tcl $(FLOW_COMMON)
 HANDOFF_CORNERS = ss ff
 HANDOFF_MODES = func shift
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v _physical.v \
@@ -293,7 +334,7 @@ TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
 handoff: $(HANDOFF_VIEWS)
 
-$(HANDOFF_DIR)/$(DESIGN).gds: $(BUILD_DIR)/final/final.gds
+$(HANDOFF_DIR)/$(DESIGN).gds: $(LAYOUT_GDS)
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -314,7 +355,7 @@ $(HANDOFF_DIR)/$(DESIGN)_%.sdc: constraints/%.sdc $(HANDOFF_INPUTS)
 
 # The abstract against the pin edges and layers, the supply pins and the reserved tracks
 check_lef: handoff
-	tclsh scripts/check_lef.tcl $(HANDOFF_DIR)/$(DESIGN).lef $(BUILD_DIR)/final/final.def $(TECH_LEF)
+	tclsh scripts/check_lef.tcl $(HANDOFF_DIR)/$(DESIGN).lef $(LAYOUT_DEF) $(TECH_LEF)
 
 # The check must fail on each kind of fault in a broken abstract, and on a missing file, an
 # abstract without a macro and one without pins
@@ -343,14 +384,24 @@ check_lef_bad:
 
 # MARGIN REPORT
 # Worst paths and hold buffers by class of start and end, on the final database in each mode
-MARGIN_DIR = $(BUILD_DIR)/margins
-margin_report: $(BUILD_DIR)/final/final.odb
+MARGIN_DIR = $(LAYOUT_REPORTS)/margins
+margin_report: $(LAYOUT_ODB)
 	mkdir -p $(MARGIN_DIR)
 	for sdc in $(MODE_SDC_FILES); do \
 	  log=$(MARGIN_DIR)/$$(basename $$sdc .sdc).log; \
 	  SDC_FILE=$$sdc REPORT_DIR=$(MARGIN_DIR) $(call pnr_run,scripts/margin_report.tcl,$$log) || { tail -20 $$log; exit 1; }; \
 	done
 	cat $(MARGIN_DIR)/func_classes.txt $(MARGIN_DIR)/shift_classes.txt $(MARGIN_DIR)/hold_buffer_classes.txt
+
+# POWER BY CLASS
+# The sign-off power table of the layout under check, by class, with the hold buffers' area by the
+# margin report's classes; run after the sign-off command and make margin_report on the same build
+SIGNOFF_NAME = $(DESIGN)$(if $(filter final,$(LAYOUT_STAGE)),,_$(LAYOUT_STAGE))
+CELL_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+power_classes:
+	tclsh scripts/power_classes.tcl build/signoff/$(SIGNOFF_NAME)/power/instances.tsv $(LAYOUT_DEF) \
+	  signoff/$(DESIGN).limits.toml $(MARGIN_DIR)/hold_buffers.txt $(MARGIN_DIR)/hold_buffer_classes.txt \
+	  $(MARGIN_DIR)/power_classes.txt $(CELL_LEFS)
 
 # BOUND CHECKS
 # Every bench run with tb/queue_manager_checks.sv bound into the design, in the simulator. The
@@ -422,9 +473,21 @@ ci: test stitch check_floorplan check_floorplan_bad check_place check_place_bad 
 # SIGN-OFF
 # The whole block from its sources to GDS, the sign-off command and the project's own checks of
 # what it does not measure, on the routed netlist and database
-signoff: gds
-	signoff run signoff/$(DESIGN).toml -j 8; status=$$?; \
-	$(MAKE) scan_sim four_state_netlist SIM_NETLIST=$(BUILD_DIR)/final/final.v SIM_DIR=$(BUILD_DIR)/sim_final || status=1; \
+signoff: gds recovery
+	status=0; \
+	signoff run signoff/$(DESIGN).toml -j 8 || status=1; \
+	$(MAKE) layout_checks LAYOUT_STAGE=final || status=1; \
+	$(MAKE) check_recovery_list || status=1; \
+	signoff run signoff/$(DESIGN)_recovery.toml -j 8 || status=1; \
+	$(MAKE) layout_checks LAYOUT_STAGE=recovery || status=1; \
+	exit $$status
+
+# The project's own checks of one layout: every chain shifts and no control output is unknown on
+# its netlist, its targets, and the abstract built from it
+layout_checks:
+	status=0; \
+	$(MAKE) scan_sim four_state_netlist SIM_NETLIST=$(BUILD_DIR)/$(LAYOUT_STAGE)/$(LAYOUT_STAGE).v \
+	  SIM_DIR=$(BUILD_DIR)/sim_$(LAYOUT_STAGE) || status=1; \
 	$(MAKE) check_targets || status=1; \
 	$(MAKE) check_lef || status=1; \
 	exit $$status

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] target_figures.tcl]
 
-set final_odb $build_dir/final/final.odb
+set stage $::env(LAYOUT_STAGE)
+set final_odb $build_dir/$stage/$stage.odb
 set report_dir $::env(REPORT_DIR)
 set output $::env(OUTPUT)
 set commit $::env(COMMIT)
@@ -155,7 +156,7 @@ puts $handle ""
 puts $handle "Clock report"
 puts $handle "============"
 puts $handle ""
-puts $handle "These figures come from the final database of the build in ``$run_dir`` at commit ``$commit``."
+puts $handle "These figures come from the $stage database of the build in ``$run_dir`` at commit ``$commit``."
 puts $handle "We measured them at the SS and FF corners with parasitics extracted from the routed wires, and take"
 puts $handle "each arrival midway between the early and late edge, from the clock port."
 puts $handle "Every figure that counts a macro's internal clock latency or its clock pin rests on the abstract"

@@ -10,7 +10,7 @@ file mkdir $report_dir
 # arrival on the routed wires. Both corners share the session, as in the target checks, so the budgets
 # count from the register nearest the mean at both corners at once. Sign-off picks one for each corner,
 # and its port paths can differ from these by several ps.
-load_stage final
+load_stage $::env(LAYOUT_STAGE)
 set_layout_rules
 extract_for_timing $report_dir/final.spef
 set ::clock_tree_built 1

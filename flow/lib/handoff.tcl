@@ -39,7 +39,7 @@ if {$view eq "timing"} {
 source [file join [file dirname [info script]] .. .. scripts target_figures.tcl]
 
 set ::clock_tree_built 1
-load_stage final
+load_stage $::env(LAYOUT_STAGE)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
