@@ -215,6 +215,113 @@ The block's figure is pessimistic. The sign-off analysis adds the specification'
 2 mW a register file, 44 mW in all) to the 1.345 pJ a clock edge that the macros' Liberty views already give, so
 it runs the macros at 144 mW.
 
+Power budget
+------------
+
+The chip's power budget should take the block's power by class below, from the sign-off power check of run SO5
+on commit ``ba18969``, split by class in run PW1. The check ran at the typical corner (TT) with the activity of the
+testbench's sustained-rate workload run. The figures rest on the abstract, typical-only SRAM views and on that one
+run's activity, so every figure is an estimate. The specified macro power is the figure that the sign-off command
+adds for each macro on top of its Liberty power.
+
+.. list-table:: Power by class in mW, TT, sustained-rate workload (run SO5, estimates)
+   :header-rows: 1
+   :widths: 22 10 11 11 11 11 13 11
+
+   * - class
+     - cells
+     - internal
+     - switching
+     - leakage
+     - Liberty
+     - specified macro power
+     - total
+   * - ``fakeram7_256x34``
+     - 8
+     - 19.389
+     - 0.009
+     - 1.031
+     - 20.430
+     - 12.000
+     - 32.430
+   * - ``fakeregfile_128x64``
+     - 8
+     - 38.741
+     - 0.013
+     - 1.031
+     - 39.784
+     - 16.000
+     - 55.784
+   * - ``fakeregfile_64x64``
+     - 8
+     - 38.742
+     - 0.003
+     - 1.031
+     - 39.777
+     - 16.000
+     - 55.777
+   * - flops
+     - 11,302
+     - 5.303
+     - 0.175
+     - 0.007
+     - 5.485
+     -
+     - 5.485
+   * - clock-tree buffers
+     - 852
+     - 1.469
+     - 2.645
+     - 0.003
+     - 4.117
+     -
+     - 4.117
+   * - clock gates
+     - 205
+     - 0.252
+     - 0.133
+     - 0.008
+     - 0.393
+     -
+     - 0.393
+   * - hold buffers
+     - 2,611
+     - 0.156
+     - 0.040
+     - 0.000
+     - 0.196
+     -
+     - 0.196
+   * - other logic
+     - 40,388
+     - 0.707
+     - 1.977
+     - 0.068
+     - 2.752
+     -
+     - 2.752
+   * - fill, decap and taps
+     - 55,598
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.000
+     -
+     - 0.000
+   * - all
+     - 110,980
+     - 104.760
+     - 4.995
+     - 3.179
+     - 112.934
+     - 44.000
+     - 156.934
+
+The macros take 144.0 mW of the 156.9 mW. Of their 100.0 mW of Liberty power, 96.8 mW is the views' energy for
+each edge at the 40 macro clock pins, which run ungated. The standard cells take 12.9 mW in all. The total is
+pessimistic, because the specified macro power comes on top of what the views already give (see Power), and real
+macro views will move it far more than any change to the standard cells.
+
 Clocks
 ------
 

@@ -188,3 +188,13 @@ Every figure rests on the abstract, typical-only SRAM views, so every timing fig
      - 0
      - 8,598
      - ``so5_release.rst``
+   * - PW1
+     - ``ba18969``
+     - power and hold-buffer area by class on the layout and power table of SO5
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 8,598
+     - ``pw1_power_classes.rst``
