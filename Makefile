@@ -18,7 +18,7 @@ FLOW_COMMON = flow/lib/kit.tcl flow/lib/common.tcl flow/$(DESIGN)/setup.tcl tool
   scan_sim scan_sim_bad four_state four_state_netlist four_state_bad check_targets check_targets_bad \
   check_clock_tree clock_report handoff check_lef check_lef_bad margin_report bench_checks bench_checks_bad \
   proof_release_buffer proof_release_buffer_bad signoff recovery recovery_list check_recovery_list \
-  layout_checks power_classes clean FORCE
+  layout_checks power_classes hold_gap clean FORCE
 all: place picture check_floorplan
 
 # INPUT HASHES
@@ -110,17 +110,28 @@ recovery_list: $(RECOVERY_DIR)/removed.toml
 check_recovery_list: $(RECOVERY_DIR)/removed.toml
 	cmp $< $(RECOVERY_LIST) || { echo "$(RECOVERY_LIST) differs from the recovery stage's list: make recovery_list"; exit 1; }
 
+# LAYOUT UNDER CHECK
+# The target checks, margin report, clock report and hand-off views read the final database, or the
+# recovery ECO's with LAYOUT_STAGE=recovery, whose reports then go under its own folder
+LAYOUT_STAGE ?= final
+LAYOUT_ODB = $(BUILD_DIR)/$(LAYOUT_STAGE)/$(LAYOUT_STAGE).odb
+LAYOUT_DEF = $(BUILD_DIR)/$(LAYOUT_STAGE)/$(LAYOUT_STAGE).def
+LAYOUT_GDS = $(BUILD_DIR)/$(LAYOUT_STAGE)/$(LAYOUT_STAGE).gds
+LAYOUT_PICTURE = $(BUILD_DIR)/$(LAYOUT_STAGE)/$(LAYOUT_STAGE).png
+LAYOUT_REPORTS = $(if $(filter final,$(LAYOUT_STAGE)),$(BUILD_DIR),$(BUILD_DIR)/$(LAYOUT_STAGE))
+export LAYOUT_STAGE
+
 # PICTURE AND CHECKS
 picture: $(BUILD_DIR)/place/place.png
 $(BUILD_DIR)/place/place.png: $(BUILD_DIR)/place/place.odb flow/lib/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=place $(OPENROAD) -no_splash -exit flow/lib/picture.tcl > $(@D)/picture.log 2>&1
 
-route_picture: $(BUILD_DIR)/final/final.png
-$(BUILD_DIR)/final/final.png: $(BUILD_DIR)/final/final.odb flow/lib/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=final $(OPENROAD) -no_splash -exit flow/lib/picture.tcl > $(@D)/picture.log 2>&1
+route_picture: $(LAYOUT_PICTURE)
+$(BUILD_DIR)/final/final.png $(BUILD_DIR)/recovery/recovery.png: $(BUILD_DIR)/%.png: $(BUILD_DIR)/%.odb flow/lib/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$(notdir $*) $(OPENROAD) -no_splash -exit flow/lib/picture.tcl > $(@D)/picture.log 2>&1
 
 # The README's picture, reduced from the routed picture
-readme_picture: $(BUILD_DIR)/final/final.png
+readme_picture: $(LAYOUT_PICTURE)
 	convert $< -resize 640x -colors 64 -strip doc/images/layout.png
 
 check_floorplan: $(BUILD_DIR)/place/place.odb
@@ -243,16 +254,6 @@ four_state_bad: $(SIM_DIR)/cells.v $(RTL_FILES)
 	  then echo "four-state check passed RTL without a reset on reg_ack"; exit 1; fi
 	grep -q "^unknown: reg_ack" $(SIM_DIR)/four_state_bad.log || { tail -5 $(SIM_DIR)/four_state_bad.log; exit 1; }
 	grep "^four-state:" $(SIM_DIR)/four_state_bad.log
-
-# LAYOUT UNDER CHECK
-# The target checks, margin report, clock report and hand-off views read the final database, or the
-# recovery ECO's with LAYOUT_STAGE=recovery, whose reports then go under its own folder
-LAYOUT_STAGE ?= final
-LAYOUT_ODB = $(BUILD_DIR)/$(LAYOUT_STAGE)/$(LAYOUT_STAGE).odb
-LAYOUT_DEF = $(BUILD_DIR)/$(LAYOUT_STAGE)/$(LAYOUT_STAGE).def
-LAYOUT_GDS = $(BUILD_DIR)/$(LAYOUT_STAGE)/$(LAYOUT_STAGE).gds
-LAYOUT_REPORTS = $(if $(filter final,$(LAYOUT_STAGE)),$(BUILD_DIR),$(BUILD_DIR)/$(LAYOUT_STAGE))
-export LAYOUT_STAGE
 
 # SIGN-OFF TARGETS
 # What the sign-off command does not measure, on the final database at SS and FF
@@ -392,6 +393,23 @@ margin_report: $(LAYOUT_ODB)
 	  SDC_FILE=$$sdc REPORT_DIR=$(MARGIN_DIR) $(call pnr_run,scripts/margin_report.tcl,$$log) || { tail -20 $$log; exit 1; }; \
 	done
 	cat $(MARGIN_DIR)/func_classes.txt $(MARGIN_DIR)/shift_classes.txt $(MARGIN_DIR)/hold_buffer_classes.txt
+
+# HOLD GAP
+# Hold through each hold buffer as the recovery stage reads it, against the sign-off timer with the
+# sign-off run's own parasitics, one mode and corner a session; run after the sign-off command
+HOLD_GAP_DIR = $(LAYOUT_REPORTS)/hold_gap
+HOLD_GAP_LIMIT = 25
+hold_gap: $(LAYOUT_ODB)
+	mkdir -p $(HOLD_GAP_DIR)
+	DATABASE=$(LAYOUT_ODB) OUTPUT=$(HOLD_GAP_DIR)/session.txt \
+	  $(call pnr_run,scripts/hold_gap.tcl,$(HOLD_GAP_DIR)/session.log) || { tail -5 $(HOLD_GAP_DIR)/session.log; exit 1; }
+	for mode in func shift; do for corner in SS FF; do \
+	  DATABASE=$(LAYOUT_ODB) OUTPUT=$(HOLD_GAP_DIR)/signoff_$${mode}_$$corner.txt MODE=$$mode CORNER=$$corner \
+	    SPEF=build/signoff/$(SIGNOFF_NAME)/parasitics/$$corner.spef \
+	    $(call pnr_run,scripts/hold_gap.tcl,$(HOLD_GAP_DIR)/signoff_$${mode}_$$corner.log) || exit 1; \
+	done; done
+	tclsh scripts/hold_gap_table.tcl $(HOLD_GAP_LIMIT) $(HOLD_GAP_DIR)/session.txt $(HOLD_GAP_DIR)/signoff_*.txt \
+	  | tee $(HOLD_GAP_DIR)/gap.txt
 
 # POWER BY CLASS
 # The sign-off power table of the layout under check, by class, with the hold buffers' area by the

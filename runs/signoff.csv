@@ -18,3 +18,22 @@ thirlmere_lag,setup_slack_ns,0.038122
 thirlmere_lag,synth_cells,48122
 thirlmere_lag,timed_endpoints,50728
 thirlmere_lag,wire_length_um,399528
+thirlmere_lag_recovery,bench_cycles,20467
+thirlmere_lag_recovery,bench_deq_per_kcycle,1000
+thirlmere_lag_recovery,bench_enq_per_kcycle,1000
+thirlmere_lag_recovery,bench_idle_latency_cycles,8
+thirlmere_lag_recovery,bench_steady_end_ns,17097
+thirlmere_lag_recovery,bench_steady_start_ns,3765
+thirlmere_lag_recovery,cell_area_um2,8471.72
+thirlmere_lag_recovery,core_area_um2,26706.9
+thirlmere_lag_recovery,die_area_um2,27432.2
+thirlmere_lag_recovery,excepted_endpoints,316
+thirlmere_lag_recovery,exceptions,13
+thirlmere_lag_recovery,hold_slack_ns,0.003919
+thirlmere_lag_recovery,max_delays_ns,1.111
+thirlmere_lag_recovery,period_ns,1.111
+thirlmere_lag_recovery,power_mw,156.905
+thirlmere_lag_recovery,setup_slack_ns,0.037542
+thirlmere_lag_recovery,synth_cells,48122
+thirlmere_lag_recovery,timed_endpoints,50728
+thirlmere_lag_recovery,wire_length_um,398682

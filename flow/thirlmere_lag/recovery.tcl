@@ -184,19 +184,40 @@ set start_routed_below [endpoints_below $recovery_routed_margin]
 puts [format "endpoints under %.1f ps at the start: %d, under %.1f ps: %d" $recovery_hold_margin \
   [dict size $start_below] $recovery_routed_margin [dict size $start_routed_below]]
 set removed {}
+set removed_loads {}
 set kept {}
+
+# The pins that a removed buffer's loads stand for, once buffers among them have gone too; gone
+# gives the loads of each removed buffer
+proc live_loads {loads gone} {
+  set live {}
+  foreach load $loads {
+    set instance [string range $load 0 [expr {[string last / $load] - 1}]]
+    if {$instance ne "" && [dict exists $gone $instance]} {
+      lappend live {*}[live_loads [dict get $gone $instance] $gone]
+    } else {
+      lappend live $load
+    }
+  }
+  return $live
+}
 
 # Removes the buffers, each with {master x y driver loads slack estimate}, and returns the worst hold
 # slack of each one's former loads, or refused where the buffer is still there. The removal refuses
 # a buffer that drives a kept port buffer.
 proc remove_and_time {batch} {
+  global removed_loads
   remove_buffers [dict keys $batch]
+  set gone $removed_loads
+  dict for {name item} $batch {
+    dict set gone $name [lindex $item 4]
+  }
   set after {}
   dict for {name item} $batch {
     if {[[ord::get_db_block] findInst $name] ne "NULL"} {
       dict set after $name refused
     } else {
-      dict set after $name [worst_slack_at [lindex $item 4]]
+      dict set after $name [worst_slack_at [live_loads [lindex $item 4] $gone]]
     }
   }
   return $after
@@ -316,6 +337,7 @@ for {set round 1} {$round <= $recovery_rounds} {incr round} {
   }
   dict for {name item} $passed {
     lassign $item master x y driver loads slack estimate
+    dict set removed_loads $name $loads
     dict set removed $name [list $master [format %.3f [ord::dbu_to_microns $x]] [format %.3f [ord::dbu_to_microns $y]] \
       $round [format %.1f $slack] [format %.1f $estimate] [format %.1f [dict get $after $name]] $driver $loads]
   }
@@ -324,12 +346,19 @@ for {set round 1} {$round <= $recovery_rounds} {incr round} {
 
 set faults [check_endpoints $start_below $recovery_hold_margin "after removal"]
 
+# Each removal's paths once every round is done, before routing: later rounds can shorten paths
+# through an earlier removal's loads
+set unrouted {}
+dict for {name loads} $removed_loads {
+  dict set unrouted $name [worst_slack_at [live_loads $loads $removed_loads]]
+}
+
 # ROUTING OF THE CHANGED NETS
 # Only the nets that lost a buffer are routed again: those that now reach a removed buffer's loads.
 # Fill goes into the sites the buffers left.
 set touched_nets {}
-dict for {name item} $removed {
-  foreach load [lindex $item end] {
+dict for {name loads} $removed_loads {
+  foreach load [live_loads $loads $removed_loads] {
     set net [db_net_of $load]
     if {$net ne "NULL"} {
       dict set touched_nets [$net getName] $net
@@ -362,7 +391,7 @@ extract_for_timing $recovery_dir/recovery.spef
 set faults [expr {$faults + [check_endpoints $start_routed_below $recovery_routed_margin "routed"]}]
 set rows {}
 dict for {name item} $removed {
-  set routed [worst_slack_at [lindex $item end]]
+  set routed [worst_slack_at [live_loads [lindex $item end] $removed_loads]]
   if {$routed eq ""} {
     puts "FAIL routed: no timed path through the place of $name"
     incr faults
@@ -370,7 +399,9 @@ dict for {name item} $removed {
     puts [format "FAIL routed: paths through the place of %s at %.1f ps" $name $routed]
     incr faults
   }
-  lappend rows [list $name {*}[lrange $item 0 end-1] [expr {$routed eq "" ? "-" : [format %.1f $routed]}]]
+  set before [dict get $unrouted $name]
+  lappend rows [list $name {*}[lrange $item 0 end-1] [expr {$before eq "" ? "-" : [format %.1f $before]}] \
+    [expr {$routed eq "" ? "-" : [format %.1f $routed]}]]
 }
 
 # REPORTS
@@ -382,7 +413,7 @@ proc write_rows {path header rows} {
   }
   close $handle
 }
-write_rows $recovery_dir/removed.tsv {buffer master x y round slack estimate removed driver routed} $rows
+write_rows $recovery_dir/removed.tsv {buffer master x y round slack estimate removed driver unrouted routed} $rows
 set rows {}
 dict for {name item} $kept {
   lappend rows [list $name {*}$item]
