@@ -144,19 +144,10 @@ proc clock_pin_arrival {pin scene side} {
 }
 
 # Tables of plain columns, each as wide as its longest entry
+source [file join [file dirname [info script]] text_table.tcl]
 proc write_table {path header rows} {
-  set widths [lmap title $header { string length $title }]
-  foreach row $rows {
-    set column 0
-    foreach cell $row {
-      lset widths $column [expr {max([lindex $widths $column], [string length $cell])}]
-      incr column
-    }
-  }
   set handle [open $path w]
-  foreach row [concat [list $header] $rows] {
-    puts $handle [string trimright [join [lmap cell $row width $widths { format %-*s $width $cell }] "  "]]
-  }
+  puts $handle [join [table_lines $header $rows] "\n"]
   close $handle
 }
 

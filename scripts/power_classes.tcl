@@ -347,19 +347,7 @@ if {$listed_total != [dict size $hold_buffers]} {
 }
 
 # OUTPUT
-proc table_lines {header rows} {
-  set widths [lmap title $header { string length $title }]
-  foreach row $rows {
-    set column 0
-    foreach cell $row {
-      lset widths $column [expr {max([lindex $widths $column], [string length $cell])}]
-      incr column
-    }
-  }
-  return [lmap row [concat [list $header] $rows] {
-    string trimright [join [lmap cell $row width $widths { format %-*s $width $cell }] "  "]
-  }]
-}
+source [file join [file dirname [info script]] text_table.tcl]
 
 proc mw {watts} {
   return [format %.3f [expr {$watts * 1e3}]]
