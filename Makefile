@@ -323,7 +323,7 @@ doc/clock_report.rst: $(LAYOUT_ODB) scripts/clock_report.tcl scripts/target_figu
 	  $(call pnr_run,scripts/clock_report.tcl,$(TARGETS_DIR)/clock_report.log) || { tail -20 $(TARGETS_DIR)/clock_report.log; exit 1; }
 
 # HAND-OFF VIEWS
-# Every view comes from the final database. The timing models are written one corner to a
+# Every view comes from the database under check. The timing models are written one corner to a
 # session, from the functional constraints, and each mode's constraints as the block was timed.
 HANDOFF_DIR = $(LAYOUT_REPORTS)/handoff
 HANDOFF_INPUTS = $(LAYOUT_ODB) flow/lib/handoff.tcl scripts/target_figures.tcl $(FLOW_COMMON)
@@ -409,7 +409,8 @@ hold_gap: $(LAYOUT_ODB)
 	    $(call pnr_run,scripts/hold_gap.tcl,$(HOLD_GAP_DIR)/signoff_$${mode}_$$corner.log) || exit 1; \
 	done; done
 	tclsh scripts/hold_gap_table.tcl $(HOLD_GAP_LIMIT) $(HOLD_GAP_DIR)/session.txt $(HOLD_GAP_DIR)/signoff_*.txt \
-	  | tee $(HOLD_GAP_DIR)/gap.txt
+	  > $(HOLD_GAP_DIR)/gap.txt || { cat $(HOLD_GAP_DIR)/gap.txt; exit 1; }
+	cat $(HOLD_GAP_DIR)/gap.txt
 
 # POWER BY CLASS
 # The sign-off power table of the layout under check, by class, with the hold buffers' area by the
@@ -481,6 +482,7 @@ proof_release_buffer_bad:
 # TESTS
 # The testbench on the RTL with coverage and mutants, under the sign-off command
 test:
+	signoff validate signoff/$(DESIGN)_recovery.toml
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/test
 
 # Everything CI runs

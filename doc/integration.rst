@@ -2,17 +2,32 @@ Thirlmere-LAG integration notes
 ===============================
 
 Thirlmere-LAG goes into the chip as a hard macro, the flat level ``thirlmere_lag``. It is 202.392 um wide and
-135.540 um high (27,432 um2), holds 24 SRAM macros and 55,358 standard cells after routing, routes its signals on
+135.540 um high (27,432 um2), holds 24 SRAM macros and 53,675 standard cells after routing, routes its signals on
 M1 to M7 and carries its power grid on M8 and M9. The packet pipeline meets it on the west edge, the buffer read
 unit and the stack MACs on the east edge, and software on the north edge through the register port, which brings
 its clock and reset with it. ``clk``, ``rst_n`` and the scan ports are on the south edge.
 
-The layout we hand over is that of run R4, which the whole sign-off command passed in run SO3 at commit
-``ad8453f`` and again, rebuilt byte for byte from a clean checkout with the release bars, in runs SO4 and SO5
-(release 1.0, commit ``ba18969``, tag ``v1.0``). Positions, layers and counts below were read from the final
-database of R4 with read-only queries, and they are layout facts. Every timing, clock, power and IR figure rests on the kit's abstract, typical-only SRAM
-views and on the macro clock latencies that we assumed, so each is an estimate and is marked as one. The
-behaviour at the ports is specified in the *Thirlmere-LAG interface* and is not repeated here.
+The layout we hand over is that of release 1.1. It starts from the routed layout of run R4, which the whole
+sign-off command passed in run SO3 at commit ``ad8453f`` and again, rebuilt byte for byte from a clean checkout with
+the release bars, in runs SO4 and SO5 (release 1.0, commit ``ba18969``, tag ``v1.0``). The whole sign-off command
+passed on the 1.1 layout in the release run SO7, from a clean checkout. The 1.1 database is
+``build/thirlmere_lag/recovery/recovery.odb``, with its DEF, GDS and netlist beside it.
+
+Release 1.1 differs from 1.0 only in its hold buffers. A scripted ECO on the released layout (``make recovery``,
+run E1) removed the 1,683 of the 2,611 hold buffers that the routed wires do not need, routed again only the 1,655
+nets that reach their loads, and filled the freed sites. The sign-off command's frozen check confirmed against the
+1.0 DEF that no cell was added, moved or resized and that logic, pins, pin order, outline, clock tree and placement
+are otherwise unchanged. Every position, pin, strap and clock arrival is therefore as in 1.0. The timing margins,
+the cell count and the power moved slightly, and the sections below give their 1.1 figures.
+
+Positions, layers and counts below were read from the final database of R4 with read-only queries, and they are
+layout facts. The 1.1 layout has the same positions, pins and straps, so the tables that name R4 hold for it as
+well, and the counts that the ECO changed are given for 1.1. The two DEFs, read side by side in the record of run
+SO7, have the same pins, power straps, routing blockages and clock-net routes, and 3,208 fill and decap cells in the
+freed sites. The figures of the 1.1 layout come from the whole sign-off run SO6 on the recovery configuration unless
+another run is named. Every timing, clock, power and IR figure rests on the kit's abstract, typical-only SRAM views
+and on the macro clock latencies that we assumed, so each is an estimate and is marked as one. The behaviour at the
+ports is specified in the *Thirlmere-LAG interface* and is not repeated here.
 
 Placement
 ---------
@@ -115,11 +130,11 @@ The chip runs its packet-buffer read buses across the block on every third M7 tr
 track at x = 0.016 um and every third one after it, that is x = 0.016 + 0.192 k um for k = 0 to 1,053, the last at
 202.192 um. Each of these 1,054 tracks carries a routing blockage 0.032 um wide (the M7 wire width), centred on
 the track and running the full die height from y = 0 to 135.540 um. No block wire, pin or via lies on them.
-``make check_targets`` found no block shape on a reserved track in the final database of R4, and the routing check
-of run SO3 passed.
+``make check_targets`` found no block shape on a reserved track in the final database of R4 or in the 1.1 database,
+and the routing check passed in run SO3 and in the release run SO7.
 
 The block's own signals use the other 2,108 M7 tracks. The clock report (section Hold buffers and reserved tracks)
-gives 1,506 of them with signal wire and 32,317 um of M7 signal wire in R4.
+gives 1,506 of them with signal wire and 32,333 um of M7 signal wire in the 1.1 layout (32,317 um in R4).
 
 - The buses must be minimum-width M7 wires that cross the block straight from north to south. M6 below is
   taken by the block's signals and M8 above by its power mesh.
@@ -128,7 +143,7 @@ gives 1,506 of them with signal wire and 32,317 um of M7 signal wire in R4.
   database of R4).
 - The block was extracted and timed with the reserved tracks empty. Coupling to the chip's buses is in none of
   the block's figures, and the chip's extraction and timing must add it. The block's margins are small, setup
-  +38.1 ps and hold +4.2 ps in run SO3 (estimates).
+  +37.5 ps and hold +3.9 ps in run SO6 (estimates). Release 1.0 had +38.1 ps and +4.2 ps in run SO3.
 
 Power
 -----
@@ -188,7 +203,7 @@ north and south die edges.
      - run
    * - drop on the worse rail, M9 straps to cell and macro pins
      - 1.43% (10.0 mV)
-     - SO3
+     - SO6, the same as SO3
    * - drop on VDD, at next-pointer RAM 6
      - 1.432% (10.0 mV)
      - R4, grid, power and IR checks alone
@@ -197,7 +212,7 @@ north and south die edges.
      - R4, grid, power and IR checks alone
    * - power at TT, sustained-rate workload
      - 156.9 mW, about 224 mA a rail
-     - SO3
+     - SO6 (156.905 mW), SO3 (156.934 mW)
    * - of which in the macros, as the analysis takes them
      - 144.0 mW
      - R4, grid, power and IR checks alone
@@ -218,13 +233,14 @@ it runs the macros at 144 mW.
 Power budget
 ------------
 
-The chip's power budget should take the block's power by class below, from the sign-off power check of run SO5
-on commit ``ba18969``, split by class in run PW1. The check ran at the typical corner (TT) with the activity of the
-testbench's sustained-rate workload run. The figures rest on the abstract, typical-only SRAM views and on that one
-run's activity, so every figure is an estimate. The specified macro power is the figure that the sign-off command
-adds for each macro on top of its Liberty power.
+The chip's power budget should take the block's power by class below, from the sign-off power check of run SO6
+on the 1.1 layout, split by class with ``make power_classes LAYOUT_STAGE=recovery``
+(``build/thirlmere_lag/recovery/margins/power_classes.txt``). The check ran at the typical corner (TT) with the
+activity of the testbench's sustained-rate workload run. The figures rest on the abstract, typical-only SRAM views
+and on that one run's activity, so every figure is an estimate. The specified macro power is the figure that the
+sign-off command adds for each macro on top of its Liberty power.
 
-.. list-table:: Power by class in mW, TT, sustained-rate workload (run SO5, estimates)
+.. list-table:: Power by class in mW, TT, sustained-rate workload (run SO6, estimates)
    :header-rows: 1
    :widths: 22 10 11 11 11 11 13 11
 
@@ -271,7 +287,7 @@ adds for each macro on top of its Liberty power.
    * - clock-tree buffers
      - 852
      - 1.469
-     - 2.645
+     - 2.646
      - 0.003
      - 4.117
      -
@@ -285,23 +301,23 @@ adds for each macro on top of its Liberty power.
      -
      - 0.393
    * - hold buffers
-     - 2,611
-     - 0.156
-     - 0.040
+     - 928
+     - 0.135
+     - 0.031
      - 0.000
-     - 0.196
+     - 0.166
      -
-     - 0.196
+     - 0.166
    * - other logic
      - 40,388
      - 0.707
-     - 1.977
+     - 1.978
      - 0.068
-     - 2.752
+     - 2.753
      -
-     - 2.752
+     - 2.753
    * - fill, decap and taps
-     - 55,598
+     - 58,806
      - 0.000
      - 0.000
      - 0.000
@@ -309,13 +325,18 @@ adds for each macro on top of its Liberty power.
      -
      - 0.000
    * - all
-     - 110,980
-     - 104.760
-     - 4.995
+     - 112,505
+     - 104.739
+     - 4.987
      - 3.179
-     - 112.934
+     - 112.905
      - 44.000
-     - 156.934
+     - 156.905
+
+Against 1.0 (run SO5, split by class in run PW1), the 928 hold buffers left take 0.166 mW where the 2,611 of 1.0
+took 0.196 mW, and the total falls from 156.934 mW to 156.905 mW. Every other class is within 0.001 mW of its 1.0
+figure. The 3,208 cells more under fill, decap and taps are the fill and decap cells in the sites that the removed
+buffers freed, and the analysis gives them no power.
 
 The macros take 144.0 mW of the 156.9 mW. Of their 100.0 mW of Liberty power, 96.8 mW is the views' energy for
 each edge at the 40 macro clock pins, which run ungated. The standard cells take 12.9 mW in all. The total is
@@ -348,7 +369,7 @@ the final database of R4 with its extracted parasitics, that cell gives a rising
 ps at SS and 26 to 28 ps at FF, and at ``reg_clk`` of 30 to 32 ps and 15 to 16 ps. The loads in the table come from
 the same session. The chip's clocks should reach the pins no slower.
 
-.. list-table:: Clock arrival from the port (clock report, final database of R4, estimates)
+.. list-table:: Clock arrival from the port (clock report of the 1.1 layout, estimates)
    :header-rows: 1
    :widths: 12 10 10 13 13 13 14 15
 
@@ -393,15 +414,16 @@ the same session. The chip's clocks should reach the pins no slower.
      - 1.2
      - 37.0
 
-Skew and insertion count each macro clock pin at its arrival plus the macro's assumed internal latency, so the FF
-insertion of ``clk`` is set by a descriptor bank. The limits are 80 ps of skew and 350 ps of insertion.
+Every figure in the table equals that of R4 to 0.1 ps. Skew and insertion count each macro clock pin at its
+arrival plus the macro's assumed internal latency, so the FF insertion of ``clk`` is set by a descriptor bank. The
+limits are 80 ps of skew and 350 ps of insertion.
 
 The port budgets count from the mean clock arrival at the block's registers (*Thirlmere-LAG interface*, section
 Ports). The chip must therefore balance its flops that talk to the block against the flop mean, not against the
-``clk`` pin. In R4 that means the edge reaches the ``clk`` pin about 265.5 ps (SS) and 158.6 ps (FF) before it
-reaches the chip's flops (estimates). The block's figures fall by a factor of 0.60 from SS to FF. A chip tree that
-scales differently leaves the difference as skew at one corner, and that skew comes out of the chip's side of the
-port budgets.
+``clk`` pin. In the 1.1 layout, as in R4, that means the edge reaches the ``clk`` pin about 265.5 ps (SS) and
+158.6 ps (FF) before it reaches the chip's flops (estimates). The block's figures fall by a factor of 0.60 from SS to
+FF. A chip tree that scales differently leaves the difference as skew at one corner, and that skew comes out of the
+chip's side of the port budgets.
 
 The clock report counts from the input of the driving cell that the constraints assume, so its arrivals include that
 cell's delay. That delay is 16 to 19 ps at SS in a timing session on the final database of R4 with its extracted
@@ -446,13 +468,18 @@ The macros hang on a separate branch from ``clk``, with one tap for each of thei
 the register tree by about the macros' latency, so that each pin's arrival plus its latency lands near the flop mean
 at SS and at FF. The clock report (section Macro clock pins) lists the pins.
 
+The clock report (section Macro latency tolerance) also gives how far each macro type's latency may move from the
+assumed one before skew, setup or hold fails (estimates). The ECO narrowed one of these limits. At FF the
+next-pointer RAMs' latency may now be at most 37.6 ps later than assumed before hold into them fails, against
+44.2 ps in 1.0. Every other limit that binds is as in 1.0 to 0.1 ps.
+
 When real macro views arrive, the following changes, and each change needs a new hand-off:
 
 - The latencies are replaced by the views' figures. The taps are sized again and the register tree's delay can
   change, so the flop mean, the chip's balancing point, moves.
 - SS and FF macro views replace the 10% derate. Paths into and out of the macros are timed again against the
-  setup margin of +38.1 ps and the hold margin of +4.2 ps of run SO3. The port paths pass through no macro, since
-  each data port is registered at the edge, so the budgets stay.
+  setup margin of +37.5 ps and the hold margin of +3.9 ps of run SO6 (estimates). The port paths pass through no
+  macro, since each data port is registered at the edge, so the budgets stay.
 - The views' macro power replaces the assumed figures, and the power and IR checks are run again.
 - The footprints (8.36 x 33.6, 8.93 x 42.0 and 8.36 x 28.0 um) come from the abstract LEF views. A macro of
   another size or pin layout changes the floorplan, and can change the outline and the pin map.
@@ -532,7 +559,7 @@ Port budgets
 The budgets are the specification's, set in ``constraints/func.sdc``. An input delay is the time after the edge by
 which the input arrives at the pin, and an output delay is the time that the outside needs before the next edge.
 Both count from the mean clock arrival at the block's registers, and all minimum delays are 0. They are targets, not
-estimates, and the block met all of them in run SO3.
+estimates. Layout R4 met all of them in run SO3, and the 1.1 layout in the release run SO7.
 
 .. list-table:: Port budgets in ``func``
    :header-rows: 1
@@ -590,7 +617,7 @@ the chip's side has the whole budget, at SS with the chip's derates.
   weaker, and must buffer close to an output where its wire and load would pass 4 fF.
 - Data ports are driven by a flop or drive only a flop. ``in_ready`` is the exception, a flop gated by the
   synchronized core reset, and so it also has a path from ``rst_n``.
-- The block's hold margin is +4.2 ps in run SO3 (estimate). We advise flat hold timing at the chip with the block's
+- The block's hold margin is +3.9 ps in run SO6 (estimate). We advise flat hold timing at the chip with the block's
   netlist and SPEF, rather than the Liberty views alone.
 
 Scan
@@ -663,14 +690,18 @@ ports stay timed at 40% of their chain's clock.
   kept through repair.
 - ``scan_en`` is also the test enable of all clock gates. Both modes hold it constant, so its switching is not
   timed, and the test controller must change it with the clocks stopped or allow its buffer tree time to settle.
-- The scan-shift simulation through all eight chains passed on the routed netlist of R4 (run SO3). No capture
-  mode is constrained apart from ``func``, no test patterns or fault coverage have been produced, and the macros
-  are not tested.
+- The scan-shift simulation through all eight chains passed on the routed netlist of R4 (run SO3) and on the
+  1.1 netlist (release run SO7). No capture mode is constrained apart from ``func``, no test patterns or fault
+  coverage have been produced, and the macros are not tested.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/thirlmere_lag/handoff/``.
+``make handoff LAYOUT_STAGE=recovery`` writes the views of the 1.1 layout into
+``build/thirlmere_lag/recovery/handoff/``, all from the 1.1 database. Plain ``make handoff`` still writes those of
+1.0 into ``build/thirlmere_lag/handoff/``, and the two sets must not be mixed. They differ in the GDS, the netlists
+and the SPEF, where the hold buffers went, and in the Liberty models, whose figures moved slightly (estimates). The
+LEF abstract and the SDC files of the two sets are the same byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -691,7 +722,7 @@ Hand-off views
    * - SPEF at each corner
      - the block's extracted parasitics, for flat timing
    * - SDC for ``func`` and ``shift``
-     - the block's constraints for each mode as read on the final database, written out in full
+     - the block's constraints for each mode as read on the 1.1 database, written out in full
 
 The Liberty views are written without a driving cell on the clock port, so the clock latency inside their arcs
 starts at the pin. Each corner's view is written in a session with only that corner loaded, so that the FF view

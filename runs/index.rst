@@ -198,3 +198,33 @@ Every figure rests on the abstract, typical-only SRAM views, so every timing fig
      - n/a
      - 8,598
      - ``pw1_power_classes.rst``
+   * - E1
+     - ``d4ff8f0``
+     - hold-buffer recovery ECO on the 1.0 final database, routed again
+     - +30.3
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 8,472
+     - ``e1_recovery.rst``
+   * - SO6
+     - ``3abbdda``
+     - whole sign-off of the recovery configuration on E1's layout, with ``--record``; faults failed
+     - +37.5
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 8,472
+     - ``e1_recovery.rst``
+   * - SO7
+     - ``d4ff8f0``
+     - release 1.1: make signoff of both configurations from a clean checkout, release bars, hand-off views
+     - +37.5
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 8,472
+     - ``so7_release.rst``
