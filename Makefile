@@ -89,7 +89,7 @@ $(BUILD_DIR)/final/final.gds: $(BUILD_DIR)/final/final.odb flow/lib/gds.py
 # from the final database and writes its own folder, with a GDS merged as the final one is.
 RECOVERY_DIR = $(BUILD_DIR)/recovery
 INPUTS_recovery = $(BUILD_DIR)/final/final.odb $(FLOW_COMMON) flow/$(DESIGN)/recovery.tcl flow/$(DESIGN)/clock.tcl \
-  $(MODE_SDC_FILES) $(LAYOUT_HOOKS)
+  flow/lib/mode_scenes.tcl $(MODE_SDC_FILES) $(LAYOUT_HOOKS)
 $(RECOVERY_DIR)/inputs.sha256: $(BUILD_DIR)/final/final.odb
 
 recovery: $(RECOVERY_DIR)/recovery.gds

@@ -10,15 +10,8 @@ set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
 read_db $database
 set_layout_rules
 if {$spef eq ""} {
-  set_mode func
-  set_mode shift
-  define_scene shift_ss -mode shift -liberty [kit_liberty SS]
-  define_scene shift_ff -mode shift -liberty [kit_liberty FF]
-  set scenes {ss ff shift_ss shift_ff}
-  extract_for_timing [file rootname $output].spef
-  set ::clock_tree_built 1
-  read_sdc -mode func constraints/func.sdc
-  read_sdc -mode shift constraints/shift.sdc
+  source $flow_dir/lib/mode_scenes.tcl
+  set scenes [load_mode_scenes [file rootname $output].spef]
 } else {
   set mode $::env(MODE)
   set corner [string tolower $::env(CORNER)]

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. lib common.tcl]
+source $flow_dir/lib/mode_scenes.tcl
 source $flow_dir/$design/clock.tcl
 
 # SETTINGS
@@ -8,26 +9,15 @@ source $flow_dir/$design/clock.tcl
 # The 10 ps hold uncertainty stays in the SDC.
 set recovery_routed_margin 4.0 ;# ps, on wires extracted after routing
 set recovery_hold_margin 5.0 ;# ps, on the merged wires of a removal
-set recovery_modes {func constraints/func.sdc shift constraints/shift.sdc}
 set recovery_rounds 10
 set recovery_dir $build_dir/recovery
 file mkdir $recovery_dir
 
 # START DATABASE
-# The released layout. Modes func and shift each get an SS and an FF scene: func keeps the
-# flow's scene names ss and ff.
+# The released layout, timed in both modes at SS and FF
 read_db $build_dir/final/final.odb
 set_layout_rules
-set_mode func
-set_mode shift
-define_scene shift_ss -mode shift -liberty [kit_liberty SS]
-define_scene shift_ff -mode shift -liberty [kit_liberty FF]
-set scenes {ss ff shift_ss shift_ff}
-extract_for_timing $recovery_dir/start.spef
-set ::clock_tree_built 1
-foreach {mode sdc} $recovery_modes {
-  read_sdc -mode $mode $sdc
-}
+set scenes [load_mode_scenes $recovery_dir/start.spef]
 
 # Trials that can be taken back, from the layout tool's hooks
 source $::env(LAYOUT_HOOKS)
