@@ -329,7 +329,7 @@ for {set round 1} {$round <= $recovery_rounds} {incr round} {
     lassign $item master x y driver loads slack estimate
     dict set removed_loads $name $loads
     dict set removed $name [list $master [format %.3f [ord::dbu_to_microns $x]] [format %.3f [ord::dbu_to_microns $y]] \
-      $round [format %.1f $slack] [format %.1f $estimate] [format %.1f [dict get $after $name]] $driver $loads]
+      $round [format %.1f $slack] [format %.1f $estimate] [format %.1f [dict get $after $name]] $driver]
   }
   puts [format "round %d: %d removed, %d kept" $round [dict size $passed] [expr {[dict size $batch] - [dict size $passed]}]]
 }
@@ -381,7 +381,7 @@ extract_for_timing $recovery_dir/recovery.spef
 set faults [expr {$faults + [check_endpoints $start_routed_below $recovery_routed_margin "routed"]}]
 set rows {}
 dict for {name item} $removed {
-  set routed [worst_slack_at [live_loads [lindex $item end] $removed_loads]]
+  set routed [worst_slack_at [live_loads [dict get $removed_loads $name] $removed_loads]]
   if {$routed eq ""} {
     puts "FAIL routed: no timed path through the place of $name"
     incr faults
@@ -390,7 +390,7 @@ dict for {name item} $removed {
     incr faults
   }
   set before [dict get $unrouted $name]
-  lappend rows [list $name {*}[lrange $item 0 end-1] [expr {$before eq "" ? "-" : [format %.1f $before]}] \
+  lappend rows [list $name {*}$item [expr {$before eq "" ? "-" : [format %.1f $before]}] \
     [expr {$routed eq "" ? "-" : [format %.1f $routed]}]]
 }
 
