@@ -144,12 +144,21 @@ that the buffers left. Power fell by 0.029 mW, since the hold buffers took 0.196
 After the release commit
 ------------------------
 
-Release 1.1 is ``d4ff8f0`` (tag ``v1.1``). The commits after it change no input of the flow, the ECO or the sign-off
-configurations. ``b1a3cf8`` moves the table writer of the margin report and the power classes into
-``scripts/text_table.tcl``, and their tables of the 1.1 layout came out byte for byte the same. ``706ad05`` adds a
-note to ``tools/README.rst``. The commit of this record adds these documents, the clock report and picture of the 1.1
-layout, and three Makefile lines: ``make hold_gap`` no longer hides a failing table behind a pipe, a comment names
-the database under check, and ``make test`` also validates the recovery configuration.
+Release 1.1 is ``d4ff8f0`` (tag ``v1.1``). The commits after it change no input of the 1.0 flow or of the sign-off
+configurations:
+
+- ``b1a3cf8`` moves the table writer of the margin report and the power classes into ``scripts/text_table.tcl``, and
+  their tables of the 1.1 layout came out byte for byte the same.
+- ``706ad05`` and ``ecb84b0`` add and correct a note in ``tools/README.rst``.
+- ``8017f1e`` adds these documents, the clock report and picture of the 1.1 layout, and three Makefile lines:
+  ``make hold_gap`` no longer hides a failing table behind a pipe, a comment names the database under check, and
+  ``make test`` also validates the recovery configuration.
+- ``a99787e`` moves the two-mode session that the recovery stage and ``make hold_gap`` both set up into
+  ``flow/lib/mode_scenes.tcl``, and ``752160d`` keeps each removed buffer's loads in one place. Both change the
+  recovery script, so the ECO fault's patch follows. Rerun on the working build after each, the recovery DEF
+  (``db4fca54...``), netlist, removed list, ``removed.tsv``, ``kept.tsv`` and summary equal SO7's byte for byte.
+  After ``a99787e`` also ``make hold_gap`` gave SO7's session slacks and table, and the patched stage still gave
+  -27.8 ps of hold at FF. No whole sign-off run was repeated on these commits.
 
 What was not run
 ----------------
