@@ -9,7 +9,7 @@ proc quoted {items} {
 }
 
 proc check_equivalence {file_list run_dir removed_ports threads wall_seconds} {
-  set design $::env(DESIGN)
+  set design $::env(RTL_TOP)
 
   # eqcheck refuses a path through a symbolic link and inputs in its own folder. Tcl's
   # normalize resolves every link but the last part, which the make rule creates.
@@ -35,7 +35,11 @@ proc check_equivalence {file_list run_dir removed_ports threads wall_seconds} {
   set handle [open $file_list]
   set sources [split [string trim [read $handle]] "\n"]
   close $handle
-  exec gatesyn ref --top $design {*}$library_flags {*}$port_flags --threads $threads \
+  set define_flags {}
+  foreach define $::env(RTL_DEFINES) {
+    lappend define_flags -D $define
+  }
+  exec gatesyn ref --top $design {*}$define_flags {*}$library_flags {*}$port_flags --threads $threads \
     --findings $input_dir/ref.findings -o $input_dir/ref.v {*}$sources >@ stdout 2>@ stderr
 
   # JOB

@@ -20,7 +20,12 @@ foreach line [split [read $handle] "\n"] {
   }
 }
 close $handle
-read_rtl -top thirlmere_lag {*}$sources
+# The top module and the project defines come from the configuration's design description
+set define_flags {}
+foreach define $::env(RTL_DEFINES) {
+  lappend define_flags -define $define
+}
+read_rtl -top $::env(RTL_TOP) {*}$define_flags {*}$sources
 
 # The sign-off rtl check pairs registers by name, so none may be joined or inverted
 set_register_policy keep
