@@ -1,6 +1,6 @@
 // Stack-trunk egress load balancer and queue manager.
 module thirlmere_lag #(
-  parameter int QUEUES_PER_LINK = 4
+  parameter int QUEUES_PER_LINK = `ifdef THIRLMERE_QUEUES_PER_LINK `THIRLMERE_QUEUES_PER_LINK `else 4 `endif
 ) (
   input  logic         clk,
   input  logic         rst_n,
