@@ -11,7 +11,24 @@ OPENROAD ?= openroad
 FLOW_HOME ?= /opt/orfs/flow
 export DESIGN BUILD_DIR SDC_FILE FLOW_HOME
 
-FLOW_COMMON = flow/lib/kit.tcl flow/lib/common.tcl flow/$(DESIGN)/setup.tcl tools/tools.mk
+# CONFIGURATION
+# DESIGN names a configuration: its flow folder, build folder and sign-off configuration. Its design
+# description is design.json for the block, designs/DESIGN.json for a derivative, which gives the RTL
+# top module and the project defines that synthesis and the equivalence check build it with.
+DESIGN_JSON = $(firstword $(wildcard designs/$(DESIGN).json) design.json)
+RTL_TOP := $(shell tclsh scripts/design_field.tcl $(DESIGN_JSON) top)
+RTL_DEFINES := $(shell tclsh scripts/design_field.tcl $(DESIGN_JSON) defines)
+ifeq ($(RTL_TOP),)
+$(error no top module in $(DESIGN_JSON))
+endif
+export RTL_TOP RTL_DEFINES
+
+# A derivative's setup starts from the block's
+FLOW_SETUP = $(sort flow/thirlmere_lag/setup.tcl flow/$(DESIGN)/setup.tcl)
+FLOW_COMMON = flow/lib/kit.tcl flow/lib/common.tcl $(FLOW_SETUP) tools/tools.mk
+FLOORPLAN_PLAN = $(sort flow/thirlmere_lag/floorplan.tcl flow/$(DESIGN)/floorplan.tcl)
+CLOCK_PLAN = $(sort flow/thirlmere_lag/clock.tcl flow/$(DESIGN)/clock.tcl)
+ECO_PLAN = $(sort flow/thirlmere_lag/eco.tcl flow/$(DESIGN)/eco.tcl)
 
 .PHONY: all synth floorplan grid scan place stitch cts grt route repair final gds picture route_picture \
   check_floorplan check_floorplan_bad equiv equiv_bad check_place check_place_bad early test ci readme_picture \
@@ -24,16 +41,16 @@ all: place picture check_floorplan
 # INPUT HASHES
 # A stage reruns only when the content of its inputs changes: each stage's hash file is
 # rewritten only when the sum differs, and the stage depends on that file alone.
-INPUTS_synth = $(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) flow/lib/kit.tcl tools/tools.mk
-INPUTS_floorplan = $(BUILD_DIR)/synth/synth.v $(SDC_FILE) $(FLOW_COMMON) flow/lib/floorplan.tcl flow/$(DESIGN)/floorplan.tcl
+INPUTS_synth = $(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) flow/lib/kit.tcl tools/tools.mk $(DESIGN_JSON)
+INPUTS_floorplan = $(BUILD_DIR)/synth/synth.v $(SDC_FILE) $(FLOW_COMMON) flow/lib/floorplan.tcl $(FLOORPLAN_PLAN)
 INPUTS_grid = $(BUILD_DIR)/floorplan/floorplan.odb $(FLOW_COMMON) flow/lib/grid.tcl
 INPUTS_scan = $(BUILD_DIR)/grid/grid.odb $(FLOW_COMMON) flow/lib/scan.tcl
 INPUTS_place = $(BUILD_DIR)/scan/scan.odb $(FLOW_COMMON) flow/lib/place.tcl
 INPUTS_stitch = $(BUILD_DIR)/place/place.odb $(FLOW_COMMON) flow/lib/stitch.tcl
-INPUTS_cts = $(BUILD_DIR)/stitch/stitch.odb $(FLOW_COMMON) flow/lib/cts.tcl flow/$(DESIGN)/clock.tcl
-INPUTS_grt = $(BUILD_DIR)/cts/cts.odb $(FLOW_COMMON) flow/lib/grt.tcl flow/$(DESIGN)/clock.tcl
-INPUTS_route = $(BUILD_DIR)/grt/grt.odb $(FLOW_COMMON) flow/lib/route.tcl flow/$(DESIGN)/clock.tcl
-INPUTS_repair = $(BUILD_DIR)/route/route.odb $(FLOW_COMMON) flow/lib/repair.tcl flow/$(DESIGN)/clock.tcl flow/$(DESIGN)/eco.tcl
+INPUTS_cts = $(BUILD_DIR)/stitch/stitch.odb $(FLOW_COMMON) flow/lib/cts.tcl $(CLOCK_PLAN) $(LAYOUT_HOOKS)
+INPUTS_grt = $(BUILD_DIR)/cts/cts.odb $(FLOW_COMMON) flow/lib/grt.tcl $(CLOCK_PLAN) $(LAYOUT_HOOKS)
+INPUTS_route = $(BUILD_DIR)/grt/grt.odb $(FLOW_COMMON) flow/lib/route.tcl $(CLOCK_PLAN)
+INPUTS_repair = $(BUILD_DIR)/route/route.odb $(FLOW_COMMON) flow/lib/repair.tcl $(CLOCK_PLAN) $(ECO_PLAN)
 INPUTS_final = $(BUILD_DIR)/repair/repair.odb $(FLOW_COMMON) flow/lib/final.tcl
 
 $(BUILD_DIR)/%/inputs.sha256: FORCE
@@ -204,7 +221,7 @@ check_place_bad: $(CI_ODB)
 
 # EARLY SIGN-OFF
 early: $(CI_ODB)
-	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/$(CI_STAGE)/$(CI_STAGE).def --out build/signoff/early -j 4
+	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/$(CI_STAGE)/$(CI_STAGE).def --out build/signoff/early_$(DESIGN) -j 4
 
 # SIMULATION CHECKS
 # The netlist checks read the stitched netlist that CI writes for equivalence. Sign-off runs
@@ -483,10 +500,39 @@ proof_release_buffer_bad:
 # The testbench on the RTL with coverage and mutants, under the sign-off command
 test:
 	signoff validate signoff/$(DESIGN)_recovery.toml
+	signoff validate signoff/$(DERIVATIVE).toml
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/test
 
+# DERIVATIVE
+# The 64-queue derivative is a configuration of its own. Its checks show that it is the 8-queue
+# build: every bench run reports 8 queues per link and synthesis gives more than 70,000 cells.
+DERIVATIVE = thirlmere_lag_q64
+DERIVATIVE_QUEUES = 8
+DERIVATIVE_MIN_CELLS = 70000
+DERIVATIVE_TEST_DIR = build/signoff/test_$(DERIVATIVE)
+
+check_queue_build:
+	tclsh scripts/check_queue_build.tcl $(DERIVATIVE_QUEUES) $(DERIVATIVE_MIN_CELLS) $(DERIVATIVE_TEST_DIR)/bench \
+	  build/$(DERIVATIVE)/synth/synth.v
+
+# The check must fail on the block's bench runs and netlist, which make test and synth leave
+check_queue_build_bad:
+	if tclsh scripts/check_queue_build.tcl $(DERIVATIVE_QUEUES) $(DERIVATIVE_MIN_CELLS) build/signoff/test/bench \
+	  build/thirlmere_lag/synth/synth.v > build/check_queue_build_bad.log; \
+	  then echo "queue build check passed the 4-queue build"; exit 1; fi
+	grep -q "^FAIL test=workload: 4 queues per link, not 8" build/check_queue_build_bad.log
+	grep -q "^FAIL netlist: .* not more than 70000" build/check_queue_build_bad.log
+	grep "^FAIL netlist\|^queue build" build/check_queue_build_bad.log
+
+# Its lock, design and bench checks, the queue build check, and the early check on its stitched
+# database; CI runs these beside the block's
+ci_derivative:
+	signoff run signoff/$(DERIVATIVE).toml --only lock,design,bench --out $(DERIVATIVE_TEST_DIR) -j 4
+	$(MAKE) early DESIGN=$(DERIVATIVE)
+	$(MAKE) check_queue_build
+
 # Everything CI runs
-ci: test stitch check_floorplan check_floorplan_bad check_place check_place_bad equiv equiv_bad early \
+ci: test stitch check_queue_build_bad check_floorplan check_floorplan_bad check_place check_place_bad equiv equiv_bad early \
   scan_sim scan_sim_bad four_state four_state_netlist four_state_bad check_lef_bad bench_checks bench_checks_bad \
   proof_release_buffer proof_release_buffer_bad
 

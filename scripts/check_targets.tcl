@@ -41,10 +41,10 @@ foreach path [list $final_odb $floorplan_odb] {
 }
 
 # LIMITS
-# The specification gives about 50,000 cells as an estimate, so the count is held within 15% of it
+# The specification's cell estimate of the configuration (cell_estimate in its setup) holds the
+# count within 15% of it
 set hold_limit_pct 10.0
 set slvt_limit_pct 32.0
-set cell_estimate 50000
 set cell_tolerance 0.15
 set cell_min [expr {round($cell_estimate * (1 - $cell_tolerance))}]
 set cell_max [expr {round($cell_estimate * (1 + $cell_tolerance))}]

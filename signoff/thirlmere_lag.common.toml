@@ -1,5 +1,3 @@
-design = "design.json"
-
 # MODES
 [[mode]]
 name = "func"

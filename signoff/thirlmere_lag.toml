@@ -1,4 +1,5 @@
 include = ["signoff/thirlmere_lag.limits.toml", "signoff/thirlmere_lag.common.toml"]
+design = "design.json"
 
 [files]
 synth = "build/thirlmere_lag/synth/synth.v"

@@ -1,5 +1,6 @@
 include = ["signoff/thirlmere_lag.limits.toml", "signoff/thirlmere_lag.common.toml",
   "signoff/thirlmere_lag_recovery.removed.toml"]
+design = "design.json"
 
 [files]
 synth = "build/thirlmere_lag/synth/synth.v"

@@ -110,6 +110,20 @@ proc write_routed_reports {stage report_dir} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.rpt
 }
 
+# HOLD REPAIR
+# Before routing, hold repair pads to the margin. With hold_repair_missed_only set (in a clock
+# plan), it pads only the ends that miss the margin, by a procedure of the layout hooks, and keeps
+# nothing in hand at ends that meet it.
+proc repair_hold {margin} {
+  global hold_repair_missed_only
+  if {[info exists hold_repair_missed_only] && $hold_repair_missed_only} {
+    source $::env(LAYOUT_HOOKS)
+    repair_hold_missed_only $margin
+  } else {
+    repair_timing -hold -hold_margin $margin
+  }
+}
+
 proc connect_supplies {} {
   add_global_connection -net VDD -pin_pattern {^VDD$} -power
   add_global_connection -net VSS -pin_pattern {^VSS$} -ground

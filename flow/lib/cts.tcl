@@ -235,7 +235,7 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 connect_supplies
 
 # DETAILED PLACEMENT

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 read_verilog $build_dir/synth/synth.v
-link_design $design
+link_design $top_module
 read_sdc $sdc_file
 
 # OUTLINE

@@ -27,7 +27,7 @@ if {[file exists $report_dir/congestion.rpt]} {
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 global_route -start_incremental

@@ -270,7 +270,7 @@ switch $view {
     extract_for_timing $handoff_dir/${design}_$corner.spef
     report_checks -scenes $corner -path_delay max -group_path_count 1 -format end
     report_checks -scenes $corner -path_delay min -group_path_count 1 -format end
-    write_timing_model -scene $corner -library_name ${design}_$corner -cell_name $design $handoff_dir/${design}_$corner.lib
+    write_timing_model -scene $corner -library_name ${design}_$corner -cell_name $top_module $handoff_dir/${design}_$corner.lib
   }
 
   sdc {

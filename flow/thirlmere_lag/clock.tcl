@@ -32,3 +32,4 @@ set skew_limit 80 ;# ps, flops and macros with their internal latency
 
 # REPAIR
 set hold_margin 5 ;# ps at both corners
+set hold_repair_missed_only 0 ;# 1 pads only the ends under the margin, before routing

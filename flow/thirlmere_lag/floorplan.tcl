@@ -63,13 +63,36 @@ proc width_of {name} {
   return [ord::dbu_to_microns [[[[ord::get_db_block] findInst $name] getMaster] getWidth]]
 }
 
+# SPREAD
+# With a register port gap set, the width that the strips, the macros, their channels and the gap
+# leave is spread evenly between the macro pairs: one gap in each row of the flowlet group and
+# three in each row of the queue group. Without one, the pairs abut.
+set macro_pair_gap 0.0
+if {$register_port_gap ne ""} {
+  set spread_width [expr {$core_x1 - $core_x0 - $west_strip - $east_strip - $register_port_gap - 6 * $macro_channel}]
+  foreach master {fakeregfile_128x64 fakeram7_256x34 fakeregfile_64x64} {
+    set spread_width [expr {$spread_width - 4 * [width_of [lindex [macros_of $master] 0]]}]
+  }
+  if {$spread_width < 0} {
+    error [format "a core %.2f um wide has no room for the strips, macro rows and register port gap" \
+      [expr {$core_x1 - $core_x0}]]
+  }
+  set macro_pair_gap [expr {$spread_width / 4.0}]
+  puts [format "macro pair gap: %.2f um" $macro_pair_gap]
+}
+
 # FLOWLET GROUP
-# Two rows of four, in facing pairs whose pin edges share a channel
+# Two rows of four, in facing pairs whose pin edges share a channel; macro_pair_gap between pairs
 set flowlet_rams [macros_of fakeregfile_128x64]
 set x [expr {$core_x0 + $west_strip}]
 foreach {row first_ram} {north 0 south 4} {
   set x_row $x
+  set first_pair 1
   foreach {east_ram west_ram} [lrange $flowlet_rams $first_ram [expr {$first_ram + 3}]] {
+    if {!$first_pair} {
+      set x_row [expr {$x_row + $macro_pair_gap}]
+    }
+    set first_pair 0
     set x_row [place_in_row $east_ram $x_row $row east]
     set x_row [expr {$x_row + [width_of $east_ram] + $macro_channel}]
     set x_row [place_in_row $west_ram $x_row $row west]
@@ -83,7 +106,7 @@ set flowlet_east $x_row
 set banks [macros_of fakeram7_256x34]
 set link_rams [macros_of fakeregfile_64x64]
 set pair_width [expr {[width_of [lindex $banks 0]] + [width_of [lindex $link_rams 0]] + $macro_channel}]
-set queue_west [expr {$core_x1 - $east_strip - 4 * $pair_width}]
+set queue_west [expr {$core_x1 - $east_strip - 4 * $pair_width - 3 * $macro_pair_gap}]
 if {$queue_west < $flowlet_east + 2 * $macro_halo} {
   error "queue group overlaps the flowlet group: core too narrow for the strips"
 }
@@ -94,6 +117,9 @@ if {$queue_west - $flowlet_east < $tap_row_minimum + 2 * $macro_halo} {
 foreach {row first_pair} {north 0 south 4} {
   set x_row $queue_west
   for {set pair $first_pair} {$pair < $first_pair + 4} {incr pair} {
+    if {$pair != $first_pair} {
+      set x_row [expr {$x_row + $macro_pair_gap}]
+    }
     set bank [lindex $banks $pair]
     set link_ram [lindex $link_rams $pair]
     set x_row [place_in_row $bank $x_row $row east]

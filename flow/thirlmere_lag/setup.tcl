@@ -1,5 +1,9 @@
 # DESIGN
+# The configuration, which names the flow's folder, and the RTL top module it builds
 set design thirlmere_lag
+set top_module thirlmere_lag
+
+set cell_estimate 50000 ;# the specification's estimate, for the cell band of the target checks
 
 # FLOORPLAN
 set core_utilization 0.53
@@ -8,6 +12,7 @@ set core_margin 1.08 ;# die edge to core, both ways
 set utilization_tolerance 0.02
 set macro_halo 2.0
 set macro_channel 8.0 ;# between the pin edges of two facing macros
+set register_port_gap {} ;# empty: the macro pairs abut and the gap takes what is left
 set west_strip 18.0 ;# input stage and hash, west of the flowlet RAMs
 set east_strip 18.0 ;# schedulers and output register, east of the banks
 set tap_distance 25
