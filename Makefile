@@ -4,7 +4,8 @@ include tools/sim.mk
 include tools/layout.mk
 
 DESIGN ?= thirlmere_lag
-BUILD_DIR ?= build/$(DESIGN)
+# The build folder follows the configuration, also in a make that another started for a derivative
+BUILD_DIR = build/$(DESIGN)
 SDC_FILE ?= constraints/func.sdc
 RTL_FILES ?= $(wildcard rtl/*.sv)
 OPENROAD ?= openroad
@@ -147,9 +148,10 @@ route_picture: $(LAYOUT_PICTURE)
 $(BUILD_DIR)/final/final.png $(BUILD_DIR)/recovery/recovery.png: $(BUILD_DIR)/%.png: $(BUILD_DIR)/%.odb flow/lib/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$(notdir $*) $(OPENROAD) -no_splash -exit flow/lib/picture.tcl > $(@D)/picture.log 2>&1
 
-# The README's picture, reduced from the routed picture
+# The README's picture, reduced from the routed picture; a derivative's goes beside it
+DOC_SUFFIX = $(patsubst thirlmere_lag%,%,$(DESIGN))
 readme_picture: $(LAYOUT_PICTURE)
-	convert $< -resize 640x -colors 64 -strip doc/images/layout.png
+	convert $< -resize 640x -colors 64 -strip doc/images/layout$(DOC_SUFFIX).png
 
 check_floorplan: $(BUILD_DIR)/place/place.odb
 	PLACED_DEF=$(BUILD_DIR)/place/place.def FLOORPLAN_DEF=$(BUILD_DIR)/floorplan/floorplan.def \
@@ -333,8 +335,9 @@ check_targets_bad: $(BUILD_DIR)/final/final.odb
 # CLOCK REPORT
 # The report names the build folder and the commit checked out when it is made
 COMMIT ?= $(shell git describe --always --dirty)
-clock_report: doc/clock_report.rst
-doc/clock_report.rst: $(LAYOUT_ODB) scripts/clock_report.tcl scripts/target_figures.tcl
+CLOCK_REPORT_DOC = doc/clock_report$(DOC_SUFFIX).rst
+clock_report: $(CLOCK_REPORT_DOC)
+$(CLOCK_REPORT_DOC): $(LAYOUT_ODB) scripts/clock_report.tcl scripts/target_figures.tcl
 	mkdir -p $(TARGETS_DIR)
 	REPORT_DIR=$(TARGETS_DIR)/clock_report OUTPUT=$@ COMMIT=$(COMMIT) \
 	  $(call pnr_run,scripts/clock_report.tcl,$(TARGETS_DIR)/clock_report.log) || { tail -20 $(TARGETS_DIR)/clock_report.log; exit 1; }
@@ -539,13 +542,21 @@ ci: test stitch check_queue_build_bad check_floorplan check_floorplan_bad check_
 # SIGN-OFF
 # The whole block from its sources to GDS, the sign-off command and the project's own checks of
 # what it does not measure, on the routed netlist and database
+# every configuration: the block, its recovery ECO and the derivative. Each passes only with the
+# verdict SIGNOFF PASS, since the command exits 0 on open items too.
+signoff_config = signoff run signoff/$(1).toml -j 8 2>&1 | tee build/signoff_$(1).log; \
+  tail -n 1 build/signoff_$(1).log | grep -q "^SIGNOFF PASS"
+
 signoff: gds recovery
+	$(MAKE) gds DESIGN=$(DERIVATIVE)
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j 8 || status=1; \
+	$(call signoff_config,$(DESIGN)) || status=1; \
 	$(MAKE) layout_checks LAYOUT_STAGE=final || status=1; \
 	$(MAKE) check_recovery_list || status=1; \
-	signoff run signoff/$(DESIGN)_recovery.toml -j 8 || status=1; \
+	$(call signoff_config,$(DESIGN)_recovery) || status=1; \
 	$(MAKE) layout_checks LAYOUT_STAGE=recovery || status=1; \
+	$(call signoff_config,$(DERIVATIVE)) || status=1; \
+	$(MAKE) layout_checks DESIGN=$(DERIVATIVE) LAYOUT_STAGE=final || status=1; \
 	exit $$status
 
 # The project's own checks of one layout: every chain shifts and no control output is unknown on
