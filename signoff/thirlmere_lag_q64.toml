@@ -17,16 +17,18 @@ max = 34510
 
 # FAULTS
 # The block's faults, which all apply: the RTL is the same, and the derivative's clock tree is built
-# by the same stage.
+# by the same stage
 # A descriptor that follows its flowlet's previous one must see that decision through the bypass
 [[fault]]
 patch = "tests/faults/flowlet_bypass.patch"
 fails = "bench:run/test=flowlet"
 
-# The first 64 returns of each link are its start-up allowance and pop no pick
+# The first 64 returns of each link are its start-up allowance and pop no pick. The start-up run
+# fails on the derivative already (tb/pending); the flowlet run reads the credit errors that the
+# fault's pops of an empty credit-order FIFO count.
 [[fault]]
 patch = "tests/faults/startup_pop.patch"
-fails = "bench:run/test=startup"
+fails = "bench:run/test=flowlet"
 
 # Macro taps sized and hung without the macros' internal latency. The clock tree is rebuilt from
 # the stitched database, and make must not look behind it.
