@@ -4,10 +4,13 @@ Thirlmere-LAG design review
 The plan was reviewed before design work by reviewers who had only the requirements and the plan, each looking for
 one kind of failure with a worked case. A second review of the specification followed (S1 to S4), and the model
 checking of the flowlet rule added M1 and M2. The fixes below are part of the specification. The runs named
-``+test=...`` are runs of the top-level testbench, and all eleven pass in the simulator on the current RTL. The
+``+test=...`` are runs of the top-level testbench, and all of them pass in the simulator on the current RTL at 4
+queues per link (at 8, ``startup`` fails on the locked testbench's timing, run Q1). The
 message and pipeline models are the two Murphi models, whose broken variants ``make model`` runs and expects to
 fail. The other runs are flow runs, P1 being the first placement with ideal clocks, followed by the first routed
-run.
+run. The plan of the derivative with 64 queues was reviewed in the same way, with the released block's records,
+and gave D1 to D4. Run Q1 is the derivative's first synthesis and placement trial, run Q2 its first routed run,
+and run Q4 its whole sign-off run with the power figures.
 
 .. list-table::
    :header-rows: 1
@@ -202,3 +205,46 @@ run.
        invariant), ``+test=stall`` (drains meeting credit returns of their queue), the counterexample as a
        directed testbench case
      - model as required; the directed case passes (testbench run ``flowlet``), as does ``stall``
+   * - D1
+     - The top fixed ``QUEUES_PER_LINK`` at 4 and read no define, and the locked testbench instantiates it without
+       parameters. A derivative built with a define alone still elaborates 4 queues. The testbench reads quanta 4 to
+       7 as 0 and reports 4 queues per link, synthesis gives about 48,100 cells, and every check passes on what is
+       still the released block. A parameter given to synthesis alone fails the equivalence check and leaves queues
+       4 to 7 unsimulated on the RTL.
+     - serious
+     - The top's default comes from the project define ``THIRLMERE_QUEUES_PER_LINK``, 4 when it is absent, and the
+       derivative's design description sets it to 8. A check fails unless the testbench reports 8 queues per link
+       and synthesis gives more than 70,000 cells.
+     - ``make check_queue_build``, and ``make check_queue_build_bad`` on the block's build, which must fail. The
+       block's final and recovery DEFs rebuilt byte for byte (sha256 ``ad5f77ba...`` and ``db4fca54...``), and
+       synthesis of the block byte-identical to release 1.1's.
+     - passes (run Q1)
+   * - D2
+     - With 8 queues the rotation of ``nonempty`` by the turn, the 8-input pick and the 8:1 deficit and quantum
+       selects add about three logic levels to the DRR pick and deficit update, not one, and double the load on the
+       deficit value. The path then lands at about -45 to -90 ps, not near zero.
+     - medium
+     - The path is budgeted at -90 ps and read at the first synthesis and placement, with threshold voltage and
+       sizing on the DRR cones as the first attempt.
+     - placed timing at SS of the derivative's trial (run Q1)
+     - -43.1 ps before repair and +46.4 ps after placement repair, no attempt needed
+   * - D3
+     - Each queue has 171 flops (84 in the queue state and 87 in the sequence logic), and each credit-order FIFO entry
+       gains a bit. The derivative adds about 6,000 flops (about 17,300 in all) and 132 clock gates, not 3,450
+       flops, and its standard-cell power is about 20 mW, not 18 mW.
+     - minor
+     - Counts restated, and the clock tree and power sized from them.
+     - run Q1 counts 17,391 flops and 337 clock gates, power by class (``make power_classes``) on run Q4 and the
+       clock report on the layout of run Q2
+     - counts confirmed (run Q1). Standard cells draw 16.69 mW and the flops 7.11 mW (run Q4, estimates), below
+       the restated 20 mW and 8.4 mW, as each flop draws less than the block's. Insertion 301.8 ps and skew
+       63.6 ps at SS (run Q2, estimates).
+   * - D4
+     - The block's CI takes about 11 minutes, so a second full CI for the derivative would take about 22, past the
+       20-minute aim.
+     - minor
+     - The derivative runs only its lock, design, bench, queue-build and early checks in CI, in parallel with the
+       block's, and the time is measured.
+     - ``.ci/run`` on a clean clone of commit ``fff429d`` (run Q1's record)
+     - 12 minutes 24 seconds in all, 745 s for the two parts side by side, with a whole sign-off run on eight
+       cores beside it on the same 15-core machine

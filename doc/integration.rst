@@ -5,7 +5,8 @@ Thirlmere-LAG goes into the chip as a hard macro, the flat level ``thirlmere_lag
 135.540 um high (27,432 um2), holds 24 SRAM macros and 53,675 standard cells after routing, routes its signals on
 M1 to M7 and carries its power grid on M8 and M9. The packet pipeline meets it on the west edge, the buffer read
 unit and the stack MACs on the east edge, and software on the north edge through the register port, which brings
-its clock and reset with it. ``clk``, ``rst_n`` and the scan ports are on the south edge.
+its clock and reset with it. ``clk``, ``rst_n`` and the scan ports are on the south edge. These notes cover the
+4-queue block and, in their own section, its 64-queue derivative.
 
 The layout we hand over is that of release 1.1. It starts from the routed layout of run R4, which the whole
 sign-off command passed in run SO3 at commit ``ad8453f`` and again, rebuilt byte for byte from a clean checkout with
@@ -735,6 +736,242 @@ carries FF clock-to-output figures. Three more points matter when the chip reads
 - The arcs count from the ``clk`` pin and include the block's insertion delay. They must be timed with propagated
   clocks at the chip, since with ideal clocks the timer takes the insertion back out and setup and hold look
   about 256 ps better at SS than they are.
+
+Derivative with 64 queues
+-------------------------
+
+The derivative ``thirlmere_lag_q64`` is the same RTL and top module, ``thirlmere_lag``, built with 8 queues per link,
+so that every link and module has a queue of its own (*Thirlmere-LAG specification*, section Derivative with 64
+queues). Its ports, edges, layers and reserved tracks are the block's, and its outline, macro positions and pin
+positions are its own. We read the layout figures below from the routed DEF of run Q2,
+``build/thirlmere_lag_q64/final/final.def``, with read-only scripts, and checked them against the derivative's LEF
+abstract.
+
+Outline
+~~~~~~~
+
+The die runs from (0, 0) to (227.016, 152.010) um, 34,508.7 um2, which is 24.624 um wider and 16.470 um higher than
+the block. The core is inset by 1.080 um on all four sides, as in the block, and is 224.856 x 149.850 um. The track
+offsets and the origin rules of Placement above hold unchanged. The width is 3,547.125 M7 pitches, so the derivative
+too is prepared for R0 only.
+
+The 24 macros keep the block's order and orientations in two rows, one along the north and one along the south
+core edge. The table gives each column of the two rows, with the orientation as written in the DEF. Flowlet RAM n
+is ``u_flowlet_table.g_ram[n].u_ram.u_memory``, descriptor bank n ``u_queue_manager.g_memory[n].u_desc_bank.u_macro``
+and next-pointer RAM n ``u_queue_manager.g_memory[n].u_link_ram.u_macro``.
+
+.. list-table:: Macro columns (final DEF of run Q2)
+   :header-rows: 1
+   :widths: 18 22 30 30
+
+   * - x (um)
+     - master
+     - north row
+     - south row
+   * - 19.216 to 27.576
+     - ``fakeregfile_128x64``
+     - flowlet RAM 0, FN
+     - flowlet RAM 4, S
+   * - 35.728 to 44.088
+     - ``fakeregfile_128x64``
+     - flowlet RAM 1, N
+     - flowlet RAM 5, FS
+   * - 47.440 to 55.800
+     - ``fakeregfile_128x64``
+     - flowlet RAM 2, FN
+     - flowlet RAM 6, S
+   * - 63.952 to 72.312
+     - ``fakeregfile_128x64``
+     - flowlet RAM 3, N
+     - flowlet RAM 7, FS
+   * - 91.024 to 99.954
+     - ``fakeram7_256x34``
+     - descriptor bank 0, FN
+     - descriptor bank 4, S
+   * - 108.112 to 116.472
+     - ``fakeregfile_64x64``
+     - next-pointer RAM 0, N
+     - next-pointer RAM 4, FS
+   * - 119.824 to 128.754
+     - ``fakeram7_256x34``
+     - descriptor bank 1, FN
+     - descriptor bank 5, S
+   * - 136.912 to 145.272
+     - ``fakeregfile_64x64``
+     - next-pointer RAM 1, N
+     - next-pointer RAM 5, FS
+   * - 148.624 to 157.554
+     - ``fakeram7_256x34``
+     - descriptor bank 2, FN
+     - descriptor bank 6, S
+   * - 165.712 to 174.072
+     - ``fakeregfile_64x64``
+     - next-pointer RAM 2, N
+     - next-pointer RAM 6, FS
+   * - 177.424 to 186.354
+     - ``fakeram7_256x34``
+     - descriptor bank 3, FN
+     - descriptor bank 7, S
+   * - 194.512 to 202.872
+     - ``fakeregfile_64x64``
+     - next-pointer RAM 3, N
+     - next-pointer RAM 7, FS
+
+In the north row the flowlet RAMs and banks end at y 150.912 and the next-pointer RAMs at y 150.928. In the south
+row the flowlet RAMs and banks start at y 1.080 and the next-pointer RAMs at y 1.112. Each macro steps in from the
+core edge by up to 0.032 um so that its pins lie on tracks. The band between the two bank rows is 65.832 um high.
+
+- Each facing pair shares a channel between its pin edges, 8.152 um wide in the flowlet group and 8.158 um between
+  a bank and its next-pointer RAM, as in the block.
+- The floorplan spreads the spare width evenly between the pairs, 3.31 um by its setting (floorplan log of run Q2).
+  Each macro's x is rounded up onto the 0.192 um period of the reserved tracks, so the measured gap between the back
+  edges of two pairs is 3.352 um. Each row has one such gap in the flowlet group and three in the queue group.
+- The register-port gap runs from the flowlet group's east edge at x 72.312 to the queue group's west edge at
+  x 91.024, 18.712 um in both rows (19.0 um by the setting, 13.144 um in the block). It holds tapped rows of cells,
+  where the block's gap was closed to placement.
+- The west strip is 18.136 um wide and the east strip 23.064 um.
+
+The routed layout holds 81,090 standard cells by the flow's count in run Q2, which takes in the logic, flops, clock
+gates and clock-tree and hold buffers and leaves out the macros, taps, fill and decap. The DEF's COMPONENTS section
+lists 169,505 instances, which are those 81,090 cells, the 24 macros, 4,094 tap cells, 42,780 decap cells and
+41,517 fill cells.
+
+Pins
+~~~~
+
+.. list-table:: Signal pins of the derivative (final DEF of run Q2)
+   :header-rows: 1
+   :widths: 10 44 8 8 30
+
+   * - edge
+     - ports
+     - pins
+     - layer
+     - span of pin centres (um)
+   * - west
+     - ``in_valid``, ``in_data[161:0]``, ``in_ready``
+     - 164
+     - M4
+     - y 38.508 to 115.980
+   * - east
+     - ``deq_valid``, ``deq_data[36:0]``, ``crd_return[7:0]``
+     - 46
+     - M4
+     - y 47.340 to 99.180, all but three below 74.0
+   * - north
+     - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_write``, ``reg_addr[9:0]``, ``reg_wdata[31:0]``, ``reg_ack``,
+       ``reg_rdata[31:0]``
+     - 79
+     - M5
+     - x 76.716 to 90.828
+   * - south
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 19
+     - M5
+     - x 0.780 to 226.188
+
+The ports, edges and layers match the block's, and so do the pin shapes, 0.024 x 0.084 um on a track of their layer
+and 0.096 um apart at the closest. The positions differ because the die is larger, and the pin placer chose them
+afresh for this layout. The register port stands above the register-port gap (x 72.312 to 91.024). On the
+south edge ``clk`` is at x 115.116, ``rst_n`` at 77.388 and ``scan_en`` at 72.972, ``scan_in[2:0]`` at 0.780 to
+0.972, ``scan_in[7:3]`` at 225.324 to 226.188 and ``scan_out[7:0]`` at 117.996 to 119.052. On the north edge
+``reg_clk`` is at x 83.052 and ``reg_rst_n`` at 76.716. The chip must take the positions from the derivative's own
+LEF abstract, never from the block's.
+
+Reserved M7 tracks
+~~~~~~~~~~~~~~~~~~
+
+The rule is the block's, and every third M7 track belongs to the chip. The derivative keeps free the track at
+x = 0.016 um and every third one after it, x = 0.016 + 0.192 k um for k = 0 to 1,182, the last at 226.960 um. Each of
+these 1,183 tracks carries a routing blockage 0.032 um wide over the full die height, from y = 0 to 152.010 um, and
+the derivative's own signals use the other 2,364 M7 tracks. The derivative's target check found 0 shapes on reserved
+tracks, and the LEF check passed on its abstract, both in run Q2. The notes on the chip's buses and on coupling under
+Reserved M7 tracks above apply to the derivative too.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff DESIGN=thirlmere_lag_q64`` writes the derivative's views into ``build/thirlmere_lag_q64/handoff/``,
+all from the routed database of run Q2 (``build/thirlmere_lag_q64/final/final.odb``). Each view is made as the
+block's (see Hand-off views above).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - file
+     - view
+   * - ``thirlmere_lag_q64.gds``
+     - GDS of the routed layout
+   * - ``thirlmere_lag_q64.lef``
+     - LEF abstract
+   * - ``thirlmere_lag_q64.v``
+     - netlist for simulation, equivalence and timing
+   * - ``thirlmere_lag_q64_physical.v``
+     - netlist with the physical-only cells and supply connections, for LVS
+   * - ``thirlmere_lag_q64_ss.lib``, ``thirlmere_lag_q64_ff.lib``
+     - Liberty at SS and FF (estimates)
+   * - ``thirlmere_lag_q64_ss.spef``, ``thirlmere_lag_q64_ff.spef``
+     - SPEF at SS and FF
+   * - ``thirlmere_lag_q64_func.sdc``, ``thirlmere_lag_q64_shift.sdc``
+     - SDC for ``func`` and ``shift``
+
+The file names carry the configuration's name, but the design inside them does not. The LEF MACRO and the Liberty
+cell are both named ``thirlmere_lag``, like the block's, and so are the netlists' module and the SPEF's design, so a
+chip can hold only one of the two configurations under that name. Only the Liberty libraries are named for the
+configuration (``thirlmere_lag_q64_ss`` and ``thirlmere_lag_q64_ff``).
+
+The LEF abstract gives a size of 227.016 by 152.01 um and the 308 signal pins at the DEF's positions. Its supply
+pins are the M9 straps, 29 a net (VDD at x = 4.144 + 7.68 k um to 219.184, VSS at x = 7.984 + 7.68 k um to 223.024),
+and the M8 straps. Its obstructions cover M1 to M8, with an open channel 0.096 um wide centred on each of the 1,183
+reserved M7 tracks. The chip should feed the M9 straps along their length, as Power above describes for the block.
+
+Timing, clocks and power
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's port budgets, clocks, modes and constraints are the block's. Its SDC views come from the same
+``constraints/func.sdc`` and ``constraints/shift.sdc``, and its clock tree is built to the same limits with the same
+assumed macro latencies, so the rules of Port budgets, Clocks, Macro clock latencies and Scan above hold for it,
+while the block's measured figures do not. As for the block, every timing, clock, power and IR figure of the
+derivative rests on the abstract SRAM views and is an estimate.
+
+The derivative's own figures, from the whole sign-off run Q4 on the layout of run Q2 unless another run is named:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - figure
+     - derivative (estimates)
+   * - worst setup slack, ``func`` at SS
+     - +24.5 ps
+   * - worst hold slack at FF / SS
+     - +1.7 ps / +11.1 ps, on a scan hop between two queues' tail-slot flops
+   * - ``clk`` insertion, SS / FF (``make check_targets``, run Q2)
+     - 301.8 ps / 209.2 ps
+   * - ``clk`` skew with the macros' latency, SS / FF (run Q2)
+     - 63.6 ps / 49.3 ps
+   * - mean ``clk`` arrival at the registers, SS / TT / FF
+     - 288.9 ps / 212.9 ps / 172.1 ps
+   * - power in the workload run
+     - 160.68 mW, of which standard cells 16.69 mW and macros 143.99 mW
+   * - static IR drop
+     - 1.66% (11.6 mV)
+
+The Liberty views carry the derivative's own clock latency in their arcs. Its mean flop arrival is 289.6 ps at
+SS and 171.5 ps at FF, against 265.5 ps and 158.6 ps in the block at release 1.1 (both clock reports), so a chip
+that swaps one configuration for the other must time its port paths again.
+
+Status
+~~~~~~
+
+The derivative is not signed off. Its start-up testbench run fails at 8 queues on the timing of the locked
+testbench, not on the design. At 8 queues the testbench finds the queue count with one register read instead of
+four, so start-up ends about 80 cycles before its check window closes, and a flowlet move that the reference model
+also makes is flagged (run Q1). The failure is listed as open. Release 1.1 of the 4-queue block therefore stays the
+signed-off release. The derivative's layout checks pass on the layout of run Q2
+(``make layout_checks DESIGN=thirlmere_lag_q64``). Every scan chain shifts, no control output is unknown after
+reset, every target that the target check measures passes, and the abstract passes the LEF check.
 
 Not checked
 -----------

@@ -41,9 +41,10 @@ the RTL, one module per file, and in the floorplan, which places each unit in a 
      - ``clock_gate``, ``sync_cell``, ``reset_sync``
 
 ``QUEUES_PER_LINK`` is 4, set after the first synthesis as the value nearest to the planned 50,000 cells (see
-Cells below). It moves the cell count more than any other choice and does not change the throughput. The rules
-below are written for any QPL from 4 to 8. The queue of module ``m`` on link ``l`` is ``q = l * QPL + (m mod QPL)``,
-so at QPL = 4 modules ``m`` and ``m + 4`` share a queue on each link, and there are 32 queues.
+Cells below), and the derivative with 64 queues builds 8. It moves the cell count more than any other choice and
+does not change the throughput. The rules below are written for any QPL from 4 to 8. The queue of module ``m`` on
+link ``l`` is ``q = l * QPL + (m mod QPL)``, so at QPL = 4 modules ``m`` and ``m + 4`` share a queue on each link,
+and there are 32 queues.
 
 Units
 -----
@@ -1015,3 +1016,155 @@ Known limits
 - A MAC that keeps one frame of a queue while that link is marked down and up again many times lets the deferred
   drains of the queue grow, and past 4,096 the window test is no longer exact. The models assume that every credit
   returns in the end.
+
+Derivative with 64 queues
+-------------------------
+
+The derivative ``thirlmere_lag_q64`` is the block built with 8 queues per link, so that every link and module has a
+queue of its own. It is a second configuration of the same RTL, and the top module is ``thirlmere_lag``. The top's
+``QUEUES_PER_LINK`` default is taken from the project define ``THIRLMERE_QUEUES_PER_LINK``, and is 4 when the define
+is absent. The derivative's design description, ``designs/thirlmere_lag_q64.json``, sets the define to 8 for
+synthesis, the testbench and sign-off. The 4-queue block, its recovery ECO and their sign-off stay as released.
+
+Clocks, modes, ports, port budgets, the IR limit, the layers and the macro power are those of the block. The
+derivative's limits stand in its own locked limits file, ``signoff/thirlmere_lag_q64.limits.toml``, with a limit of
+146,000 cells, twice the estimate.
+
+Queues
+~~~~~~
+
+With QPL = 8 the queue of module ``m`` on link ``l`` is ``q = l * 8 + m``, and no queue is shared. At QPL = 4
+module ``m`` shares queue ``m mod 4`` of its link. The rules above hold with QPL = 8. What grows with the queue
+count:
+
+- the queue state and head registers are kept for 64 queues instead of 32;
+- each credit-order FIFO entry is one bit wider, for a 3-bit queue index;
+- each link's DRR scheduler picks among 8 queues, through the rotation of ``nonempty`` by the turn, an 8-input
+  priority pick and 8:1 deficit and quantum selects.
+
+The wider pick adds about three logic levels to the pick and deficit update path (see Timing closure below).
+
+Sizes
+~~~~~
+
+The derivative's first synthesis (run Q1) gave the counts below, against an estimate of 73,000 cells. The block's
+cells and areas are those of its frozen netlist (see Cells above), and its flop and clock-gate counts those of the
+released layout (run SO5).
+
+.. list-table:: Sizes of the block and the derivative
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - block
+     - derivative (run Q1)
+   * - cells
+     - 48,146
+     - 73,039 (73,015 standard cells and 24 macros)
+   * - flops
+     - 11,302
+     - 17,391 (+6,089)
+   * - clock gates
+     - 205
+     - 337 (+132)
+   * - standard-cell area by LEF footprint
+     - 7,048.7 um2
+     - 10,741.3 um2
+   * - macro area
+     - 7,120.3 um2
+     - 7,120.3 um2
+
+The derivative's netlist takes 10,580.9 um2 of standard cells by Liberty area. The outline is sized from the
+footprint area, as for the block, at 53% and 3:2::
+
+   A      = (10,741.3 + 7,120.3) / 0.53 = 33,701 um2
+   width  = sqrt(1.5 * A) = 224.84 um, rounded up to 4,164 sites = 224.86 um
+   height = width / 1.5 = 149.90 um, rounded to 555 rows = 149.85 um
+   die    = (224.86 + 2 x 1.08) x (149.85 + 2 x 1.08) = 227.02 x 152.01 um = 34,508.7 um2
+
+The die margin is 1.08 um on each side, as in the block. The derivative's sign-off configuration holds the die to
+``die_area_um2`` of at most 34,510 um2, a goal of its own until it joins the locked limits. These figures are
+estimates, because the macro areas come from the kit's abstract views.
+
+Floorplan
+~~~~~~~~~
+
+The derivative keeps the block's pin edges, macro order and orientations, and the reserved-track period of every
+third M7 track. Both macro rows stay flush with the north and south core edges. The core is 24.6 um wider than the
+block's, and the extra width goes to three places:
+
+- the east strip, which holds the schedulers, is 24 um wide instead of 18 um;
+- the register-port gap between the flowlet and queue groups is 19 um instead of 13.1 um, wide enough for tapped
+  rows (a tapped row piece needs 14 um, plus a 2 um halo on each side), where the block's gap was closed to
+  placement;
+- the rest is spread evenly between the macro pairs, 3.31 um between the back edges of facing pairs, with one gap
+  in each row of the flowlet group and three in each row of the queue group.
+
+The band between the bank rows is 149.85 - 2 x 42.0 = 65.85 um tall, against 49.38 um in the block (+16.5 um). It
+holds the queue state, the head registers and their clock gates, about 6,000 flops and 132 clock gates more than in
+the block. The derivative is placed by the block's floorplan script. One setting of its own, the register-port
+gap, makes the script spread the macro pairs, and the east strip is set to 24 um.
+
+Hold repair
+~~~~~~~~~~~
+
+Before routing, the derivative's flow pads only the hold ends that miss the 5 ps margin, by a setting of its clock
+plan. The block's repair also padded ends that already met the margin, and the recovery record (run E1) found that
+most of those hold buffers were not needed on the routed wires. The 4-queue flow is unchanged.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built as the block's, to skew of at most 80 ps and insertion of at most 350 ps at SS. The die is about
+12% longer on each side than the block's, so the tree reaches farther. The block's insertion of 276 ps at SS (run
+R4) is 74 ps under the limit.
+
+The routed tree (run Q2, ``make check_targets``) has 63.6 ps of skew and 301.8 ps of insertion at SS, and
+49.3 ps and 209.2 ps at FF, with the macros' assumed internal latency counted. Over the flops alone the skew is
+26.3 ps at SS. The insertion is 25.5 ps longer than the block's at release 1.1 and 48 ps under the limit. The
+derivative's clock report, ``doc/clock_report_q64.rst``, gives every macro pin's arrival. These figures are
+estimates.
+
+Power
+~~~~~
+
+Standard-cell power is estimated at about 20 mW, of which the flops take about 8.4 mW, scaled from the block's with
+the cell and flop counts. The macro power is unchanged at the specified 44.0 mW, and the grid keeps the block's
+strap pitch.
+
+The sign-off power analysis (run Q4) gives 160.68 mW in all. Standard cells draw 16.69 mW of it: flops
+7.11 mW, the clock tree 5.73 mW, clock gates 0.66 mW, hold buffers 0.16 mW and the other logic 3.04 mW
+(``make power_classes``). That is below the plan's 20 mW. The plan scaled the block's flop power by the flop
+count alone, while each flop draws 0.41 uW here against 0.49 uW in the block (run PW1), so the flops take 7.11 mW
+rather than 8.4 mW. The macros take their Liberty power of
+99.99 mW and the specified 44.0 mW on top, as in the block. Static IR drop is 1.66% (11.6 mV) against the 3% limit.
+These figures are estimates.
+
+Timing closure
+~~~~~~~~~~~~~~
+
+The DRR pick and deficit update path was budgeted at about -90 ps before repair, because of the three added logic
+levels and the doubled load on the deficit value. At the derivative's trial (run Q1) the path had -43.1 ps after
+global placement of the scan netlist, before any repair, and +46.4 ps after the placement stage's repair. Both
+figures are at SS on estimated wires with ideal clocks, scan flops, clock gates, 5% OCV and 35 ps setup
+uncertainty. Before repair the worst path started at a quantum register, whose fanout to the eight schedulers'
+quantum selects was driven by two minimum-size inverters, and the placement stage's repair sized and buffered that
+fanout. The design's worst path after placement was the flowlet RAM read to the ``link_load`` occupancy, at
++18.5 ps (estimate).
+
+The path therefore needed no threshold-voltage or sizing attempt on the DRR cones. It closes because synthesis
+times the whole path and had already mapped the selects and the deficit adder with mixed threshold voltages.
+
+On the routed layout the sign-off timer (run Q4) gives +24.5 ps of setup slack at SS and +1.7 ps of hold at
+FF (+11.1 ps at SS), in ``func`` and ``shift`` alike for hold. The worst setup path runs from the flowlet
+decision's ``c3_link`` register into bit 31 of a statistics counter's increment. The worst hold end is a scan hop
+between the tail-slot flops of two queues, where the flow's pre-route repairs left the end just over its margin.
+These figures are estimates.
+
+CI
+~~
+
+The derivative's lock, design, bench, queue-build and early checks run in CI beside the block's. The queue-build
+check (``make check_queue_build``) fails unless every testbench run reports 8 queues per link and the synthesized
+netlist has more than 70,000 cells. The block's CI runs the same check on the block's own build and requires it to
+fail.

@@ -228,3 +228,43 @@ Every figure rests on the abstract, typical-only SRAM views, so every timing fig
      - 0
      - 8,472
      - ``so7_release.rst``
+   * - Q1
+     - ``d218290``
+     - 64-queue derivative: synthesis and placement, with the scheduler's path before and after repair
+     - +18.5
+     - 0
+     - -0.5
+     - n/a
+     - n/a
+     - 10,741 (synthesis)
+     - ``q1_trial.rst``
+   * - Q2
+     - ``d218290``
+     - derivative: first routed run through fill and GDS, targets and layout checks
+     - +15.2
+     - 0
+     - +1.7
+     - 0
+     - 0
+     - 12,872
+     - ``q2_first_route.rst``
+   * - Q3
+     - ``84008d8``
+     - derivative: first whole sign-off on Q2's layout; start-up run, faults and record failed
+     - +24.5
+     - 0
+     - +1.7
+     - 0
+     - 0
+     - 12,872
+     - ``q3_closure.rst``
+   * - Q4
+     - ``fff429d``
+     - derivative: whole sign-off with ``--record`` on Q2's layout; SIGNOFF OPEN on the start-up run
+     - +24.5
+     - 0
+     - +1.7
+     - 0
+     - 0
+     - 12,872
+     - ``q3_closure.rst``
