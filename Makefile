@@ -36,7 +36,7 @@ ECO_PLAN = $(sort flow/thirlmere_lag/eco.tcl flow/$(DESIGN)/eco.tcl)
   scan_sim scan_sim_bad four_state four_state_netlist four_state_bad check_targets check_targets_bad \
   check_clock_tree clock_report handoff check_lef check_lef_bad margin_report bench_checks bench_checks_bad \
   proof_release_buffer proof_release_buffer_bad signoff recovery recovery_list check_recovery_list \
-  layout_checks power_classes hold_gap clean FORCE
+  layout_checks power_classes hold_gap drr_path check_queue_build check_queue_build_bad ci_derivative clean FORCE
 all: place picture check_floorplan
 
 # INPUT HASHES
@@ -432,6 +432,17 @@ hold_gap: $(LAYOUT_ODB)
 	  > $(HOLD_GAP_DIR)/gap.txt || { cat $(HOLD_GAP_DIR)/gap.txt; exit 1; }
 	cat $(HOLD_GAP_DIR)/gap.txt
 
+# SCHEDULER PATH
+# The worst setup paths into the deficit counts and the queue clock-gate enables, on the placed
+# database and on a global placement of the scan database without timing repair
+drr_path: $(BUILD_DIR)/place/place.odb
+	mkdir -p $(BUILD_DIR)/trial
+	DATABASE=$< OUTPUT=$(BUILD_DIR)/place/drr_path.txt \
+	  $(call pnr_run,scripts/drr_path.tcl,$(BUILD_DIR)/place/drr_path.log) || { tail -5 $(BUILD_DIR)/place/drr_path.log; exit 1; }
+	UNREPAIRED=1 DATABASE=$(BUILD_DIR)/scan/scan.odb OUTPUT=$(BUILD_DIR)/trial/drr_path_unrepaired.txt \
+	  $(call pnr_run,scripts/drr_path.tcl,$(BUILD_DIR)/trial/drr_path_unrepaired.log) || { tail -5 $(BUILD_DIR)/trial/drr_path_unrepaired.log; exit 1; }
+	grep "worst slack" $(BUILD_DIR)/place/drr_path.txt $(BUILD_DIR)/trial/drr_path_unrepaired.txt
+
 # POWER BY CLASS
 # The sign-off power table of the layout under check, by class, with the hold buffers' area by the
 # margin report's classes; run after the sign-off command and make margin_report on the same build
@@ -540,10 +551,10 @@ ci: test stitch check_queue_build_bad check_floorplan check_floorplan_bad check_
   proof_release_buffer proof_release_buffer_bad
 
 # SIGN-OFF
-# The whole block from its sources to GDS, the sign-off command and the project's own checks of
-# what it does not measure, on the routed netlist and database
-# every configuration: the block, its recovery ECO and the derivative. Each passes only with the
-# verdict SIGNOFF PASS, since the command exits 0 on open items too.
+# Every configuration from its sources to GDS (the block, its recovery ECO and the derivative), the
+# sign-off command and the project's own checks of what it does not measure, on each routed netlist
+# and database. Each configuration passes only with the verdict SIGNOFF PASS, since the command
+# exits 0 on open items too.
 signoff_config = signoff run signoff/$(1).toml -j 8 2>&1 | tee build/signoff_$(1).log; \
   tail -n 1 build/signoff_$(1).log | grep -q "^SIGNOFF PASS"
 

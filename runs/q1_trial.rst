@@ -63,8 +63,9 @@ The placement stage reached 58.8% utilization with setup at +18.5 ps (TNS 0) at 
 with ideal clocks, scan flops, clock gates, 5% OCV and 35 ps setup uncertainty, on estimated wires. The worst
 path runs from a flowlet RAM read through the decision logic into ``u_link_load.occupancy``, as in the block.
 
-The scheduler's pick and deficit update path was budgeted at about -90 ps before repair. ``scripts/drr_path.tcl``
-reports the worst path into the 960 deficit count flops and the 64 queue clock-gate enables:
+The scheduler's pick and deficit update path was budgeted at about -90 ps before repair. ``make drr_path
+DESIGN=thirlmere_lag_q64 THREADS=4`` (``scripts/drr_path.tcl``) reports the worst path into the 960 deficit count
+flops and the 64 queue clock-gate enables:
 
 .. list-table::
    :header-rows: 1

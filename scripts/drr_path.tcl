@@ -17,8 +17,7 @@ if {[info exists ::env(UNREPAIRED)] && $::env(UNREPAIRED)} {
 }
 estimate_parasitics -placement
 
-set ends [concat [get_pins -quiet u_queue_manager.u_queue_state.g_queue*deficit_count*/D] \
-  [get_pins -quiet -hierarchical *deficit_count*/D]]
+set ends [get_pins -quiet -hierarchical *deficit_count*/D]
 set gates [get_pins -quiet -hierarchical *u_queue_state*gate*/ENA]
 if {[llength $ends] == 0} {
   error "no deficit count registers found"
