@@ -108,8 +108,26 @@ Q4
      - 27.3 ps
 
 Standard cells draw 16.69 mW of the 160.68 mW: the rest is the macros' Liberty power and the specified macro power,
-which the sign-off analysis adds together, as for the block. Every timing, power and IR figure rests on the
-abstract, typical-only SRAM views and is an estimate.
+which the sign-off analysis adds together, as for the block. ``make margin_report power_classes
+DESIGN=thirlmere_lag_q64`` splits Q4's per-instance power table:
+
+.. code-block:: text
+
+   class                 cells   internal  switching  leakage  liberty  specified  total
+   fakeram7_256x34       8       19.390    0.009      1.031    20.431   12.000     32.431
+   fakeregfile_128x64    8       38.742    0.010      1.031    39.782   16.000     55.782
+   fakeregfile_64x64     8       38.743    0.004      1.031    39.778   16.000     55.778
+   flops                 17391   6.929     0.167      0.009    7.106    0.000      7.106
+   clock-tree buffers    1253    2.193     3.532      0.004    5.729    0.000      5.729
+   clock gates           337     0.421     0.222      0.015    0.658    0.000      0.658
+   hold buffers          1517    0.125     0.032      0.000    0.157    0.000      0.157
+   other logic           60592   0.732     2.228      0.075    3.036    0.000      3.036
+   fill, decap and taps  88391   0.000     0.000      0.000    0.000    0.000      0.000
+   all                   169505  107.275   6.205      3.197    116.677  44.000     160.677
+
+Of the 1,517 hold buffers, 921 (68.7 um2) sit on scan hops and 586 (51.0 um2) behind inputs. The margin report
+counts 621 of the scan-hop buffers as margin only: their paths would meet hold without them. Every timing, power
+and IR figure rests on the abstract, typical-only SRAM views and is an estimate.
 
 Hold is the thinnest margin: +1.7 ps at FF, against the block's +3.9 ps. The derivative's repairs before routing
 pad only the ends that miss their 5 ps margin, and the post-route repair runs only when an end is under 0 ps, so
