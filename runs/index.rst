@@ -268,3 +268,13 @@ Every figure rests on the abstract, typical-only SRAM views, so every timing fig
      - 0
      - 12,872
      - ``q3_closure.rst``
+   * - SO8
+     - ``3ee4860``
+     - release 1.2: make signoff of the three configurations from a clean checkout; the derivative OPEN
+     - +24.5
+     - 0
+     - +1.7
+     - 0
+     - 0
+     - 12,872
+     - ``so8_release.rst``
