@@ -95,7 +95,20 @@ within this run, as ``make handoff DESIGN=thirlmere_lag_q64`` builds them.
 Release bars
 ------------
 
-RELEASE_BARS
+``signoff run signoff/thirlmere_lag_q64.toml --release`` on the same build (34 minutes), where an open item fails:
+
+.. code-block:: text
+
+   ERROR coverage     1 of 2 items passed
+   ERROR mutants      0 of 1 items passed
+   FAIL  bench        15 of 16 items passed
+   FAIL  gatesim      22 of 24 items passed
+   SIGNOFF FAIL thirlmere_lag_q64 (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim;
+     not applicable: frozen, antenna, rebuilt, levels
+
+The four are the open items of the start-up run, and nothing else failed, so the derivative is not released.
+The ``--record`` run of the derivative is Q4 on the same layout, whose figures SO8's record check matched, so no
+further record run was made. Release 1.1 (run SO7) stays the signed-off release.
 
 Every timing, clock, power and IR figure rests on the abstract, typical-only SRAM views and the assumed macro clock
 latencies, and is an estimate.
