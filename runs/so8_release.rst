@@ -107,8 +107,9 @@ Release bars
      not applicable: frozen, antenna, rebuilt, levels
 
 The four are the open items of the start-up run, and nothing else failed, so the derivative is not released.
-The ``--record`` run of the derivative is Q4 on the same layout, whose figures SO8's record check matched, so no
-further record run was made. Release 1.1 (run SO7) stays the signed-off release.
+The figures were first recorded in run Q4 on the same layout, and SO8's record check matched them. A further
+``signoff run signoff/thirlmere_lag_q64.toml --record`` on the SO8 build (34 minutes) gave SIGNOFF OPEN with the
+same open items and left ``runs/signoff.csv`` unchanged. Release 1.1 (run SO7) stays the signed-off release.
 
 Every timing, clock, power and IR figure rests on the abstract, typical-only SRAM views and the assumed macro clock
 latencies, and is an estimate.
