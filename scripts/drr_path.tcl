@@ -1,8 +1,7 @@
 # DRR PATH
-# The worst setup paths at the slow corner into the deficit counts and the clock-gate enables of
-# the queue state, which the schedulers' pick and deficit update drive, with the stage's cell
-# count and threshold-voltage mix of the cells on the worst path. On a placed database, or with
-# UNREPAIRED=1 on a global placement of the scan database without timing repair.
+# The worst setup path at the slow corner into the deficit counts, and into the clock-gate enables
+# of the queue state, which the schedulers' pick and deficit update drive. On a placed database, or
+# with UNREPAIRED=1 on a global placement of the scan database without timing repair.
 #   DATABASE  stage database (.odb); with UNREPAIRED=1 the scan stage's
 #   OUTPUT    report file
 source [file join [file dirname [info script]] .. flow lib common.tcl]
