@@ -36,7 +36,8 @@ ECO_PLAN = $(sort flow/thirlmere_lag/eco.tcl flow/$(DESIGN)/eco.tcl)
   scan_sim scan_sim_bad four_state four_state_netlist four_state_bad check_targets check_targets_bad \
   check_clock_tree clock_report handoff check_lef check_lef_bad margin_report bench_checks bench_checks_bad \
   proof_release_buffer proof_release_buffer_bad signoff recovery recovery_list check_recovery_list \
-  layout_checks power_classes hold_gap drr_path check_queue_build check_queue_build_bad ci_derivative clean FORCE
+  layout_checks power_classes hold_gap drr_path check_queue_build check_queue_build_bad ci_derivative bench_runs_bad \
+  clean FORCE
 all: place picture check_floorplan
 
 # INPUT HASHES
@@ -464,7 +465,7 @@ $(BENCH_CHECKS_DIR)/cells.v: scripts/cell_models.tcl
 	tclsh scripts/cell_models.tcl $(SIM_CELL_DIR) $@
 
 bench_checks: $(BENCH_CHECKS_DIR)/cells.v
-	SIM_COMMAND='$(SIM_BENCH_COMMAND)' BENCH_JOBS=$(BENCH_JOBS) tclsh scripts/check_bench.tcl design.json rtl \
+	SIM_COMMAND='$(SIM_BENCH_COMMAND)' BENCH_JOBS=$(BENCH_JOBS) tclsh scripts/check_bench.tcl $(DESIGN_JSON) rtl \
 	  $(BENCH_CHECK_FILE) $(BENCH_CHECKS_DIR)/runs $(BENCH_CHECKS_DIR)/cells.v $(MACRO_MODELS)
 
 # Each check must fire with its own message on a copy of the RTL with its patch applied
@@ -484,6 +485,31 @@ bench_checks_bad: $(BENCH_CHECKS_DIR)/cells.v
 	    if [ "$${other#*|}" != "$$message" ] && grep -q "$${other#*|}" $$copy/check.log; \
 	      then echo "$$name also fired: $${other#*|}"; exit 1; fi; \
 	  done; \
+	done
+
+# Checks of the bench runs that must fire on a bad input, each on a copy of the sources with a patch
+# and in one run: the design's start-up fault lets the flowlet leave link 3 during start-up (at 4 and
+# 8 queues per link); a bench that restarts the allowance gives a link more than 64 start-up returns
+# (at 8, where the first returns come before the restart). Fields: design description, patch, run,
+# message.
+BENCH_RUN_BAD_DIR = $(BUILD_DIR)/bench_runs_bad
+BENCH_RUN_BAD_CASES = \
+  "design.json|tests/faults/startup_pop.patch|startup|the flowlet left link 3 during start-up: handle" \
+  "designs/$(DERIVATIVE).json|tests/faults/startup_pop.patch|startup|the flowlet left link 3 during start-up: handle" \
+  "designs/$(DERIVATIVE).json|tests/cases/startup_allowance_restart.patch|startup|start-up returns, not 64"
+bench_runs_bad: $(BENCH_CHECKS_DIR)/cells.v
+	for case in $(BENCH_RUN_BAD_CASES); do \
+	  json=$${case%%|*}; rest=$${case#*|}; patch=$${rest%%|*}; rest=$${rest#*|}; run=$${rest%%|*}; message=$${rest#*|}; \
+	  copy=$(BENCH_RUN_BAD_DIR)/$$(basename $$json .json)_$$(basename $$patch .patch); \
+	  rm -rf $$copy; mkdir -p $$copy; cp -r rtl tb model designs design.json $$copy/; \
+	  patch -s -p1 -d $$copy < $$patch || exit 1; \
+	  if (cd $$copy && BENCH_RUNS=+test=$$run BENCH_PLUSARGS=+max_errors=200 SIM_COMMAND='$(SIM_BENCH_COMMAND)' \
+	    tclsh $(CURDIR)/scripts/check_bench.tcl $$json rtl $(CURDIR)/$(BENCH_CHECK_FILE) runs \
+	    $(abspath $(BENCH_CHECKS_DIR)/cells.v) $(abspath $(MACRO_MODELS))) > $$copy/check.log; \
+	    then echo "run $$run passed with $$patch on $$json"; exit 1; fi; \
+	  grep -q "queues per link" $$copy/runs/test=$$run.log || { cat $$copy/check.log; exit 1; }; \
+	  grep -q "$$message" $$copy/runs/test=$$run.log || { echo "missed: $$message in run $$run with $$patch on $$json"; exit 1; }; \
+	  echo "$$json, $$patch: $$(grep -m1 "$$message" $$copy/runs/test=$$run.log)"; \
 	done
 
 # The release-buffer property of free_list, proved by k-induction with every input free. The
@@ -547,7 +573,7 @@ ci_derivative:
 
 # Everything CI runs
 ci: test stitch check_queue_build_bad check_floorplan check_floorplan_bad check_place check_place_bad equiv equiv_bad early \
-  scan_sim scan_sim_bad four_state four_state_netlist four_state_bad check_lef_bad bench_checks bench_checks_bad \
+  scan_sim scan_sim_bad four_state four_state_netlist four_state_bad check_lef_bad bench_checks bench_checks_bad bench_runs_bad \
   proof_release_buffer proof_release_buffer_bad
 
 # SIGN-OFF

@@ -78,6 +78,12 @@ foreach path $paths {
 foreach path [dict get $bench inc] {
   puts $handle "+incdir+[file normalize $path]"
 }
+# The design's defines, such as the queue count of a derivative
+if {[dict exists $design defines]} {
+  dict for {name value} [dict get $design defines] {
+    puts $handle "+define+$name=$value"
+  }
+}
 close $handle
 
 # RUNS
@@ -96,8 +102,12 @@ proc start_run {} {
   global waiting running env file_list bench period_ns seconds out_dir runs_of started_at log_of
   set plusargs [lindex $waiting 0]
   set waiting [lrange $waiting 1 end]
+  set extra ""
+  if {[info exists env(BENCH_PLUSARGS)]} {
+    set extra " $env(BENCH_PLUSARGS)"
+  }
   set command [string map [list {{files}} $file_list {{top}} [dict get $bench top] \
-    {{plusargs}} "$plusargs +period_ns=$period_ns"] $env(SIM_COMMAND)]
+    {{plusargs}} "$plusargs +period_ns=$period_ns$extra"] $env(SIM_COMMAND)]
   set channel [open |[list timeout -k 10 $seconds {*}$command 2>@1] r]
   set log_of($channel) [open $out_dir/[log_name $plusargs].log w]
   set runs_of($channel) $plusargs

@@ -69,3 +69,10 @@ min = 1000
 figure = "bench_idle_latency_cycles"
 max = 10
 
+
+# OUTLINE
+# The 3:2 outline at 53% starting utilization of the derivative's netlist, frozen with 73,039 cells
+# (10,741.3 um2) and its 24 macros (7,120 um2): core 224.86 x 149.85 um, die 227.02 x 152.01 um
+[[goal]]
+figure = "die_area_um2"
+max = 34510

@@ -145,6 +145,9 @@ module thirlmere_lag_tb;
   // Cycles after a LINK_DOWN acknowledge by which the picks and decisions surely follow the new value
   localparam int LINK_DOWN_SLACK = 16;
 
+  // A cycle that no run reaches: the start-up of a link not yet ended
+  localparam longint NEVER = 64'd1 << 40;
+
   // CONFIGURATION SHADOW
   logic [7:0] reach_now [8];
   logic [7:0] reach_before [8];
@@ -174,6 +177,8 @@ module thirlmere_lag_tb;
   longint mac_startup_next [8];
   longint mac_startup_at [8];
   int mac_startup_gap [8];
+  int mac_startup_sent [8];             // start-up returns driven since rst_n
+  longint startup_done_cycle [8];       // cycle in which the model counted the link's last start-up return
   int mac_extra [8];
   bit mac_exit_enable [8];
   bit mac_return_enable [8];
@@ -567,6 +572,7 @@ module thirlmere_lag_tb;
         if (mac_return_enable[l] && !in_core_reset) begin
           if (mac_startup_left[l] > 0 && cycle >= mac_startup_at[l] && cycle >= mac_startup_next[l]) begin
             mac_startup_left[l]--;
+            mac_startup_sent[l]++;
             mac_startup_next[l] = cycle + mac_startup_gap[l];
             pulses[l] = 1;
           end else if (mac_owed[l] > 0 && mac_startup_left[l] == 0) begin
@@ -753,6 +759,8 @@ module thirlmere_lag_tb;
         mac_owed[l] = 0;
         mac_startup_left[l] = ALLOWANCE;
         mac_startup_next[l] = 0;
+        mac_startup_sent[l] = 0;
+        startup_done_cycle[l] = NEVER;
         mac_extra[l] = 0;
         mac_next_exit[l] = 0;
         returns_driven[l] = 0;
@@ -1060,6 +1068,13 @@ module thirlmere_lag_tb;
         tick_now = tick_now + 1;
       end
       model.mark_cycle(tick_now);
+      // the end of each link's start-up as the model counts it: decisions up to this cycle saw the
+      // link still owed start-up returns
+      for (int l = 0; l < 8; l++) begin
+        if (startup_done_cycle[l] == NEVER && model.startup_left[l] == 0) begin
+          startup_done_cycle[l] = cycle;
+        end
+      end
     end
 
     // configuration windows

@@ -1172,11 +1172,15 @@
     endtask
 
     // START-UP CREDITS, CREDIT ERRORS, FULL STORE
+    // The window of the flowlet check is link 3's start-up as the model counted it, not an assumed
+    // start: how soon the first start-up return leaves depends on how long the run's set-up took
+    // (one QUANTUM read at 8 queues per link, four at 4).
     static task run_startup();
       int f;
       int h;
       int moved;
       int held;
+      int during_startup [$];
       watchdog_limit = 150000;
       all_macs(12, 20);
       for (int l = 0; l < 8; l++) begin
@@ -1200,16 +1204,41 @@
       for (int i = 0; i < 24; i++) begin
         h = offer(f, random_length(), accept_cycle_of[h] + 200);
         wait_accepted(h);
-        if (decision_of[h].moved) moved++;
-        if (cycle < mac_startup_at[3] + 64 * 40 && decision_of[h].link != 3) begin
-          fail("scenario: the flowlet left link 3 during start-up");
+        // decided while link 3 was still owed a start-up return: it must stay on link 3, in the
+        // model's decision and at the output
+        if (accept_cycle_of[h] <= startup_done_cycle[3]) begin
+          during_startup.push_back(h);
+          if (decision_of[h].link != 3) begin
+            fail($sformatf("scenario: the flowlet left link 3 during start-up (handle %0d to link %0d at cycle %0d)",
+                           h, decision_of[h].link, accept_cycle_of[h]));
+          end
+        end else if (decision_of[h].moved) begin
+          moved++;
         end
+      end
+      if (during_startup.size() == 0) begin
+        fail("scenario: no flowlet decision fell inside link 3's start-up");
       end
       if (moved == 0) begin
         fail("scenario: the flowlet never moved once start-up had ended");
       end
+      foreach (during_startup[k]) begin
+        wait_output(during_startup[k]);
+        if (output_cycle_of.exists(during_startup[k]) && output_link_of[during_startup[k]] != 3) begin
+          fail($sformatf("the flowlet left link 3 during start-up: handle %0d, accepted at cycle %0d, left on link %0d",
+                         during_startup[k], accept_cycle_of[during_startup[k]], output_link_of[during_startup[k]]));
+        end
+      end
       wait_drained();
       check_credits(64);
+      // each link's allowance came whole and only once
+      for (int l = 0; l < 8; l++) begin
+        if (mac_startup_sent[l] != ALLOWANCE || startup_done_cycle[l] == NEVER) begin
+          fail($sformatf("link %0d got %0d start-up returns, not %0d", l, mac_startup_sent[l], ALLOWANCE));
+        end
+      end
+      $display("note: link 3's start-up ended at cycle %0d; %0d flowlet decisions inside it, %0d moves after",
+               startup_done_cycle[3], during_startup.size(), moved);
 
       // a return with nothing outstanding
       mac_extra[5] = 1;
