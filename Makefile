@@ -490,13 +490,16 @@ bench_checks_bad: $(BENCH_CHECKS_DIR)/cells.v
 # Checks of the bench runs that must fire on a bad input, each on a copy of the sources with a patch
 # and in one run: the design's start-up fault lets the flowlet leave link 3 during start-up (at 4 and
 # 8 queues per link); a bench that restarts the allowance gives a link more than 64 start-up returns
-# (at 8, where the first returns come before the restart). Fields: design description, patch, run,
-# message.
+# (at 8, where the first returns come before the restart); and the two mutants that survived the
+# derivative's mutant check read a departed packet as outstanding, which the flowlet run sees at
+# the link's cap. Fields: design description, patch, run, message.
 BENCH_RUN_BAD_DIR = $(BUILD_DIR)/bench_runs_bad
 BENCH_RUN_BAD_CASES = \
   "design.json|tests/faults/startup_pop.patch|startup|the flowlet left link 3 during start-up: handle" \
   "designs/$(DERIVATIVE).json|tests/faults/startup_pop.patch|startup|the flowlet left link 3 during start-up: handle" \
-  "designs/$(DERIVATIVE).json|tests/cases/startup_allowance_restart.patch|startup|start-up returns, not 64"
+  "designs/$(DERIVATIVE).json|tests/cases/startup_allowance_restart.patch|startup|start-up returns, not 64" \
+  "designs/$(DERIVATIVE).json|tests/cases/deferred_count_mutant.patch|flowlet|discarded on link 6, expected enqueue" \
+  "designs/$(DERIVATIVE).json|tests/cases/none_sent_mutant.patch|flowlet|discarded on link 7, expected enqueue"
 bench_runs_bad: $(BENCH_CHECKS_DIR)/cells.v
 	for case in $(BENCH_RUN_BAD_CASES); do \
 	  json=$${case%%|*}; rest=$${case#*|}; patch=$${rest%%|*}; rest=$${rest#*|}; run=$${rest%%|*}; message=$${rest#*|}; \
@@ -564,10 +567,11 @@ check_queue_build_bad:
 	grep -q "^FAIL netlist: .* not more than 70000" build/check_queue_build_bad.log
 	grep "^FAIL netlist\|^queue build" build/check_queue_build_bad.log
 
-# Its lock, design and bench checks, the queue build check, and the early check on its stitched
-# database; CI runs these beside the block's
+# Its lock, design, bench, coverage and mutant checks, the bench runs with the bound checks, the
+# queue build check, and the early check on its stitched database; CI runs these beside the block's
 ci_derivative:
-	signoff run signoff/$(DERIVATIVE).toml --only lock,design,bench --out $(DERIVATIVE_TEST_DIR) -j 4
+	signoff run signoff/$(DERIVATIVE).toml --only lock,design,bench,coverage,mutants --out $(DERIVATIVE_TEST_DIR) -j 4
+	$(MAKE) bench_checks DESIGN=$(DERIVATIVE)
 	$(MAKE) early DESIGN=$(DERIVATIVE)
 	$(MAKE) check_queue_build
 

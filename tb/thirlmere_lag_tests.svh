@@ -804,6 +804,8 @@
       check_all_left();
       check_counters_quiet(1);
       check_credits(64);
+
+      departures_every_queue();
     endtask
 
     // ORDER AT LINK EXIT
@@ -1253,6 +1255,105 @@
       fill_store(held);
       fill_store(held);
       check_counters_quiet();
+    endtask
+
+    // EVERY QUEUE'S DEPARTURE COUNT, the last part of the flowlet run
+    // On each link, one flowlet of each module sends a packet that departs, once by its credit return
+    // and once as a drain while nothing of its queue waits in the MAC. The flowlet's next packet, past
+    // the gap, must read it as departed and move. The link's cap is 0 for that decision, so a block
+    // whose D still counted the packet outstanding would discard it at the cap instead.
+    static task departed_moves(int link, int flow_of [8], bit tested [8]);
+      int h;
+      write_reg(ADDR_CAP + link, 0);
+      for (int m = 0; m < 8; m++) begin
+        if (tested[m]) begin
+          set_mask(m, 8'hFF);
+        end
+      end
+      for (int m = 0; m < 8; m++) begin
+        if (tested[m]) begin
+          send_now(h, flow_of[m]);
+          if (decision_of[h].kind != KIND_ENQUEUE || !decision_of[h].moved || decision_of[h].link == link) begin
+            fail($sformatf("scenario: module %0d's flowlet on link %0d decided %s link %0d moved %0d, planned a move",
+                           m, link, decision_of[h].kind.name(), decision_of[h].link, decision_of[h].moved));
+          end
+          wait_drained();
+        end
+      end
+      write_reg(ADDR_CAP + link, 512);
+    endtask
+
+    static task departures_every_queue();
+      int flow_of [8];
+      bit tested [8];
+      int h;
+      int filler;
+      int filler_module;
+      int drained_handles [$];
+      longint base;
+      all_macs(1, 10);
+      exact_mode = 1;
+      write_reg(ADDR_TICK_DIV, 1);
+      write_reg(ADDR_GAP_THRESHOLD, 40);
+      for (int l = 0; l < 8; l++) begin
+        // departure by the credit return
+        for (int m = 0; m < 8; m++) begin
+          flow_of[m] = fresh_flow(m);
+          tested[m] = 1;
+          set_mask(m, 8'h01 << l);
+          send_now(h, flow_of[m]);
+          expect_decision(h, KIND_ENQUEUE, l);
+        end
+        wait_drained();
+        wait_cycles(60);
+        departed_moves(l, flow_of, tested);
+
+        // departure as a drain: a filler flowlet of another module holds the link's whole credit window
+        // in its stopped MAC, the tested packets wait in their queues, and the link is marked down
+        for (int round = 0; round < 2; round++) begin
+          filler_module = (round == 0) ? 7 : 0;
+          for (int m = 0; m < 8; m++) begin
+            tested[m] = (round == 0) ? (m != 7) : (m == 7);
+          end
+          mac_exit_enable[l] = 0;
+          base = sent_since_reset[l];
+          set_mask(filler_module, 8'h01 << l);
+          filler = fresh_flow(filler_module);
+          for (int i = 0; i < 64; i++) begin
+            void'(offer(filler, random_length()));
+          end
+          wait_offered();
+          wait_sends(l, base + 64);
+          drained_handles.delete();
+          exact_mode = 0;
+          for (int m = 0; m < 8; m++) begin
+            if (tested[m]) begin
+              flow_of[m] = fresh_flow(m);
+              set_mask(m, 8'h01 << l);
+              send_now(h, flow_of[m]);
+              drained_handles.push_back(h);
+            end
+          end
+          exact_mode = 1;
+          wait_cycles(20);
+          write_reg(ADDR_LINK_DOWN, 8'h01 << l);
+          foreach (drained_handles[k]) begin
+            wait_output(drained_handles[k]);
+          end
+          if (sent_since_reset[l] != base + 64) begin
+            fail($sformatf("scenario: a tested packet was sent on link %0d, not drained", l));
+          end
+          write_reg(ADDR_LINK_DOWN, 0);
+          mac_exit_enable[l] = 1;
+          wait_drained();
+          set_mask(filler_module, 8'hFF);
+          wait_cycles(60);
+          departed_moves(l, flow_of, tested);
+        end
+      end
+      check_all_left();
+      check_counters_quiet(1);
+      check_credits(64);
     endtask
 
     // ENQUEUE AROUND A LAST-DESCRIPTOR PICK
