@@ -476,7 +476,7 @@ bench_checks_bad: $(BENCH_CHECKS_DIR)/cells.v
 	  name=$${case%|*}; message=$${case#*|}; copy=$(BENCH_CHECKS_DIR)/$$name; \
 	  rm -rf $$copy; mkdir -p $$copy; cp -r rtl $$copy/; \
 	  patch -s -p1 -d $$copy < tests/cases/$$name.patch || exit 1; \
-	  if SIM_COMMAND='$(SIM_BENCH_COMMAND)' BENCH_RUNS='$(BENCH_BAD_RUNS)' tclsh scripts/check_bench.tcl design.json \
+	  if SIM_COMMAND='$(SIM_BENCH_COMMAND)' BENCH_RUNS='$(BENCH_BAD_RUNS)' tclsh scripts/check_bench.tcl $(DESIGN_JSON) \
 	    $$copy/rtl $(BENCH_CHECK_FILE) $$copy/runs $(BENCH_CHECKS_DIR)/cells.v $(MACRO_MODELS) > $$copy/check.log; \
 	    then echo "bench checks passed $$name"; exit 1; fi; \
 	  grep "^run \|^  " $$copy/check.log; \
@@ -567,11 +567,12 @@ check_queue_build_bad:
 	grep -q "^FAIL netlist: .* not more than 70000" build/check_queue_build_bad.log
 	grep "^FAIL netlist\|^queue build" build/check_queue_build_bad.log
 
-# Its lock, design, bench, coverage and mutant checks, the bench runs with the bound checks, the
-# queue build check, and the early check on its stitched database; CI runs these beside the block's
+# Its lock, design, bench, coverage and mutant checks, the bench runs with the bound checks and
+# their bad inputs, the queue build check, and the early check on its stitched database; CI runs
+# these beside the block's
 ci_derivative:
 	signoff run signoff/$(DERIVATIVE).toml --only lock,design,bench,coverage,mutants --out $(DERIVATIVE_TEST_DIR) -j 4
-	$(MAKE) bench_checks DESIGN=$(DERIVATIVE)
+	$(MAKE) bench_checks bench_checks_bad DESIGN=$(DERIVATIVE)
 	$(MAKE) early DESIGN=$(DERIVATIVE)
 	$(MAKE) check_queue_build
 
