@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
 one kind of failure with a worked case. A second review of the specification followed (S1 to S4), and the model
 checking of the flowlet rule added M1 and M2. The fixes below are part of the specification. The runs named
 ``+test=...`` are runs of the top-level testbench, and all of them pass in the simulator on the current RTL at 4
-queues per link (at 8, ``startup`` fails on the locked testbench's timing, run Q1). The
+and at 8 queues per link (run B5, after the start-up run's window was taken from the start-up it observes). The
 message and pipeline models are the two Murphi models, whose broken variants ``make model`` runs and expects to
 fail. The other runs are flow runs, P1 being the first placement with ideal clocks, followed by the first routed
 run. The plan of the derivative with 64 queues was reviewed in the same way, with the released block's records,
@@ -243,8 +243,9 @@ and run Q4 its whole sign-off run with the power figures.
      - The block's CI takes about 11 minutes, so a second full CI for the derivative would take about 22, past the
        20-minute aim.
      - minor
-     - The derivative runs only its lock, design, bench, queue-build and early checks in CI, in parallel with the
-       block's, and the time is measured.
-     - ``.ci/run`` on a clean clone of commit ``fff429d`` (run Q1's record)
-     - 12 minutes 24 seconds in all, 745 s for the two parts side by side, with a whole sign-off run on eight
-       cores beside it on the same 15-core machine
+     - The derivative runs its lock, design, bench, coverage, mutant, bound-check, queue-build and early checks in
+       CI, not its layout, in parallel with the block's, and the time is measured.
+     - ``.ci/run`` on clean clones with HOME unset: of commit ``fff429d`` without the derivative's coverage and
+       mutants (run Q1's record), and of commit ``2eb3319`` with them (run B5)
+     - 12 minutes 24 seconds without them, with a whole sign-off run on eight cores beside it on the same 15-core
+       machine; 16 minutes 48 seconds (1,008 s) with them, with nothing beside it but a half-minute bench run

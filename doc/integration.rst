@@ -916,10 +916,29 @@ block's (see Hand-off views above).
    * - ``thirlmere_lag_q64_func.sdc``, ``thirlmere_lag_q64_shift.sdc``
      - SDC for ``func`` and ``shift``
 
-The file names carry the configuration's name, but the design inside them does not. The LEF MACRO and the Liberty
-cell are both named ``thirlmere_lag``, like the block's, and so are the netlists' module and the SPEF's design, so a
-chip can hold only one of the two configurations under that name. Only the Liberty libraries are named for the
+The file names carry the configuration's name, but the design inside them does not. The derivative's LEF MACRO and
+its Liberty cell are both named ``thirlmere_lag``, like the block's, and so are the netlists' module, the SPEF's
+``*DESIGN``, the SDC views' ``current_design`` and the GDS top cell. Only the Liberty libraries are named for the
 configuration (``thirlmere_lag_q64_ss`` and ``thirlmere_lag_q64_ff``).
+
+A chip that uses one configuration takes that configuration's views alone, and the shared name does no harm. A
+chip library that held both would hold two different designs under one name, and nothing in the views tells them
+apart:
+
+- LEF: two MACROs ``thirlmere_lag`` with different sizes (227.016 x 152.010 um against 202.392 x 135.540 um), pins
+  and obstructions. A reader either refuses the second or keeps one, and every instance then gets that one's
+  outline and pins.
+- Liberty: two libraries that each define the cell ``thirlmere_lag``. An instance binds to the cell of whichever
+  library the timer links first, so one configuration would be timed with the other's arcs, latencies and pin
+  capacitances, with no error.
+- Netlists, SPEF and SDC: one chip netlist cannot hold two modules of one name, and the parasitics and
+  constraints name the design, not the configuration.
+- GDS: two top cells of one name in the chip's merge, where one replaces or renames the other.
+
+Such a library must first rename one configuration's design in every view together (LEF MACRO, Liberty cell,
+netlist module, SPEF design, SDC ``current_design`` and GDS top cell), so that each instance's layout, timing and
+netlist stay the same design. The project builds no renamed set, and none has been checked. Renaming the RTL top
+for the derivative would change its synthesis, layout and sign-off, and was not done for release 1.2.
 
 The LEF abstract gives a size of 227.016 by 152.01 um and the 308 signal pins at the DEF's positions. Its supply
 pins are the M9 straps, 29 a net (VDD at x = 4.144 + 7.68 k um to 219.184, VSS at x = 7.984 + 7.68 k um to 223.024),

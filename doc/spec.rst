@@ -1082,8 +1082,8 @@ footprint area, as for the block, at 53% and 3:2::
    height = width / 1.5 = 149.90 um, rounded to 555 rows = 149.85 um
    die    = (224.86 + 2 x 1.08) x (149.85 + 2 x 1.08) = 227.02 x 152.01 um = 34,508.7 um2
 
-The die margin is 1.08 um on each side, as in the block. The derivative's sign-off configuration holds the die to
-``die_area_um2`` of at most 34,510 um2, a goal of its own until it joins the locked limits. These figures are
+The die margin is 1.08 um on each side, as in the block. The derivative's locked limits hold the die to
+``die_area_um2`` of at most 34,510 um2, the goal that its sign-off configuration first held. These figures are
 estimates, because the macro areas come from the kit's abstract views.
 
 Floorplan

@@ -278,3 +278,14 @@ Every figure rests on the abstract, typical-only SRAM views, so every timing fig
      - 0
      - 12,872
      - ``so8_release.rst``
+   * - B5
+     - ``2eb3319``
+     - RTL checks and gate-level runs at 4 and 8 queues: start-up window from the observed start-up; survivors 6
+       and 103 of the derivative caught by the flowlet run's departure sweep; 9 and 97 open at both
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``b5_startup_window.rst``
