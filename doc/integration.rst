@@ -984,13 +984,14 @@ that swaps one configuration for the other must time its port paths again.
 Status
 ~~~~~~
 
-The derivative is not signed off. Its start-up testbench run fails at 8 queues on the timing of the locked
-testbench, not on the design. At 8 queues the testbench finds the queue count with one register read instead of
-four, so start-up ends about 80 cycles before its check window closes, and a flowlet move that the reference model
-also makes is flagged (run Q1). The failure is listed as open. Release 1.1 of the 4-queue block therefore stays the
-signed-off release. The derivative's layout checks pass on the layout of run Q2
-(``make layout_checks DESIGN=thirlmere_lag_q64``). Every scan chain shifts, no control output is unknown after
-reset, every target that the target check measures passes, and the abstract passes the LEF check.
+The derivative is signed off in release 1.2 (run SO9, commit ``977546a``): its configuration gives SIGNOFF PASS on
+the layout of run Q2, rebuilt byte for byte from a clean checkout, and passes the release bars too (``signoff run
+--release``). The testbench's start-up run, which had failed at 8 queues on the bench's own timing, now takes its
+window from the start-up it observes and passes on the RTL and on both netlists, and coverage and mutants meet
+their bars at 8 queues (run B5). The derivative's layout checks pass on the same layout (``make layout_checks
+DESIGN=thirlmere_lag_q64``): every scan chain shifts, no control output is unknown after reset, every target that
+the target check measures passes, and the abstract passes the LEF check. Hold at FF is +1.7 ps, the thinnest
+margin of the three layouts. Release 1.1 stays the release of the 4-queue block.
 
 Not checked
 -----------

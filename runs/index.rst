@@ -289,3 +289,14 @@ Every figure rests on the abstract, typical-only SRAM views, so every timing fig
      - n/a
      - n/a
      - ``b5_startup_window.rst``
+   * - SO9
+     - ``977546a``
+     - release 1.2: make signoff of the three configurations from a clean checkout, all SIGNOFF PASS; the
+       derivative's release and record runs and hand-off views on the same build (figures of the derivative)
+     - +24.5
+     - 0
+     - +1.7
+     - 0
+     - 0
+     - 12,872
+     - ``so9_release.rst``
