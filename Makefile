@@ -492,14 +492,19 @@ bench_checks_bad: $(BENCH_CHECKS_DIR)/cells.v
 # 8 queues per link); a bench that restarts the allowance gives a link more than 64 start-up returns
 # (at 8, where the first returns come before the restart); and the two mutants that survived the
 # derivative's mutant check read a departed packet as outstanding, which the flowlet run sees at
-# the link's cap. Fields: design description, patch, run, message.
+# the link's cap. The scenario checks of both runs must fire on a bench that misses its scenario: an
+# empty start-up window, a sweep without the cap, a sweep whose drained packets were sent. Fields:
+# design description, patch, run, message.
 BENCH_RUN_BAD_DIR = $(BUILD_DIR)/bench_runs_bad
 BENCH_RUN_BAD_CASES = \
   "design.json|tests/faults/startup_pop.patch|startup|the flowlet left link 3 during start-up: handle" \
   "designs/$(DERIVATIVE).json|tests/faults/startup_pop.patch|startup|the flowlet left link 3 during start-up: handle" \
   "designs/$(DERIVATIVE).json|tests/cases/startup_allowance_restart.patch|startup|start-up returns, not 64" \
   "designs/$(DERIVATIVE).json|tests/cases/deferred_count_mutant.patch|flowlet|discarded on link 6, expected enqueue" \
-  "designs/$(DERIVATIVE).json|tests/cases/none_sent_mutant.patch|flowlet|discarded on link 7, expected enqueue"
+  "designs/$(DERIVATIVE).json|tests/cases/none_sent_mutant.patch|flowlet|discarded on link 7, expected enqueue" \
+  "design.json|tests/cases/startup_window_empty.patch|startup|no flowlet decision fell inside link 3's start-up" \
+  "design.json|tests/cases/departure_no_cap.patch|flowlet|planned a move" \
+  "design.json|tests/cases/departure_mac_running.patch|flowlet|a tested packet was sent on link"
 bench_runs_bad: $(BENCH_CHECKS_DIR)/cells.v
 	for case in $(BENCH_RUN_BAD_CASES); do \
 	  json=$${case%%|*}; rest=$${case#*|}; patch=$${rest%%|*}; rest=$${rest#*|}; run=$${rest%%|*}; message=$${rest#*|}; \

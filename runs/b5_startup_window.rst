@@ -64,6 +64,21 @@ at 8 queues. Output of the run on commit ``2eb3319``:
    designs/thirlmere_lag_q64.json, tests/cases/startup_allowance_restart.patch: BENCH FAIL 6419000 ns cycle 5773
      test startup: link 0 got 65 start-up returns, not 64
 
+The scenario checks, which judge the bench's own plan against the model, were seen to fail on bench patches in the
+same target, added after run SO9 with no bench or design file changed, at 4 queues: returns that start at once and
+come every cycle (``tests/cases/startup_window_empty.patch``), a departure sweep that leaves the cap alone
+(``tests/cases/departure_no_cap.patch``) and one that leaves the MAC running in its drain rounds
+(``tests/cases/departure_mac_running.patch``):
+
+.. code-block:: text
+
+   startup_window_empty.patch: BENCH FAIL 5930000 ns cycle 5332 test startup: scenario: no flowlet decision fell
+     inside link 3's start-up
+   departure_no_cap.patch: BENCH FAIL 95644000 ns cycle 86010 test flowlet: scenario: module 0's flowlet on link 0
+     decided KIND_ENQUEUE link 0 moved 0, planned a move
+   departure_mac_running.patch: BENCH FAIL 97299000 ns cycle 87499 test flowlet: scenario: a tested packet was
+     sent on link 0, not drained
+
 With the start-up fault, the design's decisions differ from the model's from the first descriptor after the
 mask opens (``sent on link 0, model expected kind KIND_ENQUEUE link 3``), and at the default limit of ten
 failures those messages end the run before the window closes; the limit of 200 lets the window's own check
