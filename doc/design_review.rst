@@ -248,4 +248,5 @@ and run Q4 its whole sign-off run with the power figures.
      - ``.ci/run`` on clean clones with HOME unset: of commit ``fff429d`` without the derivative's coverage and
        mutants (run Q1's record), and of commit ``2eb3319`` with them (run B5)
      - 12 minutes 24 seconds without them, with a whole sign-off run on eight cores beside it on the same 15-core
-       machine; 16 minutes 48 seconds (1,008 s) with them, with nothing beside it but a half-minute bench run
+       machine; 16 minutes 48 seconds (1,008 s) with them, with nothing beside it but a half-minute bench run,
+       and 18 minutes 7 seconds (1,087 s) on commit ``6759cd5``, which adds bad-input runs

@@ -172,4 +172,6 @@ passed in 1,008 s (16 minutes 48 seconds), under the 20-minute aim; nothing else
 half-minute bench run near its end. The block's part ended after about 11 minutes; the derivative's part, whose
 sign-off RTL checks took 140 s for the bench, 147 s for coverage and 613 s for mutants on four jobs, set the
 total. Commit ``977546a`` adds the bound checks' bad inputs at 8 queues to the derivative's part (27 s with the
-bound-check runs, measured alone); CI on landing measures the whole again.
+bound-check runs, measured alone), and ``6759cd5`` three more bad-input cases. ``.ci/run`` on a clean clone of
+``6759cd5`` with HOME unset, with nothing else running, passed in 1,087 s (18 minutes 7 seconds), under the aim
+with less than two minutes to spare.
