@@ -34,7 +34,7 @@ ECO_PLAN = $(sort flow/thirlmere_lag/eco.tcl flow/$(DESIGN)/eco.tcl)
 .PHONY: all synth floorplan grid scan place stitch cts grt route repair final gds picture route_picture \
   check_floorplan check_floorplan_bad equiv equiv_bad check_place check_place_bad early test ci readme_picture \
   scan_sim scan_sim_bad four_state four_state_netlist four_state_bad check_targets check_targets_bad \
-  check_clock_tree clock_report handoff check_lef check_lef_bad margin_report bench_checks bench_checks_bad \
+  check_clock_tree clock_report handoff check_lef check_lef_bad margin_report bench_checks \
   proof_release_buffer proof_release_buffer_bad signoff recovery recovery_list check_recovery_list \
   layout_checks power_classes hold_gap drr_path check_queue_build check_queue_build_bad ci_derivative bench_runs_bad \
   clean FORCE
@@ -468,57 +468,61 @@ bench_checks: $(BENCH_CHECKS_DIR)/cells.v
 	SIM_COMMAND='$(SIM_BENCH_COMMAND)' BENCH_JOBS=$(BENCH_JOBS) tclsh scripts/check_bench.tcl $(DESIGN_JSON) rtl \
 	  $(BENCH_CHECK_FILE) $(BENCH_CHECKS_DIR)/runs $(BENCH_CHECKS_DIR)/cells.v $(MACRO_MODELS)
 
-# Each check must fire with its own message on a copy of the RTL with its patch applied
-BENCH_BAD_CASES = "bank_choice_mutant|bank choice:" "release_count_reset|release buffer of bank"
-BENCH_BAD_RUNS = +test=flowlet
-bench_checks_bad: $(BENCH_CHECKS_DIR)/cells.v
-	for case in $(BENCH_BAD_CASES); do \
-	  name=$${case%|*}; message=$${case#*|}; copy=$(BENCH_CHECKS_DIR)/$$name; \
-	  rm -rf $$copy; mkdir -p $$copy; cp -r rtl $$copy/; \
-	  patch -s -p1 -d $$copy < tests/cases/$$name.patch || exit 1; \
-	  if SIM_COMMAND='$(SIM_BENCH_COMMAND)' BENCH_RUNS='$(BENCH_BAD_RUNS)' tclsh scripts/check_bench.tcl $(DESIGN_JSON) \
-	    $$copy/rtl $(BENCH_CHECK_FILE) $$copy/runs $(BENCH_CHECKS_DIR)/cells.v $(MACRO_MODELS) > $$copy/check.log; \
-	    then echo "bench checks passed $$name"; exit 1; fi; \
-	  grep "^run \|^  " $$copy/check.log; \
-	  grep -q "^run .*: FAIL, .*$$message" $$copy/check.log || { echo "missed: $$message on $$name"; exit 1; }; \
-	  for other in $(BENCH_BAD_CASES); do \
-	    if [ "$${other#*|}" != "$$message" ] && grep -q "$${other#*|}" $$copy/check.log; \
-	      then echo "$$name also fired: $${other#*|}"; exit 1; fi; \
-	  done; \
-	done
-
-# Checks of the bench runs that must fire on a bad input, each on a copy of the sources with a patch
-# and in one run: the design's start-up fault lets the flowlet leave link 3 during start-up (at 4 and
-# 8 queues per link); a bench that restarts the allowance gives a link more than 64 start-up returns
-# (at 8, where the first returns come before the restart); and the two mutants that survived the
-# derivative's mutant check read a departed packet as outstanding, which the flowlet run sees at
-# the link's cap. The scenario checks of both runs must fire on a bench that misses its scenario: an
-# empty start-up window, a sweep without the cap, a sweep whose drained packets were sent. Fields:
-# design description, patch, run, message.
+# Checks that must fire on a bad input, each on a copy of the sources with a patch and in one run,
+# and no other case's message may appear in that run. The bound checks must name their fault in the
+# summary of the bench runs, at 4 and 8 queues per link: a bank choice that falls back to the lowest
+# bank after bank 2, and a release-buffer count of bank 3 that resets to 1. The design's start-up
+# fault lets the flowlet leave link 3 during start-up (at 4 and 8 queues per link); a bench that
+# restarts the allowance gives a link more than 64 start-up returns (at 8, where the first returns
+# come before the restart); and the two mutants that survived the derivative's mutant check read a
+# departed packet as outstanding, which the flowlet run sees at the link's cap. The scenario checks
+# of both runs must fire on a bench that misses its scenario: an empty start-up window, a sweep
+# without the cap, a sweep whose drained packets were sent. Fields: design description, patch, run,
+# checks that fire (bound or bench), message.
 BENCH_RUN_BAD_DIR = $(BUILD_DIR)/bench_runs_bad
+BENCH_RUN_BAD_JOBS = 4
 BENCH_RUN_BAD_CASES = \
-  "design.json|tests/faults/startup_pop.patch|startup|the flowlet left link 3 during start-up: handle" \
-  "designs/$(DERIVATIVE).json|tests/faults/startup_pop.patch|startup|the flowlet left link 3 during start-up: handle" \
-  "designs/$(DERIVATIVE).json|tests/cases/startup_allowance_restart.patch|startup|start-up returns, not 64" \
-  "designs/$(DERIVATIVE).json|tests/cases/deferred_count_mutant.patch|flowlet|discarded on link 6, expected enqueue" \
-  "designs/$(DERIVATIVE).json|tests/cases/none_sent_mutant.patch|flowlet|discarded on link 7, expected enqueue" \
-  "design.json|tests/cases/startup_window_empty.patch|startup|no flowlet decision fell inside link 3's start-up" \
-  "design.json|tests/cases/departure_no_cap.patch|flowlet|planned a move" \
-  "design.json|tests/cases/departure_mac_running.patch|flowlet|a tested packet was sent on link"
+  "design.json|tests/cases/bank_choice_mutant.patch|flowlet|bound|bank choice:" \
+  "designs/$(DERIVATIVE).json|tests/cases/bank_choice_mutant.patch|flowlet|bound|bank choice:" \
+  "design.json|tests/cases/release_count_reset.patch|flowlet|bound|release buffer of bank" \
+  "designs/$(DERIVATIVE).json|tests/cases/release_count_reset.patch|flowlet|bound|release buffer of bank" \
+  "design.json|tests/faults/startup_pop.patch|startup|bench|the flowlet left link 3 during start-up: handle" \
+  "designs/$(DERIVATIVE).json|tests/faults/startup_pop.patch|startup|bench|the flowlet left link 3 during start-up: handle" \
+  "designs/$(DERIVATIVE).json|tests/cases/startup_allowance_restart.patch|startup|bench|start-up returns, not 64" \
+  "designs/$(DERIVATIVE).json|tests/cases/deferred_count_mutant.patch|flowlet|bench|discarded on link 6, expected enqueue" \
+  "designs/$(DERIVATIVE).json|tests/cases/none_sent_mutant.patch|flowlet|bench|discarded on link 7, expected enqueue" \
+  "design.json|tests/cases/startup_window_empty.patch|startup|bench|no flowlet decision fell inside link 3's start-up" \
+  "design.json|tests/cases/departure_no_cap.patch|flowlet|bench|planned a move" \
+  "design.json|tests/cases/departure_mac_running.patch|flowlet|bench|a tested packet was sent on link"
+
+# Each case runs in its own shell, at most four side by side. A case that fails exits 1, so xargs
+# goes on with the others and then exits nonzero.
 bench_runs_bad: $(BENCH_CHECKS_DIR)/cells.v
-	for case in $(BENCH_RUN_BAD_CASES); do \
-	  json=$${case%%|*}; rest=$${case#*|}; patch=$${rest%%|*}; rest=$${rest#*|}; run=$${rest%%|*}; message=$${rest#*|}; \
-	  copy=$(BENCH_RUN_BAD_DIR)/$$(basename $$json .json)_$$(basename $$patch .patch); \
-	  rm -rf $$copy; mkdir -p $$copy; cp -r rtl tb model designs design.json $$copy/; \
-	  patch -s -p1 -d $$copy < $$patch || exit 1; \
-	  if (cd $$copy && BENCH_RUNS=+test=$$run BENCH_PLUSARGS=+max_errors=200 SIM_COMMAND='$(SIM_BENCH_COMMAND)' \
+	rm -rf $(BENCH_RUN_BAD_DIR)
+	mkdir -p $(BENCH_RUN_BAD_DIR)
+	printf '%s\n' $(BENCH_RUN_BAD_CASES) > $(BENCH_RUN_BAD_DIR)/cases.txt
+	cut -d '|' -f 5- $(BENCH_RUN_BAD_DIR)/cases.txt | sort -u > $(BENCH_RUN_BAD_DIR)/messages.txt
+	SIM_COMMAND='$(SIM_BENCH_COMMAND)' xargs -d '\n' -n 1 -P $(BENCH_RUN_BAD_JOBS) sh -c ' \
+	  json=$${1%%|*}; rest=$${1#*|}; patch=$${rest%%|*}; rest=$${rest#*|}; run=$${rest%%|*}; rest=$${rest#*|}; \
+	  checks=$${rest%%|*}; message=$${rest#*|}; \
+	  copy=$(BENCH_RUN_BAD_DIR)/$$(basename $$json .json)_$$(basename $$patch .patch); log=$$copy/runs/test=$$run.log; \
+	  mkdir $$copy || exit 1; \
+	  cp -r rtl tb model designs design.json $$copy/; \
+	  patch -s -p1 -d $$copy < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	  if (cd $$copy && BENCH_RUNS=+test=$$run BENCH_PLUSARGS=+max_errors=200 \
 	    tclsh $(CURDIR)/scripts/check_bench.tcl $$json rtl $(CURDIR)/$(BENCH_CHECK_FILE) runs \
 	    $(abspath $(BENCH_CHECKS_DIR)/cells.v) $(abspath $(MACRO_MODELS))) > $$copy/check.log; \
 	    then echo "run $$run passed with $$patch on $$json"; exit 1; fi; \
-	  grep -q "queues per link" $$copy/runs/test=$$run.log || { cat $$copy/check.log; exit 1; }; \
-	  grep -q "$$message" $$copy/runs/test=$$run.log || { echo "missed: $$message in run $$run with $$patch on $$json"; exit 1; }; \
-	  echo "$$json, $$patch: $$(grep -m1 "$$message" $$copy/runs/test=$$run.log)"; \
-	done
+	  grep -q "queues per link" $$log || { echo "run $$run did not start with $$patch on $$json"; cat $$copy/check.log; exit 1; }; \
+	  grep -qF -- "$$message" $$log || { echo "missed: $$message in run $$run with $$patch on $$json"; exit 1; }; \
+	  if [ $$checks = bound ] && ! grep "^run +test=$$run: FAIL, " $$copy/check.log | grep -qF -- "$$message"; \
+	    then echo "the bench run summary does not name $$message with $$patch on $$json"; exit 1; fi; \
+	  while read -r other; do \
+	    if [ "$$other" != "$$message" ] && grep -qF -- "$$other" $$log; \
+	      then echo "$$other also fired with $$patch on $$json"; exit 1; fi; \
+	  done < $(BENCH_RUN_BAD_DIR)/messages.txt || exit 1; \
+	  echo "$$json, $$patch: $$(grep -m1 -F -- "$$message" $$log)" \
+	  ' case < $(BENCH_RUN_BAD_DIR)/cases.txt
 
 # The release-buffer property of free_list, proved by k-induction with every input free. The
 # team's tools have no property prover, so SymbiYosys runs it.
@@ -572,18 +576,18 @@ check_queue_build_bad:
 	grep -q "^FAIL netlist: .* not more than 70000" build/check_queue_build_bad.log
 	grep "^FAIL netlist\|^queue build" build/check_queue_build_bad.log
 
-# Its lock, design, bench, coverage and mutant checks, the bench runs with the bound checks and
-# their bad inputs, the queue build check, and the early check on its stitched database; CI runs
-# these beside the block's
+# Its lock, design, bench, coverage and mutant checks, the bench runs with the bound checks, the
+# queue build check, and the early check on its stitched database; CI runs these beside the block's.
+# The bad inputs of its bench runs are cases of bench_runs_bad.
 ci_derivative:
 	signoff run signoff/$(DERIVATIVE).toml --only lock,design,bench,coverage,mutants --out $(DERIVATIVE_TEST_DIR) -j 4
-	$(MAKE) bench_checks bench_checks_bad DESIGN=$(DERIVATIVE)
+	$(MAKE) bench_checks DESIGN=$(DERIVATIVE)
 	$(MAKE) early DESIGN=$(DERIVATIVE)
 	$(MAKE) check_queue_build
 
 # Everything CI runs
 ci: test stitch check_queue_build_bad check_floorplan check_floorplan_bad check_place check_place_bad equiv equiv_bad early \
-  scan_sim scan_sim_bad four_state four_state_netlist four_state_bad check_lef_bad bench_checks bench_checks_bad bench_runs_bad \
+  scan_sim scan_sim_bad four_state four_state_netlist four_state_bad check_lef_bad bench_checks bench_runs_bad \
   proof_release_buffer proof_release_buffer_bad
 
 # SIGN-OFF
