@@ -7,6 +7,18 @@ DESIGN ?= thirlmere_lag
 # The build folder follows the configuration, also in a make that another started for a derivative
 BUILD_DIR = build/$(DESIGN)
 SDC_FILE ?= constraints/func.sdc
+
+# STATUS ECO SOURCES
+# Release 1.3 adds sticky error flags to STATUS as the patch set eco/*.patch, applied in name order
+# to copies of the frozen RTL, reference model and testbench. The status configuration builds from
+# the copies, which are made again whenever the content of a source or a patch changes.
+STATUS_DESIGN = thirlmere_lag_status
+STATUS_SRC = build/$(STATUS_DESIGN)/src
+STATUS_PATCHES = $(sort $(wildcard eco/*.patch))
+STATUS_INPUTS = $(sort $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv tb/*.svh model/*.sv)) $(STATUS_PATCHES)
+ifeq ($(DESIGN),$(STATUS_DESIGN))
+RTL_FILES = $(addprefix $(STATUS_SRC)/,$(wildcard rtl/*.sv))
+endif
 RTL_FILES ?= $(wildcard rtl/*.sv)
 OPENROAD ?= openroad
 FLOW_HOME ?= /opt/orfs/flow
@@ -37,7 +49,7 @@ ECO_PLAN = $(sort flow/thirlmere_lag/eco.tcl flow/$(DESIGN)/eco.tcl)
   check_clock_tree clock_report handoff check_lef check_lef_bad margin_report bench_checks \
   proof_release_buffer proof_release_buffer_bad signoff recovery recovery_list check_recovery_list \
   layout_checks power_classes hold_gap drr_path check_queue_build check_queue_build_bad ci_derivative bench_runs_bad \
-  clean FORCE
+  status_src clean FORCE
 all: place picture check_floorplan
 
 # INPUT HASHES
@@ -72,6 +84,24 @@ $(BUILD_DIR)/$(1)/$(1).odb: $(BUILD_DIR)/$(1)/inputs.sha256
 	$$(call pnr_run,flow/lib/$(1).tcl,$(BUILD_DIR)/$(1)/$(1).log) || { tail -20 $(BUILD_DIR)/$(1)/$(1).log; exit 1; }
 endef
 $(foreach stage,floorplan grid scan place stitch cts grt route repair final,$(eval $(call stage_rule,$(stage))))
+
+$(STATUS_SRC)/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(STATUS_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+status_src: $(STATUS_SRC)/applied.sha256
+$(STATUS_SRC)/applied.sha256: $(STATUS_SRC)/inputs.sha256
+	rm -rf $(STATUS_SRC)/rtl $(STATUS_SRC)/tb $(STATUS_SRC)/model
+	cp -r rtl tb model $(STATUS_SRC)/
+	for patch in $(STATUS_PATCHES); do \
+	  patch -s -p1 --no-backup-if-mismatch -d $(STATUS_SRC) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	cp $< $@
+
+ifeq ($(DESIGN),$(STATUS_DESIGN))
+$(BUILD_DIR)/synth/inputs.sha256: $(STATUS_SRC)/applied.sha256
+endif
 
 # A stage's hash needs the previous stage's result first
 $(BUILD_DIR)/floorplan/inputs.sha256: $(BUILD_DIR)/synth/synth.v
@@ -619,6 +649,39 @@ layout_checks:
 	$(MAKE) check_targets || status=1; \
 	$(MAKE) check_lef || status=1; \
 	exit $$status
+
+# STATUS BENCH BAD INPUTS
+# Every check of the STATUS flags must fail with its own message on a copy of the patched sources
+# with a fault in the flag logic, in the one run that holds the check. The copy links
+# build/thirlmere_lag_status/src to itself, so the status design description reads the faulty
+# copy. Fields: patch, run, message.
+STATUS_BAD_DIR = build/$(STATUS_DESIGN)/bench_bad
+STATUS_BAD_CASES = \
+  "tests/cases/status_clear_wins.patch|registers|with its event in the cycle of a write of 1 that clears it" \
+  "tests/cases/status_zero_clears.patch|registers|kept by a write of 0" \
+  "tests/cases/status_link_swap.patch|registers|credit_error[2] set by its event alone" \
+  "tests/cases/status_counter_write.patch|registers|which took the written value" \
+  "tests/cases/status_access_gate.patch|registers|set by its event alone" \
+  "tests/cases/status_read_bypass.patch|registers|in the cycle of the read" \
+  "tests/cases/status_reset_kept.patch|resets|rst_n clears every flag" \
+  "tests/cases/status_reg_reset_clears.patch|resets|reg_rst_n leaves the flags"
+.PHONY: status_bench_bad
+status_bench_bad: status_src $(BENCH_CHECKS_DIR)/cells.v
+	for case in $(STATUS_BAD_CASES); do \
+	  patch=$${case%%|*}; rest=$${case#*|}; run=$${rest%%|*}; message=$${rest#*|}; \
+	  copy=$(STATUS_BAD_DIR)/$$(basename $$patch .patch); \
+	  rm -rf $$copy; mkdir -p $$copy/build/$(STATUS_DESIGN); \
+	  cp -r $(STATUS_SRC)/rtl $(STATUS_SRC)/tb $(STATUS_SRC)/model designs design.json $$copy/; \
+	  ln -s ../.. $$copy/build/$(STATUS_DESIGN)/src; \
+	  patch -s -p1 -d $$copy < $$patch || exit 1; \
+	  if (cd $$copy && BENCH_RUNS=+test=$$run BENCH_PLUSARGS=+max_errors=200 SIM_COMMAND='$(SIM_BENCH_COMMAND)' \
+	    tclsh $(CURDIR)/scripts/check_bench.tcl designs/$(STATUS_DESIGN).json rtl tb/queue_manager_checks.sv runs \
+	    $(abspath $(BENCH_CHECKS_DIR)/cells.v) $(abspath $(MACRO_MODELS))) > $$copy/check.log; \
+	    then echo "run $$run passed with $$patch"; exit 1; fi; \
+	  grep -q "queues per link" $$copy/runs/test=$$run.log || { cat $$copy/check.log; exit 1; }; \
+	  grep -qF "$$message" $$copy/runs/test=$$run.log || { echo "missed: $$message in run $$run with $$patch"; exit 1; }; \
+	  echo "$$patch: $$(grep -m1 -F "$$message" $$copy/runs/test=$$run.log)"; \
+	done
 
 # PROTOCOL MODELS (outside CI)
 include model/murphi/model.mk
