@@ -46,10 +46,10 @@ ECO_PLAN = $(sort flow/thirlmere_lag/eco.tcl flow/$(DESIGN)/eco.tcl)
 .PHONY: all synth floorplan grid scan place stitch cts grt route repair final gds picture route_picture \
   check_floorplan check_floorplan_bad equiv equiv_bad check_place check_place_bad early test ci readme_picture \
   scan_sim scan_sim_bad four_state four_state_netlist four_state_bad check_targets check_targets_bad \
-  check_clock_tree clock_report handoff check_lef check_lef_bad margin_report bench_checks \
+  check_clock_tree clock_report handoff check_lef check_lef_bad margin_report bench_checks test_status \
   proof_release_buffer proof_release_buffer_bad signoff recovery recovery_list check_recovery_list \
   layout_checks power_classes hold_gap drr_path check_queue_build check_queue_build_bad ci_derivative bench_runs_bad \
-  status_src clean FORCE
+  status_src status_synth status_eco status_list check_status_list status_equiv status_cone status_new_paths status_new_paths_bad clean FORCE
 all: place picture check_floorplan
 
 # INPUT HASHES
@@ -159,6 +159,76 @@ recovery_list: $(RECOVERY_DIR)/removed.toml
 check_recovery_list: $(RECOVERY_DIR)/removed.toml
 	cmp $< $(RECOVERY_LIST) || { echo "$(RECOVERY_LIST) differs from the recovery stage's list: make recovery_list"; exit 1; }
 
+# STATUS ECO
+# The status flags added to the recovered layout as a functional ECO: new cells in free sites, the
+# nine flops in a clk chain and routing of the changed nets only. The patched synthesis gives the
+# names of the new registers and is the reference of the equivalence check.
+STATUS_DIR = $(BUILD_DIR)/status
+STATUS_NETLIST = build/$(STATUS_DESIGN)/synth/synth.v
+INPUTS_status = $(BUILD_DIR)/recovery/recovery.odb $(BUILD_DIR)/scan/chains.txt $(STATUS_NETLIST) $(FLOW_COMMON) \
+  flow/$(DESIGN)/status_eco.tcl flow/$(DESIGN)/clock.tcl flow/lib/mode_scenes.tcl $(MODE_SDC_FILES)
+$(STATUS_DIR)/inputs.sha256: $(BUILD_DIR)/recovery/recovery.odb status_synth
+
+status_synth: status_src
+	$(MAKE) synth DESIGN=$(STATUS_DESIGN)
+
+status_eco: $(STATUS_DIR)/status.gds
+$(STATUS_DIR)/status.odb: $(STATUS_DIR)/inputs.sha256
+	STATUS_NETLIST=$(STATUS_NETLIST) $(call pnr_run,flow/$(DESIGN)/status_eco.tcl,$(STATUS_DIR)/status.log) \
+	  || { rm -f $@; tail -20 $(STATUS_DIR)/status.log; exit 1; }
+	grep "^new \|^cells added\|^chain .*: the flags\|^round\|nets routed again\|^  " $(STATUS_DIR)/status.log
+
+$(STATUS_DIR)/status.gds: $(STATUS_DIR)/status.odb flow/lib/gds.py
+	$(call gds_merge,$(STATUS_DIR)/status.def,$@)
+
+$(STATUS_DIR)/status.v $(STATUS_DIR)/changed.toml $(STATUS_DIR)/chains.txt: $(STATUS_DIR)/status.odb
+
+# The new clock gate and flops stand in the sign-off configuration's frozen clock tree, a committed copy
+STATUS_LIST = signoff/$(STATUS_DESIGN).changed.toml
+status_list: $(STATUS_DIR)/changed.toml
+	cp $< $(STATUS_LIST)
+
+check_status_list: $(STATUS_DIR)/changed.toml
+	cmp $< $(STATUS_LIST) || { echo "$(STATUS_LIST) differs from the status stage's list: make status_list"; exit 1; }
+
+# The new registers of the patched synthesis with their fan-in, which bound the cells and area that
+# the sign-off configuration lets the ECO add
+status_cone: status_synth
+	python3 scripts/cone_cells.py $(STATUS_NETLIST) u_reg_file.credit_error_flag u_reg_file.unreachable \
+	  u_reg_file.u_status_gate -- $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# The ECO's routed netlist against the patched synthesis, which is the reference here
+STATUS_EQUIV_DIR = $(shell mkdir -p $(BUILD_DIR) && cd $(BUILD_DIR) && pwd -P)/status_equiv
+status_equiv: $(STATUS_DIR)/status.odb
+	mkdir -p $(STATUS_EQUIV_DIR)/in
+	$(call equiv_netlist,$<,$(STATUS_EQUIV_DIR)) || { tail -20 $(STATUS_EQUIV_DIR)/netlist.log; exit 1; }
+	printf '%s\n' $(abspath $(STATUS_NETLIST)) > $(STATUS_EQUIV_DIR)/files.f
+	$(call equiv_run,$(STATUS_EQUIV_DIR)/files.f,$(STATUS_EQUIV_DIR))
+
+# Hold and setup at the ends of the new paths as the sign-off timer reads them, with the sign-off run's
+# own parasitics, one mode and corner a session; run after the sign-off command. Hold must keep the
+# 1.1 margin of 4 ps.
+STATUS_PATHS_DIR = $(STATUS_DIR)/new_paths
+STATUS_HOLD_LIMIT = 4
+status_new_paths: $(STATUS_DIR)/status.odb
+	mkdir -p $(STATUS_PATHS_DIR)
+	for mode in func shift; do for corner in SS FF; do \
+	  DATABASE=$(STATUS_DIR)/status.odb ENDS=$(STATUS_DIR)/new_paths.tsv MODE=$$mode CORNER=$$corner \
+	    SPEF=build/signoff/$(STATUS_DESIGN)/parasitics/$$corner.spef OUTPUT=$(STATUS_PATHS_DIR)/$${mode}_$$corner.txt \
+	    $(call pnr_run,scripts/new_path_timing.tcl,$(STATUS_PATHS_DIR)/$${mode}_$$corner.log) \
+	    || { tail -5 $(STATUS_PATHS_DIR)/$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	tclsh scripts/new_path_table.tcl $(STATUS_HOLD_LIMIT) $(STATUS_PATHS_DIR)/*_*.txt > $(STATUS_PATHS_DIR)/table.txt; \
+	  status=$$?; cat $(STATUS_PATHS_DIR)/table.txt; exit $$status
+
+# The table must fail on an end under the limit and on an end without a hold path at one corner
+status_new_paths_bad:
+	if tclsh scripts/new_path_table.tcl $(STATUS_HOLD_LIMIT) tests/cases/bad_new_paths.txt > build/status_new_paths_bad.log; \
+	  then echo "new path check passed a short hold and an untimed end"; exit 1; fi
+	grep -q "^FAIL a/D: hold 3.10 ps in func at FF" build/status_new_paths_bad.log
+	grep -q "^FAIL b/SI: no hold path at SS" build/status_new_paths_bad.log
+	grep "^FAIL" build/status_new_paths_bad.log
+
 # LAYOUT UNDER CHECK
 # The target checks, margin report, clock report and hand-off views read the final database, or the
 # recovery ECO's with LAYOUT_STAGE=recovery, whose reports then go under its own folder
@@ -176,7 +246,7 @@ $(BUILD_DIR)/place/place.png: $(BUILD_DIR)/place/place.odb flow/lib/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=place $(OPENROAD) -no_splash -exit flow/lib/picture.tcl > $(@D)/picture.log 2>&1
 
 route_picture: $(LAYOUT_PICTURE)
-$(BUILD_DIR)/final/final.png $(BUILD_DIR)/recovery/recovery.png: $(BUILD_DIR)/%.png: $(BUILD_DIR)/%.odb flow/lib/picture.tcl
+$(BUILD_DIR)/final/final.png $(BUILD_DIR)/recovery/recovery.png $(BUILD_DIR)/status/status.png: $(BUILD_DIR)/%.png: $(BUILD_DIR)/%.odb flow/lib/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$(notdir $*) $(OPENROAD) -no_splash -exit flow/lib/picture.tcl > $(@D)/picture.log 2>&1
 
 # The README's picture, reduced from the routed picture; a derivative's goes beside it
@@ -261,7 +331,8 @@ early: $(CI_ODB)
 # them again on the routed one with SIM_NETLIST=$(BUILD_DIR)/final/final.v.
 SIM_DIR ?= $(BUILD_DIR)/sim
 SIM_NETLIST ?= $(BUILD_DIR)/equiv/netlist.v
-SCAN_CHAINS ?= $(BUILD_DIR)/scan/chains.txt
+# The status ECO writes its own chain list, with the flags in their chain
+SCAN_CHAINS ?= $(if $(filter status,$(LAYOUT_STAGE)),$(BUILD_DIR)/status/chains.txt,$(BUILD_DIR)/scan/chains.txt)
 MACRO_MODELS = $(wildcard rtl/models/*.sv)
 BAD_RTL_FILES = $(addprefix $(SIM_DIR)/bad_rtl/,$(notdir $(RTL_FILES)))
 
@@ -583,7 +654,19 @@ proof_release_buffer_bad:
 test:
 	signoff validate signoff/$(DESIGN)_recovery.toml
 	signoff validate signoff/$(DERIVATIVE).toml
+	signoff validate signoff/$(STATUS_DESIGN).toml
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/test
+
+# The status configuration's lock, design and bench checks on the patched copy. The command exits 0
+# on a partial run, so the target reads the verdict and every check's line.
+TEST_STATUS_LOG = build/signoff/test_status.log
+test_status:
+	$(MAKE) status_src
+	mkdir -p build/signoff
+	signoff run signoff/$(STATUS_DESIGN).toml --only lock,design,bench --out build/signoff/test_status -j 4 2>&1 \
+	  | tee $(TEST_STATUS_LOG)
+	tail -n 1 $(TEST_STATUS_LOG) | grep -q "^SIGNOFF PARTIAL" || { echo "the status checks did not end in SIGNOFF PARTIAL"; exit 1; }
+	! grep "^FAIL\|^OPEN" $(TEST_STATUS_LOG)
 
 # DERIVATIVE
 # The 64-queue derivative is a configuration of its own. Its checks show that it is the 8-queue
@@ -616,19 +699,19 @@ ci_derivative:
 	$(MAKE) check_queue_build
 
 # Everything CI runs
-ci: test stitch check_queue_build_bad check_floorplan check_floorplan_bad check_place check_place_bad equiv equiv_bad early \
-  scan_sim scan_sim_bad four_state four_state_netlist four_state_bad check_lef_bad bench_checks bench_runs_bad \
+ci: test test_status stitch check_queue_build_bad check_floorplan check_floorplan_bad check_place check_place_bad equiv \
+  equiv_bad early scan_sim scan_sim_bad four_state four_state_netlist four_state_bad check_lef_bad bench_checks bench_runs_bad \
   proof_release_buffer proof_release_buffer_bad
 
 # SIGN-OFF
-# Every configuration from its sources to GDS (the block, its recovery ECO and the derivative), the
+# Every configuration from its sources to GDS (the block, its recovery and status ECOs and the derivative), the
 # sign-off command and the project's own checks of what it does not measure, on each routed netlist
 # and database. Each configuration passes only with the verdict SIGNOFF PASS, since the command
 # exits 0 on open items too.
 signoff_config = signoff run signoff/$(1).toml -j 8 2>&1 | tee build/signoff_$(1).log; \
   tail -n 1 build/signoff_$(1).log | grep -q "^SIGNOFF PASS"
 
-signoff: gds recovery
+signoff: gds recovery status_eco
 	$(MAKE) gds DESIGN=$(DERIVATIVE)
 	status=0; \
 	$(call signoff_config,$(DESIGN)) || status=1; \
@@ -636,6 +719,9 @@ signoff: gds recovery
 	$(MAKE) check_recovery_list || status=1; \
 	$(call signoff_config,$(DESIGN)_recovery) || status=1; \
 	$(MAKE) layout_checks LAYOUT_STAGE=recovery || status=1; \
+	$(MAKE) check_status_list status_equiv || status=1; \
+	$(call signoff_config,$(STATUS_DESIGN)) || status=1; \
+	$(MAKE) layout_checks status_new_paths LAYOUT_STAGE=status || status=1; \
 	$(call signoff_config,$(DERIVATIVE)) || status=1; \
 	$(MAKE) layout_checks DESIGN=$(DERIVATIVE) LAYOUT_STAGE=final || status=1; \
 	exit $$status
