@@ -699,9 +699,10 @@ ci_derivative:
 	$(MAKE) check_queue_build
 
 # Everything CI runs
-ci: test test_status stitch check_queue_build_bad check_floorplan check_floorplan_bad check_place check_place_bad equiv \
-  equiv_bad early scan_sim scan_sim_bad four_state four_state_netlist four_state_bad check_lef_bad bench_checks bench_runs_bad \
-  proof_release_buffer proof_release_buffer_bad
+ci: test test_status status_bench_bad status_new_paths_bad stitch check_queue_build_bad check_floorplan \
+  check_floorplan_bad check_place check_place_bad equiv equiv_bad early scan_sim scan_sim_bad four_state \
+  four_state_netlist four_state_bad check_lef_bad bench_checks bench_runs_bad proof_release_buffer \
+  proof_release_buffer_bad
 
 # SIGN-OFF
 # Every configuration from its sources to GDS (the block, its recovery and status ECOs and the derivative), the
