@@ -56,3 +56,22 @@ thirlmere_lag_recovery,setup_slack_ns,0.037542
 thirlmere_lag_recovery,synth_cells,48122
 thirlmere_lag_recovery,timed_endpoints,50728
 thirlmere_lag_recovery,wire_length_um,398682
+thirlmere_lag_status,bench_cycles,20467
+thirlmere_lag_status,bench_deq_per_kcycle,1000
+thirlmere_lag_status,bench_enq_per_kcycle,1000
+thirlmere_lag_status,bench_idle_latency_cycles,8
+thirlmere_lag_status,bench_steady_end_ns,17097
+thirlmere_lag_status,bench_steady_start_ns,3765
+thirlmere_lag_status,cell_area_um2,8483.55
+thirlmere_lag_status,core_area_um2,26706.9
+thirlmere_lag_status,die_area_um2,27432.2
+thirlmere_lag_status,excepted_endpoints,316
+thirlmere_lag_status,exceptions,13
+thirlmere_lag_status,hold_slack_ns,0.00392
+thirlmere_lag_status,max_delays_ns,1.111
+thirlmere_lag_status,period_ns,1.111
+thirlmere_lag_status,power_mw,156.913
+thirlmere_lag_status,setup_slack_ns,0.037535
+thirlmere_lag_status,synth_cells,47897
+thirlmere_lag_status,timed_endpoints,50766
+thirlmere_lag_status,wire_length_um,401203
