@@ -300,3 +300,14 @@ Every figure rests on the abstract, typical-only SRAM views, so every timing fig
      - 0
      - 12,872
      - ``so9_release.rst``
+   * - E2
+     - ``cb4c005``
+     - status ECO on the 1.1 database: 103 cells added, none removed or moved, 215 nets routed again, the flags in
+       chain 4; ``--record`` run SIGNOFF PASS (figures of sign-off)
+     - +37.5
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 8,484
+     - ``e2_status_eco.rst``
