@@ -350,9 +350,11 @@ queue within a link (0 to QPL - 1). ``QUANTUM[j]`` exists only for ``j`` below Q
      - [31:0] block identifier
    * - 0x001
      - ``STATUS``
-     - RO
+     - RO, W1C
      - 0
-     - [0] ``init_done``: table cleared and free lists built
+     - [0] ``init_done`` (RO): table cleared and free lists built. [1] ``unreachable`` (W1C): a descriptor came for a
+       module that no link reaches. [15:8] ``credit_error[l]`` (W1C): a credit return on link ``l`` found no sent
+       descriptor outstanding. Bits 1 and 15:8 exist only in the status ECO layout, see below.
    * - 0x002
      - ``TICK_DIV``
      - RW
@@ -453,14 +455,28 @@ Counters count at the edge that ends the cycle of their event:
   ``deq_valid``. They include a descriptor from the cycle after the one in which it is on ``deq_data``.
 - ``CREDIT_ERROR_COUNT`` counts in the cycle after the return, when the registered pulse is taken.
 
+Status flags
+~~~~~~~~~~~~
+
+The flags in ``STATUS`` let software find an unreachable module or a misbehaving stack MAC with one read. Each flag
+is set at the edge at which its counter counts the event (``UNREACH_COUNT`` for ``unreachable``, the return of link
+``l`` in ``CREDIT_ERROR_COUNT`` for ``credit_error[l]``), and stays set until software clears it. A write to
+``STATUS`` with 1 in a flag's bit clears the flag, and 0 leaves it. Writes to the other bits of ``STATUS`` are
+ignored.
+
+Only the layout of release 1.3, the status ECO on the 1.1 layout (configuration ``thirlmere_lag_status``), has the
+flags. It is built from the RTL with the status patch of ``eco/`` applied. The 1.0 and 1.1 layouts and the 64-queue
+derivative are built from the RTL without it. There ``STATUS`` is read-only, bits 1 and 15:8 read 0, and every
+write to it is ignored.
+
 Resets
 ------
 
 ``rst_n`` alone:
 
 - ``in_ready`` falls at once, and ``deq_valid`` is 0 from the first ``clk`` edge after ``rst_n`` falls;
-- registers return to their reset values, counters and credits to 0, queues are emptied and the table is cleared;
-  descriptors held in the block are lost with their handles;
+- registers return to their reset values, counters, credits and the ``STATUS`` flags to 0, queues are emptied and
+  the table is cleared; descriptors held in the block are lost with their handles;
 - ``reg_ack`` and the ``reg_clk`` side are not disturbed;
 - the block is ready for descriptors when ``in_ready`` rises, and for credit returns from the fourth edge after
   ``rst_n`` rises.
@@ -468,7 +484,7 @@ Resets
 ``reg_rst_n`` alone:
 
 - ``reg_ack`` and ``reg_rdata`` go to 0;
-- traffic, configuration and counters are not disturbed;
+- traffic, configuration, counters and the ``STATUS`` flags are not disturbed;
 - an access the core has started finishes, so a write in progress either has taken effect or will, once;
 - a request raised after ``reg_rst_n`` rises is served once the core side is idle.
 - a request still high when ``reg_rst_n`` rises is served again in the same way, whether or not it was served
@@ -497,6 +513,15 @@ Where requests meet
      - The write wins. The counter holds the written value and the event is not counted.
    * - register read of a counter in the cycle it counts
      - The read returns the value before that cycle's event.
+   * - flag event and a ``STATUS`` write with 1 in that flag's bit in one cycle
+     - The flag stays set, so that no error is lost, and the next read returns 1.
+   * - counter write in the cycle of a flag's event
+     - The counter takes the written value and the event is not counted, but the flag is set.
+   * - ``STATUS`` read in the cycle of a flag's event
+     - The read returns the flag as it was before the event. The next read returns 1.
+   * - ``STATUS`` flags and the resets
+     - ``rst_n`` clears every flag, and no event sets one while the core is in reset. ``reg_rst_n`` leaves the
+       flags as they are, and events during it set them as usual.
    * - credit return and send on one link in one cycle
      - Both take effect. The return is added in the cycle after its pulse, and a send picked in that cycle takes its
        credit from the sum, capped at 64 first. The credit is then unchanged, except that a return at 64 together
@@ -517,8 +542,9 @@ Where requests meet
      - The request is not acknowledged during the reset. A request still high when the reset ends is taken as a new
        one once the core side is idle, and performed and acknowledged even if it had been performed before the
        reset. A write then lands twice, which leaves every register as if it had been written once, at the later
-       time (a counter loses the events counted between the two). A request raised in the first ``reg_clk`` cycle
-       after the reset or later is served normally.
+       time (a counter loses the events counted between the two, and a ``STATUS`` flag set between them is
+       cleared again). A request raised in the first ``reg_clk`` cycle after the reset or later is served
+       normally.
    * - access in the first cycle after a reset
      - After ``rst_n``: ``in_ready`` is still 0, a credit pulse in the first three edges can be lost, a register
        request is served. After ``reg_rst_n``: a register request raised then is served.

@@ -1,7 +1,7 @@
 SO5: release 1.0
 ================
 
-The release run, on commit ``ba18969`` (tag ``v1.0``), in a clean clone with an empty build folder:
+The release run, on commit ``ba18969``, in a clean clone with an empty build folder:
 
 #. ``make signoff THREADS=8`` rebuilt the block from its sources to GDS, ran the whole sign-off command (``-j 8``)
    and then the project's own checks, in 32 minutes.

@@ -144,7 +144,7 @@ that the buffers left. Power fell by 0.029 mW, since the hold buffers took 0.196
 After the release commit
 ------------------------
 
-Release 1.1 is ``d4ff8f0`` (tag ``v1.1``). The commits after it change no input of the 1.0 flow or of the sign-off
+Release 1.1 is commit ``d4ff8f0``. The commits after it change no input of the 1.0 flow or of the sign-off
 configurations:
 
 - ``b1a3cf8`` moves the table writer of the margin report and the power classes into ``scripts/text_table.tcl``, and

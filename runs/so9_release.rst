@@ -129,7 +129,7 @@ open item fails and the release bars apply:
    SIGNOFF PASS thirlmere_lag_q64: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 Its report has ``release`` true and nothing not run. Every other check passed as in the make signoff run, with the
-same figures but the simulation time. The derivative is released, and the commit ``977546a`` is tagged ``v1.2``.
+same figures but the simulation time. The derivative is released as release 1.2, commit ``977546a``.
 
 ``signoff run signoff/thirlmere_lag_q64.toml --record -j 8`` on the same build (2,510 s, 42 minutes) gave
 ``SIGNOFF PASS thirlmere_lag_q64: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record``; the record
