@@ -10,7 +10,9 @@ message and pipeline models are the two Murphi models, whose broken variants ``m
 fail. The other runs are flow runs, P1 being the first placement with ideal clocks, followed by the first routed
 run. The plan of the derivative with 64 queues was reviewed in the same way, with the released block's records,
 and gave D1 to D4. Run Q1 is the derivative's first synthesis and placement trial, run Q2 its first routed run,
-and run Q4 its whole sign-off run with the power figures.
+and run Q4 its whole sign-off run with the power figures. The status ECO of release 1.3 was reviewed in the same way,
+with the released register file, register bridge, interface and recovery records. Its findings are in a table of
+their own below, since their names S1 to S4 repeat those of the specification review.
 
 .. list-table::
    :header-rows: 1
@@ -250,3 +252,65 @@ and run Q4 its whole sign-off run with the power figures.
      - 12 minutes 24 seconds without them, with a whole sign-off run on eight cores beside it on the same 15-core
        machine; 16 minutes 48 seconds (1,008 s) with them, with nothing beside it but a half-minute bench run,
        and 18 minutes 7 seconds (1,087 s) on commit ``6759cd5``, which adds bad-input runs
+
+Status ECO
+----------
+
+Run E2 is the ECO on the 1.1 database (``make status_eco``) and run SO10 the release run of 1.3. The patched
+testbench runs on the copy of the sources that make patches from ``eco/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 22 18 18
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+     - result
+   * - S1
+     - Every register of ``reg_file`` sits behind a clock gate that opens for its own address and events only. Behind
+       the gate of counter 34 a credit error sets ``credit_error[3]``, but a ``STATUS`` write opens nothing, so the
+       flag never clears. Behind the read gate, which opens only in an access cycle, a credit error in any other
+       cycle never sets it. Either way equivalence against the patched RTL fails after routing, and the frozen
+       check flags the new clock cell and the removed read-mux cells.
+     - serious
+     - The nine flops get a clock gate of their own, enabled by a ``STATUS`` write, ``event_unreach``, any
+       ``credit_error`` bit and ``core_reset``, with ``scan_en`` as test enable. It hangs on the ungated net that
+       feeds ``reg_file``'s gates, and the frozen check's exceptions name the gate and the flops. The read path
+       keeps the old read mux and adds an OR in front of each flag's read-data flop, so no cell is removed.
+     - the patched testbench's flag checks (each flag set by its event outside any access and cleared by a write)
+       in runs ``registers`` and ``resets`` on the patched copy, and the sign-off equivalence and frozen checks on
+       the ECO layout (runs E2 and SO10)
+     - The patched testbench passes 16 of 16 items, and ``make status_bench_bad`` sees each flag check fail on its
+       fault. Equivalence against the patched synthesis passes in sign-off and in ``make status_equiv``. Frozen
+       passes 6 of 6 with 10 clock-tree exceptions (E2, SO10). An ECO fault with the gate on the read-data gate's
+       output fails equivalence on the nine flags.
+   * - S2
+     - CI took 1,087 s of its 1,200. A third set of lock, design, bench, coverage and mutant checks adds about 900 s
+       and passes 20 minutes wherever it is appended.
+     - medium
+     - The ECO's lock, design and bench checks run in the block's part of CI, which is idle for about 7 minutes.
+       Its coverage and mutants join them only if the measured whole fits, and otherwise run in ``make signoff``,
+       which the README says.
+     - ``.ci/run`` on a clean clone with HOME unset, timed
+     - 879 s on a clean clone of ``2e0e2dd`` with lock, design and bench of the status configuration in the
+       block's part (11 minutes, against the derivative's 14.6). Its coverage and mutants took 6 minutes alone, so
+       they run in ``make signoff``.
+   * - S3
+     - The recovery judged its 4 ps hold margin in its own session, which reads hold up to 2 ps better than the
+       sign-off timer (1.1's worst path: 5.5 ps in the session, 3.9 ps at sign-off).
+     - minor
+     - 4 ps is a sign-off figure, and the ECO session judges the new paths at 6 ps.
+     - hold at FF and SS on the new paths in the ECO's sign-off (run SO10)
+     - ``make status_new_paths`` with the sign-off parasitics: worst 15.57 ps at FF and 52.1 ps at SS over the 29
+       new ends in both modes; one hold buffer went in at 5.6 ps in the session (E2)
+   * - S4
+     - The nearest chain to the flags could be the ``reg_clk`` chain. A hop from ``reg_clk`` to ``clk`` in shift would
+       miss hold by about 200 ps at SS.
+     - minor
+     - The flags join a ``clk`` chain.
+     - the scan-shift simulation on the ECO's netlist and hold in mode ``shift`` at sign-off (run SO10)
+     - The flags joined chain 4, a ``clk`` chain (1,612 flops); every chain shifts on the ECO's netlist. Hold in
+       mode ``shift`` at sign-off is +3.92 ps at FF, as 1.1, and 15.57 ps at the new ends (E2, SO10)

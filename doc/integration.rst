@@ -6,13 +6,15 @@ Thirlmere-LAG goes into the chip as a hard macro, the flat level ``thirlmere_lag
 M1 to M7 and carries its power grid on M8 and M9. The packet pipeline meets it on the west edge, the buffer read
 unit and the stack MACs on the east edge, and software on the north edge through the register port, which brings
 its clock and reset with it. ``clk``, ``rst_n`` and the scan ports are on the south edge. These notes cover the
-4-queue block and, in their own section, its 64-queue derivative.
+4-queue block and, in sections of their own, its status ECO and its 64-queue derivative.
 
 The layout we hand over is that of release 1.1. It starts from the routed layout of run R4, which the whole
 sign-off command passed in run SO3 at commit ``ad8453f`` and again, rebuilt byte for byte from a clean checkout with
-the release bars, in runs SO4 and SO5 (release 1.0, commit ``ba18969``, tag ``v1.0``). The whole sign-off command
+the release bars, in runs SO4 and SO5 (release 1.0, commit ``ba18969``). The whole sign-off command
 passed on the 1.1 layout in the release run SO7, from a clean checkout. The 1.1 database is
-``build/thirlmere_lag/recovery/recovery.odb``, with its DEF, GDS and netlist beside it.
+``build/thirlmere_lag/recovery/recovery.odb``, with its DEF, GDS and netlist beside it. Release 1.3 is the 1.1
+layout with sticky error flags added to ``STATUS`` by a functional ECO. Its pins, outline and every 1.1 cell's place
+are unchanged, and its own section gives what differs. A chip that reads the flags takes the 1.3 views.
 
 Release 1.1 differs from 1.0 only in its hold buffers. A scripted ECO on the released layout (``make recovery``,
 run E1) removed the 1,683 of the 2,611 hold buffers that the routed wires do not need, routed again only the 1,655
@@ -736,6 +738,38 @@ carries FF clock-to-output figures. Three more points matter when the chip reads
 - The arcs count from the ``clk`` pin and include the block's insertion delay. They must be timed with propagated
   clocks at the chip, since with ideal clocks the timer takes the insertion back out and setup and hold look
   about 256 ps better at SS than they are.
+
+Status flags of release 1.3
+---------------------------
+
+Release 1.3 adds two kinds of sticky error flag to ``STATUS`` (0x001): ``unreachable`` in bit 1 and
+``credit_error[l]`` in bits 15:8, one per link. Software clears a flag by writing 1 to its bit. The *Thirlmere-LAG
+interface*, sections Registers and Where requests meet, gives the rules. Only the 1.3 layout (configuration
+``thirlmere_lag_status``) has the flags. The 1.0 and 1.1 layouts and the 64-queue derivative read 0 in those bits,
+so chip software that uses the flags must know which layout it runs on.
+
+The 1.1 layout held no spare cells, so the change was made as an all-layer ECO on the 1.1 final database (``make
+status_eco``, run E2):
+
+- the new cells are placed in free sites beside ``reg_file``'s logic, and no other cell moves;
+- each flag's read term joins the old read-mux output in an OR in front of its read-data flop, so no cell of the
+  read mux is replaced and none is removed;
+- a new clock gate hangs on the ungated ``clk`` net that feeds ``reg_file``'s clock gates, and the nine flag flops
+  on its output;
+- the nine flops are scan flops, stitched into a ``clk`` chain, never the ``reg_clk`` chain.
+
+Pins, pin order, outline, the placement of every other cell and the clock tree are those of 1.1, as the sign-off
+frozen check confirms against the 1.1 DEF (6 of 6 items, with the new gate and the nine flops excepted from the clock
+tree, runs E2 and SO10). The ECO added 103 cells and removed, moved or resized none. Chain 4 grows from 1,603 to 1,612
+flops, with the flags after ``u_reg_bridge.u_request_sync.stage1``. The other chains keep their lengths (chain 0 82,
+chains 1, 2, 3, 5 and 6 1,602, chain 7 1,603). The chain list must therefore come from the 1.3 build
+(``build/thirlmere_lag/status/chains.txt``), like the netlist.
+
+For the chip the 1.3 layout times as 1.1 does: setup +37.5 ps at SS, hold +3.9 ps at FF and +15.3 ps at SS, 156.913 mW
+(run SO10, estimates on the abstract SRAM views). The flags' flops are the latest at SS, so the clk insertion at SS is
+282.2 ps (276.3 on 1.1) and the skew 58.6 ps. The pins and their budgets are unchanged. ``make handoff
+LAYOUT_STAGE=status`` writes the 1.3 views into ``build/thirlmere_lag/status/handoff/``, under the design name
+``thirlmere_lag`` like those of 1.1, so the chip library holds one of the two.
 
 Derivative with 64 queues
 -------------------------

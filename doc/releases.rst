@@ -1,0 +1,148 @@
+Thirlmere-LAG releases
+======================
+
+A release is named by its commit. It is a commit on which ``make signoff`` from a clean checkout passed, followed by
+``signoff run --release`` of the released configuration on the same build with nothing open. ``make signoff`` rebuilds
+the earlier layouts byte for byte, and run SO9 found the final DEFs of 1.0, 1.1 and the derivative at sha256
+``ad5f77ba...``, ``db4fca54...`` and ``b06e852a...``, as first built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 26 20 30
+
+   * - release
+     - commit
+     - configuration
+     - release run
+     - record
+   * - 1.0
+     - ``ba18969``
+     - ``thirlmere_lag``
+     - SO5
+     - ``runs/so5_release.rst``
+   * - 1.1
+     - ``d4ff8f0``
+     - ``thirlmere_lag_recovery``
+     - SO7 (ECO run E1)
+     - ``runs/so7_release.rst``, ``runs/e1_recovery.rst``
+   * - 1.2
+     - ``977546a``
+     - ``thirlmere_lag_q64``
+     - SO9
+     - ``runs/so9_release.rst``
+   * - 1.3
+     - ``3dc635f``
+     - ``thirlmere_lag_status``
+     - SO10 (ECO run E2)
+     - ``runs/so10_release.rst``, ``runs/e2_status_eco.rst``
+
+Every timing, clock, power and IR figure below rests on the abstract, typical-only SRAM views and the assumed macro
+clock latencies, and is an estimate.
+
+1.0, the block's first layout
+-----------------------------
+
+The released layout is that of run R4, first signed off by the whole sign-off command in run SO3 at commit
+``ad8453f``. Run SO4 rebuilt it byte for byte and passed the release bars, and run SO5 did the same on ``ba18969``,
+with ``--record`` and the hand-off views on the same build.
+
+Figures of SO5: setup +38.1 ps, hold +4.2 ps at FF, static IR 1.43%, 156.934 mW, die 27,432 um2, mutants 29 of 30
+(19 of 20 in control logic), and the design's three faults caught.
+
+Open at 1.0:
+
+- Mutants 9 (a bit of the bank choice) and 97 (the reset value of a release-buffer entry) survive the sign-off
+  check within its bars. ``make bench_checks`` catches 9 with a bound assertion, and ``make proof_release_buffer``
+  proves 97 equivalent (runs B2, B3).
+- Hold at FF is met at the ports and on scan hops by 2,611 hold buffers (2.47% of cell area), about two thirds of
+  which the routed wires do not need (run M1).
+- The IR analysis adds the specified macro power on top of the macros' Liberty power, so the drop is pessimistic.
+- A register request held high through ``reg_rst_n`` is served again after the release. The specification states
+  this, and testbench run ``resets`` checks it.
+
+1.1, hold-buffer recovery
+-------------------------
+
+A scripted ECO on the 1.0 final database (``make recovery``, run E1) judges each hold buffer on extracted wires at
+SS and FF in ``func`` and ``shift`` and removes it only where every path through it keeps 4 ps of hold. It removed
+1,683 of the 2,611 buffers and routed again only the nets that changed. The configuration freezes logic, pins, pin
+order, outline, clock tree and placement against the 1.0 DEF, with the removed buffers listed, and asks for less
+cell area and no more power than 1.0. Run SO6 was its first whole sign-off. In run SO7 on ``d4ff8f0`` ``make
+signoff`` rebuilt 1.0 and the ECO and passed both configurations, and the release run, ``--record`` and ``make
+handoff LAYOUT_STAGE=recovery`` followed on the same build.
+
+Figures of SO7: setup +37.5 ps, hold +3.9 ps at FF and +15.3 ps at SS, 928 hold buffers (1.01%), 8,471.72 um2 of
+cells, 156.905 mW, IR 1.43%.
+
+Open at 1.1:
+
+- Hold at FF fell to +3.9 ps, on a scan hop that lost its two hold buffers. 39 of the buffers kept drive the input
+  port buffers, which the router does not let the ECO remove.
+- The ECO keeps the 1.0 flow, whose tree and global-route stages insert the unneeded buffers. A later full build
+  would change the global-route stage's hold repair (record E1).
+- Mutants 9 and 97 and the IR pessimism as in 1.0.
+
+1.2, the 64-queue derivative
+----------------------------
+
+``thirlmere_lag_q64`` builds the block's RTL with ``THIRLMERE_QUEUES_PER_LINK`` at 8 (4 when absent, so the block
+rebuilds unchanged), with its own outline at 53% and 3:2, the block's macro order spread over the wider die, and
+hold repair that pads only the ends that miss the margin. Its layout is that of run Q2. Run SO8 on ``3ee4860``
+passed the block and the recovery, but the derivative stayed open on the testbench's start-up run, which at 8
+queues judged the flowlet against an assumed window. Run B5 took the window from the observed start-up and gave the
+derivative's two new surviving mutants a test. In run SO9 on ``977546a`` ``make signoff`` rebuilt all three layouts
+byte for byte and passed all three configurations, and the derivative's release run, ``--record`` and ``make
+handoff DESIGN=thirlmere_lag_q64`` followed on the same build. The block's and the recovery's figures did not move.
+
+.. image:: images/layout_q64.png
+   :width: 480
+
+The derivative's routed layout (final DEF ``b06e852a...``, runs Q2 and SO9).
+
+Figures of SO9 for the derivative: setup +24.5 ps, hold +1.7 ps at FF, skew 63.6 ps at SS, insertion 301.8 ps at
+SS, IR 1.66%, 160.677 mW, 81,090 cells after routing, die 34,508.7 um2.
+
+Open at 1.2:
+
+- Hold at FF is +1.7 ps, the thinnest of the three layouts. No ECO was run on the derivative.
+- The derivative's LEF macro, Liberty cell, netlist module and GDS top cell are named ``thirlmere_lag``, like the
+  block's, so one chip library cannot hold both configurations without renaming one.
+- Mutants 9 and 97 and the IR pessimism as in 1.0.
+
+1.3, status flags
+-----------------
+
+``STATUS`` gains sticky error flags, ``unreachable`` in bit 1 and ``credit_error[l]`` in bits 15:8, so that software
+finds an unreachable module or a misbehaving stack MAC with one read. The change is the patch set in ``eco/``, which
+make applies to copies of the frozen RTL, reference model and testbench. It changes ``reg_file`` alone in the RTL:
+nine flops behind a clock gate of their own, their set and clear, and the write decode and read mux of ``STATUS``.
+The derivative is built from the unpatched RTL and is not changed.
+
+1.1 held no spare cells, so the layout change is an all-layer ECO on the 1.1 final database (``make status_eco``, run
+E2). It places the new cells in free sites beside ``reg_file``'s logic with every 1.1 cell locked, and joins each
+flag's read term to the old read-mux output in an OR in front of its read-data flop, so no read-mux cell is replaced
+or removed. The new gate hangs on the ungated net that feeds the read-data gate, and the nine flops go into chain 4, a
+``clk`` chain. Hold is repaired on the new paths only, and only the changed nets are routed again. The session judges
+the new paths at 6 ps of hold so that sign-off sees at least 4 ps, because the recovery's session read 5.5 ps on a
+path where sign-off found 3.9 ps (run E1). The configuration freezes pins, pin order, outline, placement and clock
+tree against the 1.1 DEF, with the new gate and flops listed, and checks equivalence against the synthesis of the
+patched RTL. Run SO10 on ``3dc635f`` rebuilt 1.0, 1.1, the derivative and the ECO from a clean checkout and passed all
+four configurations, and the release run, ``--record`` and ``make handoff LAYOUT_STAGE=status`` of the ECO followed on
+the same build.
+
+Figures of E2 and SO10: 103 cells added (9 flops, 1 clock gate, 92 logic cells, 1 hold buffer), none removed, moved or
+resized, 215 nets routed again, chain 4 from 1,603 to 1,612 flops. Against 1.1: setup +37.5 ps (+37.5), hold +3.9 ps
+at FF and +15.3 ps at SS (the same), hold on the new paths at least 15.6 ps at FF and 52.1 ps at SS, clk skew 58.6 ps
+at SS (52.9) and 46.5 ps at FF (46.5), insertion 282.2 ps at SS (276.3) and 195.8 ps at FF (195.8), 156.913 mW
+(156.905), 8,483.55 um2 of cells (8,471.72).
+
+Open at 1.3:
+
+- The flags exist only in the 1.3 layout. The 1.0 and 1.1 layouts and the derivative read 0 in those bits and ignore
+  writes to ``STATUS``.
+- The flags are now the latest flops at SS, 5.9 ps after the former latest, so the clk skew at SS rose by 5.7 ps.
+- The status configuration's coverage and mutant checks run in ``make signoff`` and the release run, not in CI. No
+  mutant of the sign-off draw fell in the flag logic. Five more hand faults in it (a flag that cannot clear, the
+  decode at another address, either event missing from the gate enable, a read bit stuck at 0) were each caught by the
+  patched testbench in scratch runs, and are not kept among the bad inputs.
+- Mutants 9 and 97, hold at FF and the IR pessimism as in 1.1.
