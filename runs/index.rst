@@ -311,3 +311,14 @@ Every figure rests on the abstract, typical-only SRAM views, so every timing fig
      - 0
      - 8,484
      - ``e2_status_eco.rst``
+   * - SO10
+     - ``3dc635f``
+     - release 1.3: make signoff of the four configurations from a clean checkout, all SIGNOFF PASS; the status
+       ECO's release and record runs and hand-off views on the same build (figures of the status ECO)
+     - +37.5
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 8,484
+     - ``so10_release.rst``
