@@ -61,10 +61,10 @@ Hold on the new paths is judged at 6 ps in the session. The first route left one
 ``credit_error_flag[0]`` behind the synchronizer's first stage at 5.6 ps (FF), and one BUFx2 went in front of it. The
 second round found every new end at 15.1 ps or more.
 
-Two trials came before the committed stage. With the ICGx1 that synthesis chose, the flags' clock arrived 34 ps
-after every other flop at SS, and the clk skew at SS rose from 52.9 to 86.9 ps, over the 80 ps target. With the
-read-data gate's own cell (ICGx8DC) the extra 5.9 fF on the shared leaf net delayed the read-data flops' clock and
-took a scan hop into ``read_data[8]`` to 2.9 ps in the session, under 1.1's worst of 4.6 ps. The stage now takes the cell of the
+Two trials came before the committed stage. With the ICGx1 that synthesis chose, the flags' clock arrived 34 ps after
+every other flop at SS, and the clk skew at SS rose from 52.9 to 86.9 ps, over the 80 ps target. With the read-data
+gate's own cell (ICGx8DC) the extra 5.9 fF on the shared leaf net delayed the read-data flops' clock and took a scan
+hop into ``read_data[8]`` to 2.9 ps in the session, under 1.1's worst of 4.6 ps. The stage now takes the cell of the
 register-file gate whose load is nearest nine flops (ICGx2, from a module-mask gate with eight), which leaves every
 old end's hold as it was.
 
