@@ -273,18 +273,28 @@ for {set pass 0} {$pass < 3} {incr pass} {
   }
 }
 
-remove_fillers
-set unlocked {}
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend unlocked $inst
+# Legalises the given cells alone, with every other placed cell locked for the while
+proc legalize_only {moving} {
+  global block
+  set free {}
+  foreach inst $moving {
+    dict set free $inst 1
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $free $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement -max_displacement 20
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
 }
-detailed_placement -max_displacement 20
-foreach inst $unlocked {
-  $inst setPlacementStatus PLACED
-}
+
+remove_fillers
+legalize_only $added
 check_placement -verbose
 connect_supplies
 
@@ -476,17 +486,7 @@ for {set round 1} {$round <= $status_hold_rounds} {incr round} {
       seed_location $inst {*}$centre
     }
   }
-  set unlocked {}
-  foreach inst [$block getInsts] {
-    if {[lsearch -exact $inserted $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend unlocked $inst
-    }
-  }
-  detailed_placement -max_displacement 20
-  foreach inst $unlocked {
-    $inst setPlacementStatus PLACED
-  }
+  legalize_only $inserted
   set rerouted [dict merge $rerouted [touched_nets $inserted]]
   set drc_count [route_changed $inserted hold_$round]
   extract_for_timing $status_dir/status.spef
