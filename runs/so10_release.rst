@@ -9,8 +9,9 @@ checks of its layout (``make layout_checks``: scan shift through every chain and
 netlist, ``make check_targets``, and ``make check_lef``, which builds the hand-off views first). Before the status
 configuration it checked the committed list of the ECO's new clock-tree cells and proved the ECO's netlist equal to
 the patched synthesis (``make status_equiv``), and after it read hold at the new ends with the sign-off parasitics
-(``make status_new_paths``). It took 8,681 s (145 minutes) and exited 0. Later commits change only documents and
-records.
+(``make status_new_paths``). It took 8,681 s (145 minutes) and exited 0. Later commits change documents and records,
+and ``0932637`` puts the stage's two legalisation steps into one procedure, after which ``make status_eco`` rebuilt
+the same DEF (``3e4dfc2c...``).
 
 Rebuilt layouts
 ---------------
