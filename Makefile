@@ -6,6 +6,12 @@ include tools/layout.mk
 DESIGN ?= thirlmere_lag
 # The build folder follows the configuration, also in a make that another started for a derivative
 BUILD_DIR = build/$(DESIGN)
+# The 1 GHz speed grade has constraints of its own, which set its core period in both modes
+GRADE = thirlmere_lag_1ghz
+CONSTRAINTS_DIR = $(if $(filter $(GRADE),$(DESIGN)),constraints/$(GRADE),constraints)
+ifeq ($(DESIGN),$(GRADE))
+SDC_FILE = $(CONSTRAINTS_DIR)/func.sdc
+endif
 SDC_FILE ?= constraints/func.sdc
 
 # STATUS ECO SOURCES
@@ -16,7 +22,8 @@ STATUS_DESIGN = thirlmere_lag_status
 STATUS_SRC = build/$(STATUS_DESIGN)/src
 STATUS_PATCHES = $(sort $(wildcard eco/*.patch))
 STATUS_INPUTS = $(sort $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv tb/*.svh model/*.sv)) $(STATUS_PATCHES)
-ifeq ($(DESIGN),$(STATUS_DESIGN))
+# The 1 GHz speed grade builds the same copies in full
+ifneq ($(filter $(STATUS_DESIGN) $(GRADE),$(DESIGN)),)
 RTL_FILES = $(addprefix $(STATUS_SRC)/,$(wildcard rtl/*.sv))
 endif
 RTL_FILES ?= $(wildcard rtl/*.sv)
@@ -99,7 +106,7 @@ $(STATUS_SRC)/applied.sha256: $(STATUS_SRC)/inputs.sha256
 	done
 	cp $< $@
 
-ifeq ($(DESIGN),$(STATUS_DESIGN))
+ifneq ($(filter $(STATUS_DESIGN) $(GRADE),$(DESIGN)),)
 $(BUILD_DIR)/synth/inputs.sha256: $(STATUS_SRC)/applied.sha256
 endif
 
@@ -299,7 +306,7 @@ equiv_bad: $(BUILD_DIR)/equiv/in/net.v $(BUILD_DIR)/equiv/files.f
 
 # PLACEMENT CHECK
 # Each mode's constraints against the placed database
-MODE_SDC_FILES = constraints/func.sdc constraints/shift.sdc
+MODE_SDC_FILES = $(CONSTRAINTS_DIR)/func.sdc $(CONSTRAINTS_DIR)/shift.sdc
 check_place: $(CI_ODB)
 	status=0; \
 	for sdc in $(MODE_SDC_FILES); do \

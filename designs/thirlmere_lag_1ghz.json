@@ -1,0 +1,103 @@
+{
+  "top": "thirlmere_lag",
+  "files": [
+    "build/thirlmere_lag_status/src/rtl/clock_gate.sv",
+    "build/thirlmere_lag_status/src/rtl/credit_counter.sv",
+    "build/thirlmere_lag_status/src/rtl/deq_engine.sv",
+    "build/thirlmere_lag_status/src/rtl/desc_bank.sv",
+    "build/thirlmere_lag_status/src/rtl/drr_sched.sv",
+    "build/thirlmere_lag_status/src/rtl/enq_engine.sv",
+    "build/thirlmere_lag_status/src/rtl/flow_hash.sv",
+    "build/thirlmere_lag_status/src/rtl/flowlet_decide.sv",
+    "build/thirlmere_lag_status/src/rtl/flowlet_ram.sv",
+    "build/thirlmere_lag_status/src/rtl/flowlet_table.sv",
+    "build/thirlmere_lag_status/src/rtl/free_list.sv",
+    "build/thirlmere_lag_status/src/rtl/in_stage.sv",
+    "build/thirlmere_lag_status/src/rtl/link_arbiter.sv",
+    "build/thirlmere_lag_status/src/rtl/link_load.sv",
+    "build/thirlmere_lag_status/src/rtl/link_ram.sv",
+    "build/thirlmere_lag_status/src/rtl/queue_manager.sv",
+    "build/thirlmere_lag_status/src/rtl/queue_seq.sv",
+    "build/thirlmere_lag_status/src/rtl/queue_state.sv",
+    "build/thirlmere_lag_status/src/rtl/reg_bridge.sv",
+    "build/thirlmere_lag_status/src/rtl/reg_file.sv",
+    "build/thirlmere_lag_status/src/rtl/reg_port.sv",
+    "build/thirlmere_lag_status/src/rtl/reset_sync.sv",
+    "build/thirlmere_lag_status/src/rtl/sync_cell.sv",
+    "build/thirlmere_lag_status/src/rtl/thirlmere_lag.sv",
+    "build/thirlmere_lag_status/src/rtl/time_base.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "thirlmere_lag_tb",
+    "files": [
+      "build/thirlmere_lag_status/src/model/thirlmere_model_pkg.sv",
+      "build/thirlmere_lag_status/src/tb/thirlmere_lag_tb.sv"
+    ],
+    "inc": [
+      "build/thirlmere_lag_status/src/tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=flowlet",
+      "+test=order",
+      "+test=stall",
+      "+test=startup",
+      "+test=lastpick",
+      "+test=registers",
+      "+test=resets",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=11"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "build/thirlmere_lag_status/src/model/thirlmere_model_pkg.sv",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram7_256x34",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/thirlmere_lag_1ghz/setup.tcl",
+    "sdc": [
+      "constraints/thirlmere_lag_1ghz/func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Flow-Slice: A Novel Load-Balancing Scheme for Multi-Path Switching Systems",
+      "Research on Architecture and Key Techniques of Parallel Router Design"
+    ]
+  }
+}

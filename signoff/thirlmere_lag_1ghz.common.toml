@@ -1,0 +1,82 @@
+# The 1 GHz speed grade's common settings: the block's, with the grade's constraints in both modes
+# and the crossing and reset bound of one grade core period (1,000 ps). The block's own file keeps
+# its 1,111 ps for the released configurations.
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/thirlmere_lag_1ghz/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/thirlmere_lag_1ghz/shift.sdc"]
+
+# TIMING
+[timing]
+max_delay_ns = 1.0 # crossings and resets, one core cycle of the grade, as its constraints set them
+
+# scan ports and shift mode, 40% of the period
+[[timing.port]]
+name = ["scan_*"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request_level", "u_reg_bridge.done_level"]
+to = ["u_reg_bridge.u_request_sync.stage1", "u_reg_bridge.u_done_sync.stage1"]
+reason = "the request level enters clk and the done level enters reg_clk through two-flop sync_cells"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.request_write", "u_reg_port.request_address", "u_reg_port.request_write_data", "u_reg_file.read_data"]
+to = ["u_reg_bridge.access_*", "u_reg_port.reg_rdata"]
+reason = "request fields and read data are held while the request is up and are taken only behind a synchronized level"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "each reset asserts asynchronously and is released through its own two-flop reset_sync"
+
+[[crossing]]
+scheme = "static"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "both resets are held inactive while the chains shift"
+
+# MACROS
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["rtl/models/fakeram7_256x34.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# POWER
+[power]
+mode = "func"
+workload = "test=workload"

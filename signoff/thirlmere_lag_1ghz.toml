@@ -1,0 +1,22 @@
+include = ["signoff/thirlmere_lag_1ghz.limits.toml", "signoff/thirlmere_lag_1ghz.common.toml"]
+# The 1 GHz speed grade: the 1.3 function (the frozen RTL, reference model and testbench with the
+# patch set eco/*.patch applied to the copies that the status configuration builds from), built in
+# full from synthesis at 1,000 ps to GDS with its own outline
+design = "designs/thirlmere_lag_1ghz.json"
+
+[files]
+synth = "build/thirlmere_lag_1ghz/synth/synth.v"
+def = "build/thirlmere_lag_1ghz/final/final.def"
+gds = "build/thirlmere_lag_1ghz/final/final.gds"
+
+# FAULTS
+# The block's RTL faults reach the bench through the patched copy, which make writes again
+[[fault]]
+patch = "tests/faults/flowlet_bypass.patch"
+build = "make status_src"
+fails = "bench:run/test=flowlet"
+
+[[fault]]
+patch = "tests/faults/startup_pop.patch"
+build = "make status_src"
+fails = "bench:run/test=startup"
