@@ -56,7 +56,8 @@ ECO_PLAN = $(sort flow/thirlmere_lag/eco.tcl flow/$(DESIGN)/eco.tcl)
   check_clock_tree clock_report handoff check_lef check_lef_bad margin_report bench_checks test_status \
   proof_release_buffer proof_release_buffer_bad signoff recovery recovery_list check_recovery_list \
   layout_checks power_classes hold_gap drr_path check_queue_build check_queue_build_bad ci_derivative bench_runs_bad \
-  status_src status_synth status_eco status_list check_status_list status_equiv status_cone status_new_paths status_new_paths_bad clean FORCE
+  status_src status_synth status_eco status_list check_status_list status_equiv status_cone status_new_paths status_new_paths_bad \
+  cone_timing grade_trial ci_grade clean FORCE
 all: place picture check_floorplan
 
 # INPUT HASHES
@@ -473,12 +474,12 @@ $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)
 	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=layout \
 	  $(call pnr_run,flow/lib/handoff.tcl,$(HANDOFF_DIR)/work/layout.log) || { tail -20 $(HANDOFF_DIR)/work/layout.log; exit 1; }
 
-$(HANDOFF_DIR)/$(DESIGN)_%.lib $(HANDOFF_DIR)/$(DESIGN)_%.spef: $(HANDOFF_INPUTS) constraints/func.sdc
+$(HANDOFF_DIR)/$(DESIGN)_%.lib $(HANDOFF_DIR)/$(DESIGN)_%.spef: $(HANDOFF_INPUTS) $(CONSTRAINTS_DIR)/func.sdc
 	mkdir -p $(HANDOFF_DIR)/work
-	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=timing CORNER=$* SDC_FILE=constraints/func.sdc \
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=timing CORNER=$* SDC_FILE=$(CONSTRAINTS_DIR)/func.sdc \
 	  $(call pnr_run,flow/lib/handoff.tcl,$(HANDOFF_DIR)/work/timing_$*.log) || { tail -20 $(HANDOFF_DIR)/work/timing_$*.log; exit 1; }
 
-$(HANDOFF_DIR)/$(DESIGN)_%.sdc: constraints/%.sdc $(HANDOFF_INPUTS)
+$(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(CONSTRAINTS_DIR)/%.sdc $(HANDOFF_INPUTS)
 	mkdir -p $(HANDOFF_DIR)/work
 	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=sdc MODE=$* SDC_FILE=$< \
 	  $(call pnr_run,flow/lib/handoff.tcl,$(HANDOFF_DIR)/work/sdc_$*.log) || { tail -20 $(HANDOFF_DIR)/work/sdc_$*.log; exit 1; }
@@ -551,6 +552,33 @@ drr_path: $(BUILD_DIR)/place/place.odb
 	UNREPAIRED=1 DATABASE=$(BUILD_DIR)/scan/scan.odb OUTPUT=$(BUILD_DIR)/trial/drr_path_unrepaired.txt \
 	  $(call pnr_run,scripts/drr_path.tcl,$(BUILD_DIR)/trial/drr_path_unrepaired.log) || { tail -5 $(BUILD_DIR)/trial/drr_path_unrepaired.log; exit 1; }
 	grep "worst slack" $(BUILD_DIR)/place/drr_path.txt $(BUILD_DIR)/trial/drr_path_unrepaired.txt
+
+# FAILING ENDPOINTS BY CONE
+# Setup endpoints at SS under CONE_LIMIT ps on the layout under check, grouped by the register or clock
+# gate that they end on. A placed stage is timed on wires estimated from placement, a routed one on
+# extracted wires.
+CONE_LIMIT ?= 0
+CONE_PARASITICS ?= $(if $(filter place stitch,$(LAYOUT_STAGE)),placement,extract)
+CONE_DIR = $(LAYOUT_REPORTS)/cones
+cone_timing: $(LAYOUT_ODB)
+	mkdir -p $(CONE_DIR)
+	DATABASE=$< PARASITICS=$(CONE_PARASITICS) LIMIT=$(CONE_LIMIT) OUTPUT=$(CONE_DIR)/cones.txt \
+	  $(call pnr_run,scripts/cone_timing.tcl,$(CONE_DIR)/cones.log) || { tail -5 $(CONE_DIR)/cones.log; exit 1; }
+	cat $(CONE_DIR)/cones.txt
+
+# The released 1.3 layout timed against the grade's constraints, on its extracted wires and, with
+# TRIAL_SPEF, on the sign-off run's parasitics: every endpoint that fails at 1,000 ps, by cone
+GRADE_TRIAL_DIR = build/$(GRADE)/trial
+RELEASE_ODB = build/thirlmere_lag/status/status.odb
+TRIAL_SPEF ?=
+grade_trial:
+	$(MAKE) status_eco DESIGN=thirlmere_lag
+	mkdir -p $(GRADE_TRIAL_DIR)
+	DESIGN=$(GRADE) BUILD_DIR=build/$(GRADE) SDC_FILE=constraints/$(GRADE)/func.sdc DATABASE=$(RELEASE_ODB) \
+	  PARASITICS=$(or $(TRIAL_SPEF),extract) LIMIT=0 OUTPUT=$(GRADE_TRIAL_DIR)/release_cones$(if $(TRIAL_SPEF),_signoff).txt \
+	  $(call pnr_run,scripts/cone_timing.tcl,$(GRADE_TRIAL_DIR)/release_cones.log) \
+	  || { tail -5 $(GRADE_TRIAL_DIR)/release_cones.log; exit 1; }
+	cat $(GRADE_TRIAL_DIR)/release_cones$(if $(TRIAL_SPEF),_signoff).txt
 
 # POWER BY CLASS
 # The sign-off power table of the layout under check, by class, with the hold buffers' area by the
@@ -662,6 +690,7 @@ test:
 	signoff validate signoff/$(DESIGN)_recovery.toml
 	signoff validate signoff/$(DERIVATIVE).toml
 	signoff validate signoff/$(STATUS_DESIGN).toml
+	signoff validate signoff/$(GRADE).toml
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/test
 
 # The status configuration's lock, design and bench checks on the patched copy. The command exits 0
@@ -705,6 +734,12 @@ ci_derivative:
 	$(MAKE) early DESIGN=$(DERIVATIVE)
 	$(MAKE) check_queue_build
 
+# THE 1 GHZ SPEED GRADE
+# Its synthesis at 1,000 ps, the flow to the stitched database, and the early check and each
+# mode's placement check on it; CI runs these beside the block's and the derivative's gates
+ci_grade:
+	$(MAKE) early check_place DESIGN=$(GRADE)
+
 # Everything CI runs
 ci: test test_status status_bench_bad status_new_paths_bad stitch check_queue_build_bad check_floorplan \
   check_floorplan_bad check_place check_place_bad equiv equiv_bad early scan_sim scan_sim_bad four_state \
@@ -712,7 +747,8 @@ ci: test test_status status_bench_bad status_new_paths_bad stitch check_queue_bu
   proof_release_buffer_bad
 
 # SIGN-OFF
-# Every configuration from its sources to GDS (the block, its recovery and status ECOs and the derivative), the
+# Every configuration from its sources to GDS (the block, its recovery and status ECOs, the derivative and the
+# 1 GHz speed grade), the
 # sign-off command and the project's own checks of what it does not measure, on each routed netlist
 # and database. Each configuration passes only with the verdict SIGNOFF PASS, since the command
 # exits 0 on open items too.
@@ -721,6 +757,7 @@ signoff_config = signoff run signoff/$(1).toml -j 8 2>&1 | tee build/signoff_$(1
 
 signoff: gds recovery status_eco
 	$(MAKE) gds DESIGN=$(DERIVATIVE)
+	$(MAKE) gds DESIGN=$(GRADE)
 	status=0; \
 	$(call signoff_config,$(DESIGN)) || status=1; \
 	$(MAKE) layout_checks LAYOUT_STAGE=final || status=1; \
@@ -732,6 +769,8 @@ signoff: gds recovery status_eco
 	$(MAKE) layout_checks status_new_paths LAYOUT_STAGE=status || status=1; \
 	$(call signoff_config,$(DERIVATIVE)) || status=1; \
 	$(MAKE) layout_checks DESIGN=$(DERIVATIVE) LAYOUT_STAGE=final || status=1; \
+	$(call signoff_config,$(GRADE)) || status=1; \
+	$(MAKE) layout_checks DESIGN=$(GRADE) LAYOUT_STAGE=final || status=1; \
 	exit $$status
 
 # The project's own checks of one layout: every chain shifts and no control output is unknown on

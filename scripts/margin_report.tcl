@@ -70,16 +70,20 @@ foreach port $outputs {
 puts [format "flops %d (data pins %d, scan inputs %d), macros %d in %d types, inputs %d, outputs %d" \
   [llength $flops] [llength $data_pins] [llength $scan_pins] [dict size $macro_names] [dict size $macro_types] \
   [llength $inputs] [llength $outputs]]
+# A synthesized netlist has its chains stitched only after placement
 foreach {label set} [list flops $flops "flop data pins" $data_pins "scan inputs" $scan_pins macros $macro_names \
   inputs $inputs outputs $outputs] {
-  if {[llength $set] == 0} {
+  if {[llength $set] == 0 && !($label eq "scan inputs" && $parasitics eq "none")} {
     puts "no margin report: no $label"
     exit 1
   }
 }
 
 set starts [list flop $flops input $inputs]
-set ends [list flop $data_pins "flop scan input" $scan_pins]
+set ends [list flop $data_pins]
+if {[llength $scan_pins] > 0} {
+  lappend ends "flop scan input" $scan_pins
+}
 dict for {master cells} $macro_types {
   lappend starts $master $cells
   lappend ends $master $cells
