@@ -6,7 +6,7 @@ Thirlmere-LAG goes into the chip as a hard macro, the flat level ``thirlmere_lag
 M1 to M7 and carries its power grid on M8 and M9. The packet pipeline meets it on the west edge, the buffer read
 unit and the stack MACs on the east edge, and software on the north edge through the register port, which brings
 its clock and reset with it. ``clk``, ``rst_n`` and the scan ports are on the south edge. These notes cover the
-4-queue block and, in sections of their own, its status ECO and its 64-queue derivative.
+4-queue block and, in sections of their own, its status ECO, its 64-queue derivative and its 1 GHz speed grade.
 
 The layout we hand over is that of release 1.1. It starts from the routed layout of run R4, which the whole
 sign-off command passed in run SO3 at commit ``ad8453f`` and again, rebuilt byte for byte from a clean checkout with
@@ -745,8 +745,9 @@ Status flags of release 1.3
 Release 1.3 adds two kinds of sticky error flag to ``STATUS`` (0x001): ``unreachable`` in bit 1 and
 ``credit_error[l]`` in bits 15:8, one per link. Software clears a flag by writing 1 to its bit. The *Thirlmere-LAG
 interface*, sections Registers and Where requests meet, gives the rules. Only the 1.3 layout (configuration
-``thirlmere_lag_status``) has the flags. The 1.0 and 1.1 layouts and the 64-queue derivative read 0 in those bits,
-so chip software that uses the flags must know which layout it runs on.
+``thirlmere_lag_status``) and the 1 GHz speed grade (configuration ``thirlmere_lag_1ghz``) have the flags. The 1.0
+and 1.1 layouts and the 64-queue derivative read 0 in those bits, so chip software that uses the flags must know
+which layout it runs on.
 
 The 1.1 layout held no spare cells, so the change was made as an all-layer ECO on the 1.1 final database (``make
 status_eco``, run E2):
@@ -1026,6 +1027,42 @@ their bars at 8 queues (run B5). The derivative's layout checks pass on the same
 DESIGN=thirlmere_lag_q64``): every scan chain shifts, no control output is unknown after reset, every target that
 the target check measures passes, and the abstract passes the LEF check. Hold at FF is +1.7 ps, the thinnest
 margin of the three layouts. Release 1.1 stays the release of the 4-queue block.
+
+1 GHz speed grade
+-----------------
+
+The speed grade ``thirlmere_lag_1ghz`` is the block at 1 GHz for the chip's faster bin (*Thirlmere-LAG
+specification*, section 1 GHz speed grade). It has the function of release 1.3 at 4 queues per link, and its top
+module is ``thirlmere_lag``. Unlike 1.3 it is implemented afresh from synthesis, with its own outline, macro
+positions and pins. Its ports, edges, layers and reserved M7 tracks follow the block's rules.
+
+The grade is in progress. Its outline, pin positions and timing, clock and power figures are not final, and none
+are given here yet. Its hand-off views will be written into a folder of their own and, like the derivative's, name
+the design ``thirlmere_lag`` (see Hand-off views under Derivative with 64 queues). They have not been handed off
+yet, and the block's or 1.3's views do not stand in for them.
+
+Clocks and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` runs at 1,000 ps (1 GHz) in ``func``. ``reg_clk`` and both clocks in ``shift`` keep their 10 ns. The
+grade's constraints keep the block's external delays, so the table in Port budgets above holds for it with these
+changes:
+
+- ``scan_in[7:1]`` and ``scan_out[7:1]`` keep 40% of the core period, 400 ps each way.
+- ``rst_n`` and ``reg_rst_n`` must reach their synchronizers within 1,000 ps.
+
+The chip's side of the ``in_``, ``deq_`` and ``crd_`` paths therefore keeps its whole budget, and the 111 ps that
+the faster clock takes comes out of the block's side. The Liberty views will carry the grade's own clock latency,
+so a chip that swaps the block for the grade must time its port paths again with the grade's views.
+
+Registers
+~~~~~~~~~
+
+Its ``STATUS`` flags are set, read and cleared as in release 1.3 (see Status flags of release 1.3 above).
+
+``TICK_DIV`` resets to 900, as in the block. At 1 GHz that gives 0.9 us ticks, and ``GAP_THRESHOLD``'s reset value
+of 100 ticks then means 90 us. Software must write 1,000 to ``TICK_DIV`` for 1 us ticks. Chip software that serves
+both bins therefore sets ``TICK_DIV`` from the clock of the bin it runs on.
 
 Not checked
 -----------

@@ -354,7 +354,8 @@ queue within a link (0 to QPL - 1). ``QUANTUM[j]`` exists only for ``j`` below Q
      - 0
      - [0] ``init_done`` (RO): table cleared and free lists built. [1] ``unreachable`` (W1C): a descriptor came for a
        module that no link reaches. [15:8] ``credit_error[l]`` (W1C): a credit return on link ``l`` found no sent
-       descriptor outstanding. Bits 1 and 15:8 exist only in the status ECO layout, see below.
+       descriptor outstanding. Bits 1 and 15:8 exist only in the status ECO layout (release 1.3) and in the
+       1 GHz speed grade, see below.
    * - 0x002
      - ``TICK_DIV``
      - RW
@@ -442,6 +443,10 @@ queue within a link (0 to QPL - 1). ``QUANTUM[j]`` exists only for ``j`` below Q
      - 0
      - [6:0] credits of link ``l``, 0 to 64
 
+The reset value of ``TICK_DIV`` gives 1 us ticks at 900 MHz. In the 1 GHz speed grade it gives 0.9 us ticks, and
+``GAP_THRESHOLD``'s reset value then means 90 us until ``TICK_DIV`` is written. Software writes 1,000 to ``TICK_DIV``
+there for 1 us ticks.
+
 A write to a counter loads the written value. Configuration takes effect from the ``clk`` cycle after the write, and
 decisions already made stay as they are. ``GAP_THRESHOLD`` acts one cycle later again, because the start of the gap
 window is registered beside the time. Picks see ``LINK_DOWN`` one cycle later than decisions do.
@@ -464,10 +469,10 @@ is set at the edge at which its counter counts the event (``UNREACH_COUNT`` for 
 ``STATUS`` with 1 in a flag's bit clears the flag, and 0 leaves it. Writes to the other bits of ``STATUS`` are
 ignored.
 
-Only the layout of release 1.3, the status ECO on the 1.1 layout (configuration ``thirlmere_lag_status``), has the
-flags. It is built from the RTL with the status patch of ``eco/`` applied. The 1.0 and 1.1 layouts and the 64-queue
-derivative are built from the RTL without it. There ``STATUS`` is read-only, bits 1 and 15:8 read 0, and every
-write to it is ignored.
+Only the layout of release 1.3, the status ECO on the 1.1 layout (configuration ``thirlmere_lag_status``), and the
+1 GHz speed grade (configuration ``thirlmere_lag_1ghz``) have the flags. Both are built from the RTL with the status
+patch of ``eco/`` applied. The 1.0 and 1.1 layouts and the 64-queue derivative are built from the RTL without it.
+There ``STATUS`` is read-only, bits 1 and 15:8 read 0, and every write to it is ignored.
 
 Resets
 ------

@@ -1168,3 +1168,123 @@ The derivative's lock, design, bench, queue-build and early checks run in CI bes
 check (``make check_queue_build``) fails unless every testbench run reports 8 queues per link and the synthesized
 netlist has more than 70,000 cells. The block's CI runs the same check on the block's own build and requires it to
 fail.
+
+1 GHz speed grade
+-----------------
+
+The speed grade ``thirlmere_lag_1ghz`` is the block at 1 GHz (1,000 ps) for the chip's faster bin, with the
+function of release 1.3 at 4 queues per link. It is built from the frozen RTL, reference model and testbench with
+the patch set in ``eco/`` applied to copies, the same copies that the status configuration uses, so it has the
+``STATUS`` flags (*Thirlmere-LAG interface*, section Status flags). The top module stays ``thirlmere_lag``. Unlike
+release 1.3, the grade is implemented in full, from synthesis at 1,000 ps to GDS, with an outline of its own. The
+released configurations stay as they are, and their DEFs rebuild byte for byte.
+
+Every other target of this specification holds unchanged, and the grade's limits stand in its own locked limits
+file, ``signoff/thirlmere_lag_1ghz.limits.toml``. The floorplan, pins, power grid, clock structure and scan chains
+come from the block's scripts, and the grade's flow files set only what differs.
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - value
+   * - ``clk``
+     - 1,000 ps (1 GHz) in ``func``, 10 ns in ``shift``
+   * - ``reg_clk``
+     - 10 ns (100 MHz) in both modes, asynchronous to ``clk``
+   * - clock uncertainty
+     - 35 ps setup, 10 ps hold
+   * - OCV
+     - 5%, and 10% on the SRAM views
+
+Only the core period differs from the block's.
+
+Port budgets
+~~~~~~~~~~~~
+
+The wires to the die edge and the neighbours' logic do not shrink with the clock, so the grade keeps the block's
+external delays. The block's own part of each ``in_``, ``deq_`` and ``crd_`` path is therefore 111 ps shorter. The
+inside part in the table is the period less the external delay.
+
+.. list-table:: Port budgets in ``func``, in ps
+   :header-rows: 1
+   :widths: 36 22 16 14 12
+
+   * - group
+     - external delay
+     - inside at 900 MHz (1,111 ps)
+     - inside at 1 GHz
+     - change
+   * - ``in_``, each way
+     - 450
+     - 661
+     - 550
+     - -111
+   * - ``deq_``
+     - 500
+     - 611
+     - 500
+     - -111
+   * - ``crd_``
+     - 580
+     - 531
+     - 420
+     - -111
+   * - ``reg_``, ``scan_in[0]``, ``scan_out[0]`` (``reg_clk``)
+     - 4,000
+     - 6,000
+     - 6,000
+     - 0
+   * - ``scan_in[7:1]``, ``scan_out[7:1]``
+     - 40% of the period (444.4, then 400)
+     - 666.7
+     - 600
+     - -66.7
+
+The ``reg_`` ports and chain 0 stay on the 10 ns ``reg_clk`` and lose nothing. The core scan ports keep 40% of the
+core period outside, as in the block, so both sides of their paths shrink. In ``shift`` every port keeps 40% of the
+10 ns period, as in the block.
+
+Crossing and reset bounds
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register-port crossings are bounded by one core period, 1,000 ps, in ``func`` and in ``shift``, and so is the
+path from each reset to its synchronizer in ``func``. The grade's constraints and its common sign-off settings set
+the core period once and take the bounds from it. The block's ``shift`` constraints and common settings keep their
+1,111 ps bound, because the released configurations stay as they are.
+
+Macro power
+~~~~~~~~~~~
+
+The macro power in Power grid above, 1.5 mW a bank and 2 mW a register file, is for full rate at 900 MHz, that is
+900 million accesses a second. At 1 GHz full rate is 1,000 million accesses a second, so the grade's IR analysis
+takes 1.667 mW for each bank and 2.222 mW for each register file, 48.9 mW for the 24 macros against 44 mW in the
+block. IR results that rest on these figures are estimates.
+
+Outline
+~~~~~~~
+
+The outline is derived as the block's (see Outline above), from the grade's own netlist synthesized at 1,000 ps.
+That netlist holds 48,692 cells (48,668 standard cells and the 24 macros) and 7,094.8 um2 of standard cells by
+LEF footprint. The macros take 7,120.3 um2 as in the block. At 53% and 3:2::
+
+   A      = (7,094.8 + 7,120.3) / 0.53 = 26,820.9 um2
+   width  = sqrt(1.5 * A) = 200.58 um, rounded to 3,714 sites = 200.556 um
+   height = width / 1.5 = 133.70 um, rounded to 495 rows = 133.65 um
+   die    = (200.556 + 2 x 1.08) x (133.65 + 2 x 1.08) = 202.716 x 135.810 um = 27,530.9 um2
+
+The floorplan reads this as utilization 0.530 and aspect 1.50. The core is six sites wider and one row higher than
+the block's. The synthesis at 1,000 ps has 771 cells more than the synthesis of the same patched RTL at 1,111 ps
+(47,921 cells). These figures are estimates, because the macro areas come from the kit's abstract views. The die
+area becomes the grade's die-area goal in its locked limits when its netlist is frozen.
+
+Time base
+~~~~~~~~~
+
+``TICK_DIV`` resets to 900, as in the frozen RTL, which gives a tick every 0.9 us at 1 GHz. ``GAP_THRESHOLD``'s
+reset value of 100 ticks then means a gap of 90 us. Software writes 1,000 to ``TICK_DIV`` for 1 us ticks, and the
+thresholds and limits given above in ticks and microseconds then hold as in the block.
