@@ -1,6 +1,3 @@
-# The 1 GHz speed grade's common settings: the block's, with the grade's constraints in both modes
-# and the crossing and reset bound of one grade core period (1,000 ps). The block's own file keeps
-# its 1,111 ps for the released configurations.
 # MODES
 [[mode]]
 name = "func"

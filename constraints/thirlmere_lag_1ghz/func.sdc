@@ -1,11 +1,5 @@
-# 1 GHz SPEED GRADE
-# The block's functional constraints with the grade's core period, 1,000 ps, the clk period of the
-# grade's design description and locked limits. The external delays of the ports are the block's:
-# the block's own part of each clk path is 111 ps shorter, and the core scan ports keep 40% of the
-# period outside. Crossing and reset bounds are one core period.
-
 # CLOCKS
-set core_period 1000
+set core_period 1000 ;# the grade's clk, as in its design description and locked limits
 set reg_period 10000
 create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name reg_clk -period $reg_period [get_ports reg_clk]

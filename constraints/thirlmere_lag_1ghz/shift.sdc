@@ -1,9 +1,5 @@
-# 1 GHz SPEED GRADE
-# The block's shift constraints with the grade's core period, 1,000 ps, the clk period of the
-# grade's design description and locked limits, as the bound of the register-port crossing.
-
 # CLOCKS
-set core_period 1000
+set core_period 1000 ;# the grade's functional clk, which bounds the register-port crossing
 set shift_period 10000
 create_clock -name clk -period $shift_period [get_ports clk]
 create_clock -name reg_clk -period $shift_period [get_ports reg_clk]
