@@ -45,7 +45,8 @@ export RTL_TOP RTL_DEFINES
 
 # A derivative's setup starts from the block's
 FLOW_SETUP = $(sort flow/thirlmere_lag/setup.tcl flow/$(DESIGN)/setup.tcl)
-FLOW_COMMON = flow/lib/kit.tcl flow/lib/common.tcl $(FLOW_SETUP) tools/tools.mk
+# Every stage reads the functional constraints
+FLOW_COMMON = flow/lib/kit.tcl flow/lib/common.tcl $(FLOW_SETUP) tools/tools.mk $(SDC_FILE)
 FLOORPLAN_PLAN = $(sort flow/thirlmere_lag/floorplan.tcl flow/$(DESIGN)/floorplan.tcl)
 CLOCK_PLAN = $(sort flow/thirlmere_lag/clock.tcl flow/$(DESIGN)/clock.tcl)
 ECO_PLAN = $(sort flow/thirlmere_lag/eco.tcl flow/$(DESIGN)/eco.tcl)
