@@ -314,3 +314,63 @@ testbench runs on the copy of the sources that make patches from ``eco/``.
      - the scan-shift simulation on the ECO's netlist and hold in mode ``shift`` at sign-off (run SO10)
      - The flags joined chain 4, a ``clk`` chain (1,612 flops); every chain shifts on the ECO's netlist. Hold in
        mode ``shift`` at sign-off is +3.92 ps at FF, as 1.1, and 15.57 ps at the new ends (E2, SO10)
+
+1 GHz speed grade
+-----------------
+
+The plan's section on the 1 GHz speed grade was reviewed in the same way, with the released records, and gave G1 to
+G4. Record T1 is the grade's trial (the 1.3 routing timed at 1,000 ps, synthesis, outline and placement), T2 the
+closure, and SO11 and SO12 the grade's first sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 22 18 18
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+     - result
+   * - G1
+     - The ``shift`` constraints hold the crossing bound as the literal 1,111 ps, and the common sign-off settings
+       ``max_delay_ns = 1.111``. A grade that reuses them fails its constraint check against the locked 1.0 ns clock,
+       or keeps a 1,111 ps bound in ``shift``.
+     - medium
+     - The grade has its own constraints in both modes and its own common settings. Each constraint file sets the
+       core period once, 1,000 ps, and the ``shift`` crossing bound is taken from it; the settings give
+       ``max_delay_ns = 1.0``. The block's files are unchanged, and the released DEFs rebuilt byte for byte.
+     - the grade's early check in CI (``make ci_grade``) and its whole sign-off run (SO11, SO12)
+     - The early check passes ``sdc``, ``constrained`` and ``exceptions`` with ``max_delays_ns=1``. Sign-off
+       passes every timing check in both modes with the 1,000 ps bound. The released DEFs rebuilt byte for byte
+       from clean checkouts (records SO11 and SO13).
+   * - G2
+     - Not every port path loses 111 ps: ``reg_`` paths are on the unchanged 10 ns ``reg_clk``, and the core scan
+       ports in ``func`` keep 40% of the core period outside, so their inside part loses 66.7 ps.
+     - minor
+     - The specification gives the budgets by group, with the scan-input class, and the grade's constraints keep
+       the block's external delays and 40% of the period for the core scan ports.
+     - the grade's margins by class (T1), and sign-off's port budgets (SO12)
+     - Input to flop scan input in ``func`` keeps +277.5 ps placed and +313.2 ps routed; input to flop +228.5 and
+       +159.3 ps. Sign-off's ``constrained`` and ``slack`` checks pass.
+   * - G3
+     - The plan's slack table mixed the layout tool's extraction with sign-off, so the DRR class starts at about
+       -73.5 ps on the sign-off basis, not -81.
+     - minor
+     - Every attempt is judged by sign-off, and the trial gives both figures.
+     - the grade's trial record (T1)
+     - The 1.3 routing at 1,000 ps reads -74.1 ps on sign-off's parasitics and -80.7 ps on the layout tool's
+       extraction. On the grade's routing, sign-off reads +24.0 ps, the layout tool +16.8 ps on its own
+       extraction and +23.9 ps on sign-off's parasitics, so the gap lies in the extraction.
+   * - G4
+     - More cones than two fail at 1 GHz: every path with less than about 111 ps at 900 MHz fails, including the
+       time base's gap window, the event counter increments and the clock-gate enables, which have no class in
+       the margin report.
+     - serious
+     - The released 1.3 routing is timed against the 1,000 ps constraints first, every failing endpoint listed by
+       cone with WNS and TNS, clock-gate enables included, and every attempt is aimed at that list.
+     - ``make grade_trial`` (T1) and the grade's first sign-off run (SO11, SO12)
+     - 748 endpoints in 21 cones fail on the 1.3 routing, among them 39 clock-gate enables, the counter increments
+       (-73.6 ps) and the gap window (-43.0 ps), and cones that the plan did not name: the link load occupancies
+       (-65.9 ps) and the enqueue clock-gate enables (-54.0 ps). Synthesis at 1,000 ps with the block's flow
+       closed the whole list in one attempt (T2): none fails placed or routed, and sign-off passes with +24.0 ps.

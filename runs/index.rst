@@ -322,3 +322,36 @@ Every figure rests on the abstract, typical-only SRAM views, so every timing fig
      - 0
      - 8,484
      - ``so10_release.rst``
+   * - T1
+     - ``ce6fe86``
+     - 1 GHz grade trial: the 1.3 routing timed at 1,000 ps (748 failing endpoints in 21 cones on sign-off's
+       parasitics, WNS -74.1 ps), synthesis at 1,000 ps, outline, placement with chains (figures of the placement)
+     - +9.7
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``t1_grade_trial.rst``
+   * - T2
+     - ``ce6fe86``
+     - 1 GHz grade closure: synthesis at 1,000 ps and the block's flow close every cone in one attempt; detailed
+       route, repair, GDS (figures of the repair stage)
+     - +16.8
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - n/a
+     - ``t2_grade_closure.rst``
+   * - SO11
+     - ``c514830``
+     - 1 GHz grade, whole sign-off on T2's layout: every check passed but ``record`` (no row yet); SO12 at
+       ``3082078`` with ``--record``, SIGNOFF PASS (figures of sign-off)
+     - +24.0
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 8,584
+     - ``so11_grade_first_signoff.rst``
