@@ -343,7 +343,7 @@ closure, and SO11 and SO12 the grade's first sign-off runs.
      - the grade's early check in CI (``make ci_grade``) and its whole sign-off run (SO11, SO12)
      - The early check passes ``sdc``, ``constrained`` and ``exceptions`` with ``max_delays_ns=1``. Sign-off
        passes every timing check in both modes with the 1,000 ps bound. The released DEFs rebuilt byte for byte
-       from clean checkouts (records SO11 and SO13).
+       from clean checkouts, and ``make signoff`` passed all five configurations (run SO13).
    * - G2
      - Not every port path loses 111 ps: ``reg_`` paths are on the unchanged 10 ns ``reg_clk``, and the core scan
        ports in ``func`` keep 40% of the core period outside, so their inside part loses 66.7 ps.

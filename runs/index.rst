@@ -355,3 +355,14 @@ Every figure rests on the abstract, typical-only SRAM views, so every timing fig
      - 0
      - 8,584
      - ``so11_grade_first_signoff.rst``
+   * - SO13
+     - ``4dada9e``
+     - make signoff of the five configurations from a clean checkout, the 1 GHz grade added, all SIGNOFF PASS, every
+       DEF byte for byte as before (figures of the grade)
+     - +24.0
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 8,584
+     - ``so13_signoff_five.rst``
