@@ -749,9 +749,8 @@ ci: test test_status status_bench_bad status_new_paths_bad stitch check_queue_bu
 
 # SIGN-OFF
 # Every configuration from its sources to GDS (the block, its recovery and status ECOs, the derivative and the
-# 1 GHz speed grade), the
-# sign-off command and the project's own checks of what it does not measure, on each routed netlist
-# and database. Each configuration passes only with the verdict SIGNOFF PASS, since the command
+# 1 GHz speed grade), the sign-off command and the project's own checks of what it does not measure, on each
+# routed netlist and database. Each configuration passes only with the verdict SIGNOFF PASS, since the command
 # exits 0 on open items too.
 signoff_config = signoff run signoff/$(1).toml -j 8 2>&1 | tee build/signoff_$(1).log; \
   tail -n 1 build/signoff_$(1).log | grep -q "^SIGNOFF PASS"
