@@ -115,8 +115,11 @@ What was not needed
 The other means that the plan lists were not used, because no cone was left to aim them at: threshold-voltage swaps
 on the cones, placement that groups each link's queue state beside its scheduler, and useful skew. No cone went to
 ``tb/pending``, and no RTL change is called for. The nearest figure to a limit is the clk skew at FF, 69.9 ps of
-80 ps, which 1.3 had at 46.5 ps; the tree is the block's, and the record of a later change to it should read this
-figure first.
+80 ps, which 1.3 had at 46.5 ps. The clock report of ``make check_targets`` gives its ends: the earliest flop at
+145.3 ps and the clock pin of descriptor bank 3 at 125.2 ps, which counts as 215.2 ps with the bank's assumed 90 ps
+of internal latency. The banks' taps come 10 to 20 ps later at FF than in the block (there the latest counted at
+195.8 ps), while at SS, where the tree builder sizes the taps, the skew is 50.6 ps. The tree is the block's, and a
+later change to it should read this figure first.
 
 Netlist freeze
 --------------
