@@ -118,8 +118,10 @@ on the cones, placement that groups each link's queue state beside its scheduler
 80 ps, which 1.3 had at 46.5 ps. The clock report of ``make check_targets`` gives its ends: the earliest flop at
 145.3 ps and the clock pin of descriptor bank 3 at 125.2 ps, which counts as 215.2 ps with the bank's assumed 90 ps
 of internal latency. The banks' taps come 10 to 20 ps later at FF than in the block (there the latest counted at
-195.8 ps), while at SS, where the tree builder sizes the taps, the skew is 50.6 ps. The tree is the block's, and a
-later change to it should read this figure first.
+195.8 ps). The tree stage sizes each tap for both corners at once, in two rounds on global-route parasitics, and its
+log shows the worst tap offset falling from 70.5 to 59.8 ps in the grade against 62.2 to 43.7 ps in the block, so
+two rounds leave the grade's banks further from the flops' mean. The tree is the block's, and a later change to it
+should start from these figures.
 
 Netlist freeze
 --------------
