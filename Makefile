@@ -9,6 +9,7 @@ BUILD_DIR = build/$(DESIGN)
 # The 1 GHz speed grade has constraints of its own, which set its core period in both modes
 GRADE = thirlmere_lag_1ghz
 CONSTRAINTS_DIR = $(if $(filter $(GRADE),$(DESIGN)),constraints/$(GRADE),constraints)
+# A make started by another gets its SDC_FILE, so the grade sets its own over it
 ifeq ($(DESIGN),$(GRADE))
 SDC_FILE = $(CONSTRAINTS_DIR)/func.sdc
 endif
@@ -560,26 +561,22 @@ drr_path: $(BUILD_DIR)/place/place.odb
 # extracted wires.
 CONE_LIMIT ?= 0
 CONE_PARASITICS ?= $(if $(filter place stitch,$(LAYOUT_STAGE)),placement,extract)
-CONE_DIR = $(LAYOUT_REPORTS)/cones
-cone_timing: $(LAYOUT_ODB)
+CONE_ODB ?= $(LAYOUT_ODB)
+CONE_DIR ?= $(LAYOUT_REPORTS)/cones
+CONE_REPORT = $(CONE_DIR)/cones$(if $(filter-out placement extract none,$(CONE_PARASITICS)),_spef).txt
+cone_timing: $(CONE_ODB)
 	mkdir -p $(CONE_DIR)
-	DATABASE=$< PARASITICS=$(CONE_PARASITICS) LIMIT=$(CONE_LIMIT) OUTPUT=$(CONE_DIR)/cones.txt \
+	DATABASE=$< PARASITICS=$(CONE_PARASITICS) LIMIT=$(CONE_LIMIT) OUTPUT=$(CONE_REPORT) \
 	  $(call pnr_run,scripts/cone_timing.tcl,$(CONE_DIR)/cones.log) || { tail -5 $(CONE_DIR)/cones.log; exit 1; }
-	cat $(CONE_DIR)/cones.txt
+	cat $(CONE_REPORT)
 
 # The released 1.3 layout timed against the grade's constraints, on its extracted wires and, with
 # TRIAL_SPEF, on the sign-off run's parasitics: every endpoint that fails at 1,000 ps, by cone
-GRADE_TRIAL_DIR = build/$(GRADE)/trial
-RELEASE_ODB = build/thirlmere_lag/status/status.odb
 TRIAL_SPEF ?=
 grade_trial:
 	$(MAKE) status_eco DESIGN=thirlmere_lag
-	mkdir -p $(GRADE_TRIAL_DIR)
-	DESIGN=$(GRADE) BUILD_DIR=build/$(GRADE) SDC_FILE=constraints/$(GRADE)/func.sdc DATABASE=$(RELEASE_ODB) \
-	  PARASITICS=$(or $(TRIAL_SPEF),extract) LIMIT=0 OUTPUT=$(GRADE_TRIAL_DIR)/release_cones$(if $(TRIAL_SPEF),_signoff).txt \
-	  $(call pnr_run,scripts/cone_timing.tcl,$(GRADE_TRIAL_DIR)/release_cones.log) \
-	  || { tail -5 $(GRADE_TRIAL_DIR)/release_cones.log; exit 1; }
-	cat $(GRADE_TRIAL_DIR)/release_cones$(if $(TRIAL_SPEF),_signoff).txt
+	$(MAKE) cone_timing DESIGN=$(GRADE) CONE_ODB=build/thirlmere_lag/status/status.odb CONE_DIR=build/$(GRADE)/trial \
+	  CONE_PARASITICS=$(or $(TRIAL_SPEF),extract) CONE_LIMIT=0
 
 # POWER BY CLASS
 # The sign-off power table of the layout under check, by class, with the hold buffers' area by the

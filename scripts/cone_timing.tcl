@@ -4,7 +4,7 @@
 # bits of every event counter are one cone. Clock-gate enables are endpoints like any other. Each
 # cone gets its endpoint count, WNS and TNS, and its worst path's start, logic depth and slack.
 #   DATABASE    layout database (.odb)
-#   PARASITICS  placement (estimated from placement), extract (from the routed wires), or a SPEF file
+#   PARASITICS  placement, none, extract or a SPEF file, as load_parasitics takes them
 #   SDC_FILE    constraints of the functional mode
 #   LIMIT       ps; ends under it are listed (0: the failing ends)
 #   OUTPUT      report file; OUTPUT with .tsv in place of its extension gets one row an endpoint
@@ -14,24 +14,9 @@ set limit $::env(LIMIT)
 set output $::env(OUTPUT)
 read_db $::env(DATABASE)
 set_layout_rules
+source [file join [file dirname [info script]] parasitics.tcl]
 set parasitics $::env(PARASITICS)
-# Placement has no clock tree yet, so its clocks stay ideal; routed wires come with the tree
-switch -- $parasitics {
-  placement {
-    estimate_parasitics -placement
-  }
-  extract {
-    extract_for_timing [file rootname $output].spef
-    set ::clock_tree_built 1
-  }
-  default {
-    if {![file exists $parasitics]} {
-      error "no parasitics file $parasitics"
-    }
-    read_spef $parasitics
-    set ::clock_tree_built 1
-  }
-}
+load_parasitics $parasitics [file rootname $output].spef
 read_sdc $sdc_file
 
 # ENDPOINTS
@@ -58,13 +43,21 @@ if {$unparsed > 0} {
 }
 
 # CONES
+# Instance and pin of an endpoint; a port has no instance
+proc endpoint_parts {pin} {
+  set name [string map {\\ {}} $pin]
+  set slash [string last / $name]
+  if {$slash < 0} {
+    return [list {} $name]
+  }
+  return [list [string range $name 0 [expr {$slash - 1}]] [string range $name [expr {$slash + 1}] end]]
+}
+
 # The endpoint's instance without the synthesis suffix, its bit indices and its generate indices
 proc cone_of {pin} {
-  set name [string map {\\ {}} $pin]
-  if {[string first / $name] >= 0} {
-    set inst [string range $name 0 [expr {[string last / $name] - 1}]]
-  } else {
-    set inst "port $name"
+  lassign [endpoint_parts $pin] inst name
+  if {$inst eq ""} {
+    return "port $name"
   }
   regsub {\$_[A-Za-z0-9_]+_$} $inst {} inst
   regsub -all {\[[0-9]+\]} $inst {[*]} inst
@@ -72,12 +65,10 @@ proc cone_of {pin} {
 }
 
 proc pin_class {pin} {
-  set name [string map {\\ {}} $pin]
-  if {[string first / $name] < 0} {
+  lassign [endpoint_parts $pin] inst pin_name
+  if {$inst eq ""} {
     return output
   }
-  set inst [string range $name 0 [expr {[string last / $name] - 1}]]
-  set pin_name [string range $name [expr {[string last / $name] + 1}] end]
   if {[is_macro_instance $inst]} {
     return macro
   }
@@ -119,7 +110,6 @@ proc path_summary {pin} {
   set start "-"
   regexp {Startpoint: (\S+)} $text -> start
   set cells 0
-  set in_data 0
   foreach line [split $text "\n"] {
     if {[regexp {data arrival time} $line]} {
       break

@@ -10,25 +10,12 @@ file mkdir $report_dir
 # arrival on the routed wires. Both corners share the session, as in the target checks, so the budgets
 # count from the register nearest the mean at both corners at once. Sign-off picks one for each corner,
 # and its port paths can differ from these by several ps.
-# With PARASITICS=placement, a placed database before the clock tree is timed on wires estimated from
-# placement and ideal clocks; with PARASITICS=none, the netlist of a floorplan database on ideal wires
-# and clocks, as synthesis left it.
+# PARASITICS=placement times a placed database before the tree, and none a synthesized one.
 load_stage $::env(LAYOUT_STAGE)
 set_layout_rules
+source [file join [file dirname [info script]] parasitics.tcl]
 set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "extract"}]
-switch -- $parasitics {
-  extract {
-    extract_for_timing $report_dir/final.spef
-    set ::clock_tree_built 1
-  }
-  placement {
-    estimate_parasitics -placement
-  }
-  none {}
-  default {
-    error "unknown parasitics $parasitics"
-  }
-}
+load_parasitics $parasitics $report_dir/final.spef
 read_sdc $sdc_file
 puts "mode $mode, constraints $sdc_file"
 
