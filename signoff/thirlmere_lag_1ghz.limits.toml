@@ -71,4 +71,8 @@ figure = "bench_idle_latency_cycles"
 max = 10
 
 # OUTLINE
-# The die-area goal of the 1 GHz outline joins when the grade's netlist is frozen
+# The 3:2 outline at 53% starting utilization of the grade's netlist frozen with 48,692 cells: standard cells
+# (7,094.8 um2) and its 24 macros (7,120.3 um2), core 200.556 x 133.65 um, die 202.716 x 135.810 um
+[[goal]]
+figure = "die_area_um2"
+max = 27540
