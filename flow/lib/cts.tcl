@@ -169,10 +169,45 @@ set root [add_branch_buffer macro_clock_root $macro_branch_root $port_net $root_
 set root_net [[$root findITerm Y] getNet]
 lappend branch_cells $root
 
+# MACRO GROUPS
+# A clock plan that names a group buffer splits the root's wire, whose delay does not shrink at the
+# fast corner as the register tree's cells do: the taps fall into the four quarters around the
+# root, and each quarter's taps hang on a buffer of its own at the centre of their mouths.
+set tap_nets [lrepeat [llength $mouths] $root_net]
+if {[info exists macro_group_buffer]} {
+  set quarters {}
+  foreach {inst pins} $taps mouth $mouths {
+    if {[[$inst getMaster] getName] in $macro_group_skip} {
+      continue
+    }
+    lassign $mouth x y
+    dict lappend quarters [list [expr {$x < $root_x}] [expr {$y < $root_y}]] $mouth
+  }
+  set group_nets {}
+  set index 0
+  foreach quarter [lsort [dict keys $quarters]] {
+    set group [add_branch_buffer macro_clock_group_$index $macro_group_buffer $root_net \
+      {*}[centre [dict get $quarters $quarter]]]
+    lappend branch_cells $group
+    dict set group_nets $quarter [[$group findITerm Y] getNet]
+    incr index
+  }
+  # Macros of a master that the plan names stay on the root, a buffer ahead of the rest
+  set tap_nets {}
+  foreach {inst pins} $taps mouth $mouths {
+    lassign $mouth x y
+    if {[[$inst getMaster] getName] in $macro_group_skip} {
+      lappend tap_nets $root_net
+    } else {
+      lappend tap_nets [dict get $group_nets [list [expr {$x < $root_x}] [expr {$y < $root_y}]]]
+    }
+  }
+}
+
 set tap_cells {}
 set index 0
-foreach {inst pins} $taps mouth $mouths {
-  set tap [add_branch_buffer macro_clock_tap_$index [lindex $macro_tap_buffers end] $root_net {*}$mouth]
+foreach {inst pins} $taps mouth $mouths tap_net $tap_nets {
+  set tap [add_branch_buffer macro_clock_tap_$index [lindex $macro_tap_buffers end] $tap_net {*}$mouth]
   foreach item $pins {
     [$inst findITerm [lindex $item 1]] connect [[$tap findITerm Y] getNet]
   }
