@@ -447,7 +447,7 @@ check_targets_bad: $(BUILD_DIR)/final/final.odb
 # CLOCK REPORT
 # The report names the build folder and the commit checked out when it is made
 COMMIT ?= $(shell git describe --always --dirty)
-CLOCK_REPORT_DOC = doc/clock_report$(DOC_SUFFIX).rst
+CLOCK_REPORT_DOC = doc/clock_report$(DOC_SUFFIX)$(if $(filter status,$(LAYOUT_STAGE)),_status).rst
 clock_report: $(CLOCK_REPORT_DOC)
 $(CLOCK_REPORT_DOC): $(LAYOUT_ODB) scripts/clock_report.tcl scripts/target_figures.tcl
 	mkdir -p $(TARGETS_DIR)
@@ -458,37 +458,41 @@ $(CLOCK_REPORT_DOC): $(LAYOUT_ODB) scripts/clock_report.tcl scripts/target_figur
 # Every view comes from the database under check. The timing models are written one corner to a
 # session, from the functional constraints, and each mode's constraints as the block was timed.
 HANDOFF_DIR = $(LAYOUT_REPORTS)/handoff
+# The views take the configuration's name, but the speed grade's take the module's, since the grade
+# replaces the block in a chip at its clock; its build folder keeps them apart from the block's
+HANDOFF_NAME = $(if $(filter $(GRADE),$(DESIGN)),$(RTL_TOP),$(DESIGN))
+export HANDOFF_NAME
 HANDOFF_INPUTS = $(LAYOUT_ODB) flow/lib/handoff.tcl scripts/target_figures.tcl $(FLOW_COMMON)
 HANDOFF_CORNERS = ss ff
 HANDOFF_MODES = func shift
-HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v _physical.v \
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(HANDOFF_NAME),.gds .lef .v _physical.v \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
 handoff: $(HANDOFF_VIEWS)
 
-$(HANDOFF_DIR)/$(DESIGN).gds: $(LAYOUT_GDS)
+$(HANDOFF_DIR)/$(HANDOFF_NAME).gds: $(LAYOUT_GDS)
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)_physical.v &: $(HANDOFF_INPUTS)
+$(HANDOFF_DIR)/$(HANDOFF_NAME).lef $(HANDOFF_DIR)/$(HANDOFF_NAME).v $(HANDOFF_DIR)/$(HANDOFF_NAME)_physical.v &: $(HANDOFF_INPUTS)
 	mkdir -p $(HANDOFF_DIR)/work
 	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=layout \
 	  $(call pnr_run,flow/lib/handoff.tcl,$(HANDOFF_DIR)/work/layout.log) || { tail -20 $(HANDOFF_DIR)/work/layout.log; exit 1; }
 
-$(HANDOFF_DIR)/$(DESIGN)_%.lib $(HANDOFF_DIR)/$(DESIGN)_%.spef: $(HANDOFF_INPUTS) $(CONSTRAINTS_DIR)/func.sdc
+$(HANDOFF_DIR)/$(HANDOFF_NAME)_%.lib $(HANDOFF_DIR)/$(HANDOFF_NAME)_%.spef: $(HANDOFF_INPUTS) $(CONSTRAINTS_DIR)/func.sdc
 	mkdir -p $(HANDOFF_DIR)/work
 	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=timing CORNER=$* SDC_FILE=$(CONSTRAINTS_DIR)/func.sdc \
 	  $(call pnr_run,flow/lib/handoff.tcl,$(HANDOFF_DIR)/work/timing_$*.log) || { tail -20 $(HANDOFF_DIR)/work/timing_$*.log; exit 1; }
 
-$(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(CONSTRAINTS_DIR)/%.sdc $(HANDOFF_INPUTS)
+$(HANDOFF_DIR)/$(HANDOFF_NAME)_%.sdc: $(CONSTRAINTS_DIR)/%.sdc $(HANDOFF_INPUTS)
 	mkdir -p $(HANDOFF_DIR)/work
 	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=sdc MODE=$* SDC_FILE=$< \
 	  $(call pnr_run,flow/lib/handoff.tcl,$(HANDOFF_DIR)/work/sdc_$*.log) || { tail -20 $(HANDOFF_DIR)/work/sdc_$*.log; exit 1; }
 
 # The abstract against the pin edges and layers, the supply pins and the reserved tracks
 check_lef: handoff
-	tclsh scripts/check_lef.tcl $(HANDOFF_DIR)/$(DESIGN).lef $(LAYOUT_DEF) $(TECH_LEF)
+	tclsh scripts/check_lef.tcl $(HANDOFF_DIR)/$(HANDOFF_NAME).lef $(LAYOUT_DEF) $(TECH_LEF)
 
 # The check must fail on each kind of fault in a broken abstract, and on a missing file, an
 # abstract without a macro and one without pins

@@ -1,4 +1,7 @@
 set handoff_dir $::env(HANDOFF_DIR)
+# The views' file and library name: the configuration's, or the module's where a configuration
+# replaces the block in a chip
+set view_name $::env(HANDOFF_NAME)
 set work_dir $handoff_dir/work
 set view $::env(HANDOFF_VIEW)
 file mkdir $work_dir
@@ -210,7 +213,7 @@ switch $view {
     set handle [open $work_dir/abstract.lef]
     set lines [split [string trimright [read $handle] "\n"] "\n"]
     close $handle
-    set output [open $handoff_dir/$design.lef w]
+    set output [open $handoff_dir/$view_name.lef w]
     set pin ""
     set in_obstruction 0
     set keep 0
@@ -262,15 +265,15 @@ switch $view {
     }
 
     # NETLISTS
-    write_verilog -remove_cells [list $tap_master FILLER* DECAP*] $handoff_dir/$design.v
-    write_verilog -include_pwr_gnd $handoff_dir/${design}_physical.v
+    write_verilog -remove_cells [list $tap_master FILLER* DECAP*] $handoff_dir/$view_name.v
+    write_verilog -include_pwr_gnd $handoff_dir/${view_name}_physical.v
   }
 
   timing {
-    extract_for_timing $handoff_dir/${design}_$corner.spef
+    extract_for_timing $handoff_dir/${view_name}_$corner.spef
     report_checks -scenes $corner -path_delay max -group_path_count 1 -format end
     report_checks -scenes $corner -path_delay min -group_path_count 1 -format end
-    write_timing_model -scene $corner -library_name ${design}_$corner -cell_name $top_module $handoff_dir/${design}_$corner.lib
+    write_timing_model -scene $corner -library_name ${view_name}_$corner -cell_name $top_module $handoff_dir/${view_name}_$corner.lib
   }
 
   sdc {
@@ -282,7 +285,7 @@ switch $view {
     set text [read $handle]
     close $handle
     regsub -all -line {^(set_driving_cell) -library \S+ } $text {\1 } text
-    set handle [open $handoff_dir/${design}_$mode.sdc w]
+    set handle [open $handoff_dir/${view_name}_$mode.sdc w]
     puts -nonewline $handle $text
     close $handle
   }
