@@ -1036,10 +1036,193 @@ specification*, section 1 GHz speed grade). It has the function of release 1.3 a
 module is ``thirlmere_lag``. Unlike 1.3 it is implemented afresh from synthesis, with its own outline, macro
 positions and pins. Its ports, edges, layers and reserved M7 tracks follow the block's rules.
 
-The grade is in progress. Its outline, pin positions and timing, clock and power figures are not final, and none
-are given here yet. Its hand-off views will be written into a folder of their own and, like the derivative's, name
-the design ``thirlmere_lag`` (see Hand-off views under Derivative with 64 queues). They have not been handed off
-yet, and the block's or 1.3's views do not stand in for them.
+The grade is released in 1.4. We read its layout figures below from the routed DEF of run T3 (commit
+``d5e36d7``), ``build/thirlmere_lag_1ghz/final/final.def``, with read-only scripts, and checked them against its
+LEF abstract.
+
+Outline
+~~~~~~~
+
+The die runs from (0, 0) to (202.716, 135.810) um, 27,530.9 um2, which is 0.324 um wider and 0.270 um higher than
+the block. The core is inset by 1.080 um on all four sides, as in the block, and runs from (1.080, 1.080) to
+(201.636, 134.730) um, 200.556 x 133.650 um or 26,804.3 um2. The track offsets and the origin rules of Placement
+above hold unchanged. The width is 3,167.4375 M7 pitches, so the grade too is prepared for R0 only.
+
+The 24 macros keep the block's order and orientations in two rows, one along the north and one along the south
+core edge. Their instances are named as under Outline of the derivative, and the table gives the orientation as
+written in the DEF. The flowlet group stands at the block's x positions, and the queue group 0.384 um further east.
+
+.. list-table:: Macro columns of the grade (final DEF of run T3)
+   :header-rows: 1
+   :widths: 18 22 30 30
+
+   * - x (um)
+     - master
+     - north row
+     - south row
+   * - 19.216 to 27.576
+     - ``fakeregfile_128x64``
+     - flowlet RAM 0, FN
+     - flowlet RAM 4, S
+   * - 35.728 to 44.088
+     - ``fakeregfile_128x64``
+     - flowlet RAM 1, N
+     - flowlet RAM 5, FS
+   * - 44.176 to 52.536
+     - ``fakeregfile_128x64``
+     - flowlet RAM 2, FN
+     - flowlet RAM 6, S
+   * - 60.688 to 69.048
+     - ``fakeregfile_128x64``
+     - flowlet RAM 3, N
+     - flowlet RAM 7, FS
+   * - 82.576 to 91.506
+     - ``fakeram7_256x34``
+     - descriptor bank 0, FN
+     - descriptor bank 4, S
+   * - 99.664 to 108.024
+     - ``fakeregfile_64x64``
+     - next-pointer RAM 0, N
+     - next-pointer RAM 4, FS
+   * - 108.112 to 117.042
+     - ``fakeram7_256x34``
+     - descriptor bank 1, FN
+     - descriptor bank 5, S
+   * - 125.200 to 133.560
+     - ``fakeregfile_64x64``
+     - next-pointer RAM 1, N
+     - next-pointer RAM 5, FS
+   * - 133.648 to 142.578
+     - ``fakeram7_256x34``
+     - descriptor bank 2, FN
+     - descriptor bank 6, S
+   * - 150.736 to 159.096
+     - ``fakeregfile_64x64``
+     - next-pointer RAM 2, N
+     - next-pointer RAM 6, FS
+   * - 159.184 to 168.114
+     - ``fakeram7_256x34``
+     - descriptor bank 3, FN
+     - descriptor bank 7, S
+   * - 176.272 to 184.632
+     - ``fakeregfile_64x64``
+     - next-pointer RAM 3, N
+     - next-pointer RAM 7, FS
+
+In the north row the flowlet RAMs and banks end at y 134.688 and the next-pointer RAMs at y 134.704. In the south
+row the flowlet RAMs and banks start at y 1.080 and the next-pointer RAMs at y 1.112. Each macro steps in from the
+core edge by up to 0.042 um so that its pins lie on tracks. The band between the two bank rows, from y 43.080 to
+92.688, is 49.608 um high (49.368 um in the block).
+
+- Each facing pair shares a channel between its pin edges, 8.152 um wide in the flowlet group and 8.158 um between
+  a bank and its next-pointer RAM, as in the block.
+- Within each group the pairs stand back to back, as in the block. Each macro's x is rounded up onto the 0.192 um
+  period of the reserved tracks, which leaves 0.088 um between the back edges of two pairs.
+- The register-port gap runs from the flowlet group's east edge at x 69.048 to the queue group's west edge at
+  x 82.576, 13.528 um in both rows (13.144 um in the block). Like the block's, it is closed to placement from
+  x 71.064 to 80.568 beside each macro row (y 1.080 to 36.720 and 98.820 to 134.730).
+- The west strip is 18.136 um wide, as in the block, and the east strip 17.004 um (17.064 um in the block).
+
+The routed layout holds 55,469 standard cells by the flow's count (53,778 in the block's 1.3 layout), which takes
+in the logic, flops, clock gates and clock-tree and hold buffers and leaves out the macros, taps, fill and decap.
+The DEF's COMPONENTS section lists 111,514 instances, which are those 55,469 cells, the 24 macros, 2,472 tap cells,
+26,010 decap cells and 27,539 fill cells.
+
+Pins
+~~~~
+
+.. list-table:: Signal pins of the grade (final DEF of run T3)
+   :header-rows: 1
+   :widths: 10 44 8 8 30
+
+   * - edge
+     - ports
+     - pins
+     - layer
+     - span of pin centres (um)
+   * - west
+     - ``in_valid``, ``in_data[161:0]``, ``in_ready``
+     - 164
+     - M4
+     - y 28.140 to 86.316
+   * - east
+     - ``deq_valid``, ``deq_data[36:0]``, ``crd_return[7:0]``
+     - 46
+     - M4
+     - y 1.164 to 86.220, all but two at 43.980 or above
+   * - north
+     - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_write``, ``reg_addr[9:0]``, ``reg_wdata[31:0]``, ``reg_ack``,
+       ``reg_rdata[31:0]``
+     - 79
+     - M5
+     - x 69.132 to 79.884
+   * - south
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 19
+     - M5
+     - x 0.780 to 115.308
+
+The ports, edges and layers match the block's, and so do the pin shapes, 0.024 x 0.084 um on a track of their layer
+and 0.096 um apart at the closest. The pin placer chose the positions afresh for this layout, and although the
+outline is close to the block's, only ``scan_in[2:0]`` keep the block's positions. The register port stands above
+the register-port gap (x 69.048 to 82.576). On the south edge ``clk`` is at x 105.324, ``rst_n`` at 65.100 and
+``scan_en`` at 63.948, ``scan_in[7:0]`` at 0.780 to 1.452 in bit order and ``scan_out[7:0]`` at 110.796 to
+115.308. On the north edge ``reg_clk`` is at x 73.164 and ``reg_rst_n`` at 71.532. The two east pins near the
+south corner are ``deq_data[36]`` at y 1.164 and ``deq_data[12]`` at y 1.260. The chip must take the positions from
+the grade's own LEF abstract, never from the block's.
+
+Reserved M7 tracks
+~~~~~~~~~~~~~~~~~~
+
+The rule is the block's, and every third M7 track belongs to the chip. The grade keeps free the track at
+x = 0.016 um and every third one after it, x = 0.016 + 0.192 k um for k = 0 to 1,055, the last at 202.576 um. Each of
+these 1,056 tracks carries a routing blockage 0.032 um wide over the full die height, from y = 0 to 135.810 um, and
+the grade's own signals use the other 2,111 M7 tracks. We found no M7 wire or via of the grade on a reserved track
+in the DEF. The notes on the chip's buses and on coupling under Reserved M7 tracks above apply to the grade too.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff DESIGN=thirlmere_lag_1ghz`` writes the grade's views into ``build/thirlmere_lag_1ghz/handoff/``, a
+folder of their own, all from the routed database of run T3 (``build/thirlmere_lag_1ghz/final/final.odb``). Each
+view is made as the block's (see Hand-off views above).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - file
+     - view
+   * - ``thirlmere_lag.gds``
+     - GDS of the routed layout
+   * - ``thirlmere_lag.lef``
+     - LEF abstract
+   * - ``thirlmere_lag.v``
+     - netlist for simulation, equivalence and timing
+   * - ``thirlmere_lag_physical.v``
+     - netlist with the physical-only cells and supply connections, for LVS
+   * - ``thirlmere_lag_ss.lib``, ``thirlmere_lag_ff.lib``
+     - Liberty at SS and FF (estimates)
+   * - ``thirlmere_lag_ss.spef``, ``thirlmere_lag_ff.spef``
+     - SPEF at SS and FF
+   * - ``thirlmere_lag_func.sdc``, ``thirlmere_lag_shift.sdc``
+     - SDC for ``func`` and ``shift``
+
+Unlike the derivative's, the file names carry the module name, because the grade replaces the block in a chip at
+1 GHz. Every design name inside the views is ``thirlmere_lag`` as well: the LEF MACRO, the Liberty cell, the
+netlists' module, the SPEF's ``*DESIGN``, the SDC views' ``current_design`` and the GDS top cell. The Liberty
+libraries are ``thirlmere_lag_ss`` and ``thirlmere_lag_ff``.
+
+The block's views (those of 1.3 in ``build/thirlmere_lag/status/handoff/``, like those of 1.0 and 1.1) have the
+same file names, library names and design names, but they are a different layout. The two sets must never be mixed
+or held in one library, for the reasons given under Hand-off views of the derivative. A chip takes either the
+grade's set or the block's, whole.
+
+The LEF abstract gives a size of 202.716 by 135.81 um and the 308 signal pins at the DEF's positions. Its supply
+pins are the M9 straps, 26 a net (VDD at x = 4.144 + 7.68 k um to 196.144, VSS at x = 7.984 + 7.68 k um to
+199.984, the block's positions), and the M8 straps, 61 a net. Its obstructions cover M1 to M8, with an open channel
+0.096 um wide centred on each of the 1,056 reserved M7 tracks. The chip should feed the M9 straps along their
+length, as Power above describes for the block.
 
 Clocks and port budgets
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1052,8 +1235,8 @@ changes:
 - ``rst_n`` and ``reg_rst_n`` must reach their synchronizers within 1,000 ps.
 
 The chip's side of the ``in_``, ``deq_`` and ``crd_`` paths therefore keeps its whole budget, and the 111 ps that
-the faster clock takes comes out of the block's side. The Liberty views will carry the grade's own clock latency,
-so a chip that swaps the block for the grade must time its port paths again with the grade's views.
+the faster clock takes comes out of the block's side. The Liberty views carry the grade's own clock latency, so a
+chip that swaps the block for the grade must time its port paths again with the grade's views.
 
 Registers
 ~~~~~~~~~
