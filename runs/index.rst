@@ -366,3 +366,15 @@ Every figure rests on the abstract, typical-only SRAM views, so every timing fig
      - 0
      - 8,584
      - ``so13_signoff_five.rst``
+   * - T3
+     - ``d5e36d7``
+     - 1 GHz grade's clk skew at FF: quarter buffers on the macro branch, banks on the root; clk skew at FF 69.9 to
+       39.7 ps routed, kept, and signed off whole with ``--record`` (SIGNOFF PASS, sign-off +51.1 ps setup, +5.8 ps
+       hold); figures of the repair stage
+     - +44.4
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 8,592
+     - ``t3_grade_skew.rst``
