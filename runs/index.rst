@@ -378,3 +378,15 @@ Every figure rests on the abstract, typical-only SRAM views, so every timing fig
      - 0
      - 8,592
      - ``t3_grade_skew.rst``
+   * - SO14
+     - ``fc2fac8``
+     - release 1.4: make signoff of the five configurations from a clean checkout, all SIGNOFF PASS, the released
+       DEFs byte for byte; the grade's release run, ``--record`` and hand-off views on the same build (figures of the
+       grade)
+     - +51.1
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 8,592
+     - ``so14_release.rst``
