@@ -768,7 +768,8 @@ chains 1, 2, 3, 5 and 6 1,602, chain 7 1,603). The chain list must therefore com
 
 For the chip the 1.3 layout times as 1.1 does: setup +37.5 ps at SS, hold +3.9 ps at FF and +15.3 ps at SS, 156.913 mW
 (run SO10, estimates on the abstract SRAM views). The flags' flops are the latest at SS, so the clk insertion at SS is
-282.2 ps (276.3 on 1.1) and the skew 58.6 ps. The pins and their budgets are unchanged. ``make handoff
+282.2 ps (276.3 on 1.1) and the skew 58.6 ps. The 1.3 layout's own clock report is ``doc/clock_report_status.rst``.
+The pins and their budgets are unchanged. ``make handoff
 LAYOUT_STAGE=status`` writes the 1.3 views into ``build/thirlmere_lag/status/handoff/``, under the design name
 ``thirlmere_lag`` like those of 1.1, so the chip library holds one of the two.
 
@@ -1238,6 +1239,43 @@ The chip's side of the ``in_``, ``deq_`` and ``crd_`` paths therefore keeps its 
 the faster clock takes comes out of the block's side. The Liberty views carry the grade's own clock latency, so a
 chip that swaps the block for the grade must time its port paths again with the grade's views.
 
+Timing, clocks and power
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's clocks, modes and assumed macro latencies are the block's, and its tree is built to the same limits.
+Its macro branch differs in one point: the register files' taps hang on a buffer for each quarter of the macro
+field, and the descriptor banks' taps on the branch root, a buffer ahead (record T3). Every timing, clock, power
+and IR figure below rests on the abstract SRAM views and is an estimate. The figures come from the whole
+sign-off run SO14 on the layout of run T3 unless another source is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - figure
+     - grade (estimates)
+   * - worst setup slack, ``func`` at SS
+     - +51.1 ps, ``time_base.prescale[0]`` to ``window_wrapped``
+   * - worst hold slack at FF / SS
+     - +5.8 ps / +21.1 ps, ``reg_addr[9]`` into the register port's request register, in both modes
+   * - ``clk`` insertion, SS / FF (``make check_targets``)
+     - 276.0 ps / 184.7 ps
+   * - ``clk`` skew with the macros' latency, SS / FF (``make check_targets``)
+     - 42.1 ps / 39.7 ps
+   * - mean ``clk`` arrival at the registers, SS / TT / FF
+     - 262.9 ps / 193.5 ps / 156.1 ps
+   * - power in the workload run
+     - 173.76 mW, of which standard cells 14.04 mW and macros 159.73 mW
+   * - static IR drop
+     - 1.61% (11.3 mV)
+
+The grade's clock report (``doc/clock_report_1ghz.rst``) gives every macro clock pin and how far each macro type's
+latency may move before skew, setup or hold fails. The descriptor banks bind at both corners. At SS their latency
+may be 38.0 ps shorter than assumed before the skew limit is reached, and at FF 40.3 ps longer. In 1.3 the
+tightest limits were 21.3 ps (next-pointer RAMs, shorter, at SS) and 33.6 ps (banks, longer, at FF). The Liberty
+views carry the grade's own clock latency, so its mean flop arrival differs from 1.3's by a few ps at each corner
+(264.3 ps at SS and 156.4 ps at FF in the clock report, against 265.6 ps and 158.7 ps).
+
 Registers
 ~~~~~~~~~
 
@@ -1246,6 +1284,15 @@ Its ``STATUS`` flags are set, read and cleared as in release 1.3 (see Status fla
 ``TICK_DIV`` resets to 900, as in the block. At 1 GHz that gives 0.9 us ticks, and ``GAP_THRESHOLD``'s reset value
 of 100 ticks then means 90 us. Software must write 1,000 to ``TICK_DIV`` for 1 us ticks. Chip software that serves
 both bins therefore sets ``TICK_DIV`` from the clock of the bin it runs on.
+
+Status
+~~~~~~
+
+The grade is signed off in release 1.4 (run SO14, commit ``fc2fac8``): on a build of five configurations from a
+clean checkout its configuration gives SIGNOFF PASS with its die-area goal of at most 27,540 um2 met (27,531 um2),
+and it passes the release bars with nothing open. Its layout checks pass on the same layout: every scan chain
+shifts, no control output is unknown after reset, every target passes, and the abstract passes the LEF check.
+Release 1.3 stays the release of the 4-queue block at 900 MHz.
 
 Not checked
 -----------

@@ -739,8 +739,9 @@ that its pin's counted arrival lands nearest the flop mean at SS and FF together
 29 to 42 ps before the flop mean at SS and 4 to 18 ps after it at FF, and the banks 18 to 29 ps before and 26 to
 37 ps after, within the 80 ps window at both corners (estimates).
 
-The clock report (``doc/clock_report.rst``, generated) lists every macro's assumed internal latency and its
-arrival, the hold-buffer share of the cell area and the use of M7 tracks.
+The clock report (generated) lists every macro's assumed internal latency and its arrival, the hold-buffer share
+of the cell area and the use of M7 tracks. Each released layout has its own: ``doc/clock_report.rst`` (1.1),
+``doc/clock_report_q64.rst`` (1.2), ``doc/clock_report_status.rst`` (1.3) and ``doc/clock_report_1ghz.rst`` (1.4).
 
 Power grid
 ----------
@@ -1181,7 +1182,10 @@ released configurations stay as they are, and their DEFs rebuild byte for byte.
 
 Every other target of this specification holds unchanged, and the grade's limits stand in its own locked limits
 file, ``signoff/thirlmere_lag_1ghz.limits.toml``. The floorplan, pins, power grid, clock structure and scan chains
-come from the block's scripts, and the grade's flow files set only what differs.
+come from the block's scripts, and the grade's flow files set only what differs. Its clock plan splits the macro
+branch: a buffer for each quarter of the macro field drives the register files' taps, and the descriptor banks'
+taps stay on the branch root, one buffer ahead, because at 1,000 ps the banks' single long wire left them too late
+at FF.
 
 Clocks
 ~~~~~~
@@ -1280,7 +1284,7 @@ LEF footprint. The macros take 7,120.3 um2 as in the block. At 53% and 3:2::
 The floorplan reads this as utilization 0.530 and aspect 1.50. The core is six sites wider and one row higher than
 the block's. The synthesis at 1,000 ps has 771 cells more than the synthesis of the same patched RTL at 1,111 ps
 (47,921 cells). These figures are estimates, because the macro areas come from the kit's abstract views. The die
-area becomes the grade's die-area goal in its locked limits when its netlist is frozen.
+area, with its netlist frozen, is the grade's die-area goal in its locked limits, at most 27,540 um2.
 
 Time base
 ~~~~~~~~~
