@@ -343,7 +343,7 @@ closure, and SO11 and SO12 the grade's first sign-off runs.
      - the grade's early check in CI (``make ci_grade``) and its whole sign-off run (SO11, SO12)
      - The early check passes ``sdc``, ``constrained`` and ``exceptions`` with ``max_delays_ns=1``. Sign-off
        passes every timing check in both modes with the 1,000 ps bound. The released DEFs rebuilt byte for byte
-       from clean checkouts, and ``make signoff`` passed all five configurations (run SO13).
+       from clean checkouts, and ``make signoff`` passed all five configurations (runs SO13 and SO14).
    * - G2
      - Not every port path loses 111 ps: ``reg_`` paths are on the unchanged 10 ns ``reg_clk``, and the core scan
        ports in ``func`` keep 40% of the core period outside, so their inside part loses 66.7 ps.
@@ -374,3 +374,5 @@ closure, and SO11 and SO12 the grade's first sign-off runs.
        (-73.6 ps) and the gap window (-43.0 ps), and cones that the plan did not name: the link load occupancies
        (-65.9 ps) and the enqueue clock-gate enables (-54.0 ps). Synthesis at 1,000 ps with the block's flow
        closed the whole list in one attempt (T2): none fails placed or routed, and sign-off passes with +24.0 ps.
+       The grade's split macro clock branch (T3) left the list empty, and the release layout passes with +51.1 ps
+       (SO14).

@@ -3,8 +3,8 @@ Thirlmere-LAG releases
 
 A release is named by its commit. It is a commit on which ``make signoff`` from a clean checkout passed, followed by
 ``signoff run --release`` of the released configuration on the same build with nothing open. ``make signoff`` rebuilds
-the earlier layouts byte for byte, and run SO9 found the final DEFs of 1.0, 1.1 and the derivative at sha256
-``ad5f77ba...``, ``db4fca54...`` and ``b06e852a...``, as first built.
+the earlier layouts byte for byte, and run SO14 found the final DEFs of 1.0, 1.1, the derivative and 1.3 at sha256
+``ad5f77ba...``, ``db4fca54...``, ``b06e852a...`` and ``3e4dfc2c...``, as first built.
 
 .. list-table::
    :header-rows: 1
@@ -35,6 +35,11 @@ the earlier layouts byte for byte, and run SO9 found the final DEFs of 1.0, 1.1 
      - ``thirlmere_lag_status``
      - SO10 (ECO run E2)
      - ``runs/so10_release.rst``, ``runs/e2_status_eco.rst``
+   * - 1.4
+     - ``fc2fac8``
+     - ``thirlmere_lag_1ghz``
+     - SO14 (runs T1 to T3)
+     - ``runs/so14_release.rst``, ``runs/t3_grade_skew.rst``
 
 Every timing, clock, power and IR figure below rests on the abstract, typical-only SRAM views and the assumed macro
 clock latencies, and is an estimate.
@@ -146,3 +151,46 @@ Open at 1.3:
   decode at another address, either event missing from the gate enable, a read bit stuck at 0) were each caught by the
   patched testbench in scratch runs, and are not kept among the bad inputs.
 - Mutants 9 and 97, hold at FF and the IR pessimism as in 1.1.
+
+1.4, the 1 GHz speed grade
+--------------------------
+
+``thirlmere_lag_1ghz`` builds the 1.3 function, from the same patched copies of the frozen sources, in full at
+1,000 ps: synthesis against its own constraints (``constraints/thirlmere_lag_1ghz/``, the block's with the core
+period at 1,000 ps in both modes), its own outline at 53% and 3:2, and the block's flow. Timed at 1,000 ps, the 1.3
+routing failed on 748 endpoints in 21 cones (run T1). The grade's synthesis and the block's flow closed every cone
+in one attempt (T2), and its netlist is frozen at ``5fde18b`` (48,692 cells, die 27,530.9 um2), the figure behind its
+die-area goal of at most 27,540 um2. Its first whole sign-off passed in SO12 and again in ``make signoff`` (SO13).
+
+That layout had clk skew at FF of 69.9 ps against 80, because the descriptor banks' branch ran over one long wire
+from the macro root that does not speed up at FF. The grade's clock plan now drives each quarter of the macro field
+through a buffer of its own and keeps the banks on the root, which took the FF skew to 39.7 ps and setup to +51.1 ps
+(run T3). The block's plan names no group buffer, and its DEFs are unchanged. Run SO14 on ``fc2fac8`` rebuilt
+all five layouts from a clean checkout, the four released DEFs byte for byte, and passed all five configurations
+with the project's checks on every layout. The grade's release run, ``--record`` and ``make handoff
+DESIGN=thirlmere_lag_1ghz`` followed on the same build, from a second clone of the commit beside the locked files,
+so that the release run compared the lock.
+
+The hand-off views are written by ``make handoff DESIGN=thirlmere_lag_1ghz`` into ``build/thirlmere_lag_1ghz/handoff/``
+under the module's name, ``thirlmere_lag.*``, because the grade replaces the block in a chip at 1 GHz. The integration
+notes give its outline, macro and pin positions and figures.
+
+.. image:: images/layout_1ghz.png
+   :width: 480
+
+The grade's routed layout (final DEF ``091c91fe...``, runs T3 and SO14).
+
+Figures of SO14 for the grade: setup +51.1 ps, hold +5.8 ps at FF and +21.1 ps at SS, clk skew 42.1 / 39.7 ps and
+insertion 276.0 / 184.7 ps at SS / FF, IR 1.61%, 173.76 mW (macros 159.73), 55,469 cells after routing, 8,591.8 um2
+of cells, die 27,531 um2.
+
+Open at 1.4:
+
+- The grade's descriptor banks set both ends of its clk skew. Their offset from the flop mean moves by about 53 ps
+  between SS and FF, since the assumed latency is the same at both corners, so a real macro view with a latency that
+  scales by corner would change the balance (``doc/clock_report_1ghz.rst``).
+- The grade's views and the block's share every file, library and design name, so a chip takes one set whole.
+- ``TICK_DIV`` resets to 900 in the grade too, so software must write 1,000 for 1 us ticks at 1 GHz.
+- The grade's coverage and mutant checks run in ``make signoff`` and the release run, not in CI, where the grade
+  runs only to scan stitching with the early check.
+- Mutants 9 and 97, hold at FF and the IR pessimism as in 1.3.
