@@ -24,13 +24,14 @@ Arrivals along the macro branch on the routed database show where the time goes 
 The root drives all 40 taps over one wire that spans the macro field. That wire costs 25 to 49 ps, as much at FF
 as at SS, while the register tree's cells speed up by 40%. A pin whose branch is mostly wire therefore comes late at
 FF whenever it is right at SS, and the banks, with the longest assumed latency, have the least cell delay to trade.
-The two tap-sizing rounds cannot mend this, since the banks' taps were already at their fastest useful size.
+The two tap-sizing rounds cannot mend this. They kept ``BUFx12f`` on every bank's tap, because no other listed drive
+lowered the bank's worst offset.
 
 Fix
 ---
 
 - A group buffer (``BUFx16f``) for each quarter of the macro field around the root, at the centre of the quarter's
-  channel mouths, drives that quarter's register-file taps. Each wire is a quarter as long.
+  channel mouths, drives that quarter's register-file taps, so each group's wire spans one quarter of the field.
 - The descriptor banks' taps stay on the root, one buffer ahead of the register files', since their assumed latency
   is 30 ps longer.
 - A third tap-sizing round, since the worst tap offset was still falling after the second in T2.
@@ -169,7 +170,7 @@ Setup gained 27 ps. T2's worst path (``flowlet_decide.c3_link[1]`` into an event
 macro branch does not time it. The likely reason is the threshold mix above: T2's global-route repair moved
 cells to slower thresholds and this one kept more SLVT cells. That reading rests on the cell counts, and the path
 itself was not traced again. Hold at FF lost 0.6 ps on an input path into the register port, which the clock change
-does not touch, so the difference comes from the hold repair's choices on a new tree. The VSS drop fell from 2.07%
+does not reach directly. Every stage from the tree on ran again, so its hold buffers and wires differ. The VSS drop fell from 2.07%
 at a free-list flop to 1.61% at a next-pointer RAM, and the cause was not looked into.
 
 The project's layout checks passed on the same build (``make layout_checks
