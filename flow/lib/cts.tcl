@@ -175,15 +175,20 @@ lappend branch_cells $root
 # root, and each quarter's taps hang on a buffer of its own at the centre of their mouths.
 set tap_nets [lrepeat [llength $mouths] $root_net]
 if {[info exists macro_group_buffer]} {
+  # Each tap's quarter, or root for the masters that the plan keeps on the root, a buffer ahead
+  set tap_quarters {}
   set quarters {}
   foreach {inst pins} $taps mouth $mouths {
     if {[[$inst getMaster] getName] in $macro_group_skip} {
+      lappend tap_quarters root
       continue
     }
     lassign $mouth x y
-    dict lappend quarters [list [expr {$x < $root_x}] [expr {$y < $root_y}]] $mouth
+    set quarter [list [expr {$x < $root_x}] [expr {$y < $root_y}]]
+    lappend tap_quarters $quarter
+    dict lappend quarters $quarter $mouth
   }
-  set group_nets {}
+  set group_nets [dict create root $root_net]
   set index 0
   foreach quarter [lsort [dict keys $quarters]] {
     set group [add_branch_buffer macro_clock_group_$index $macro_group_buffer $root_net \
@@ -192,16 +197,7 @@ if {[info exists macro_group_buffer]} {
     dict set group_nets $quarter [[$group findITerm Y] getNet]
     incr index
   }
-  # Macros of a master that the plan names stay on the root, a buffer ahead of the rest
-  set tap_nets {}
-  foreach {inst pins} $taps mouth $mouths {
-    lassign $mouth x y
-    if {[[$inst getMaster] getName] in $macro_group_skip} {
-      lappend tap_nets $root_net
-    } else {
-      lappend tap_nets [dict get $group_nets [list [expr {$x < $root_x}] [expr {$y < $root_y}]]]
-    }
-  }
+  set tap_nets [lmap quarter $tap_quarters {dict get $group_nets $quarter}]
 }
 
 set tap_cells {}
