@@ -161,3 +161,11 @@ Not done
 - The ``lock`` check did not run inside ``make signoff`` in this clone, as above. It ran and passed in ``signoff
   lock`` and in the grade's release run on the same build.
 - Coverage, mutants and faults of the grade run in ``make signoff`` and the release run only, as for 1.3.
+
+After the release
+-----------------
+
+``04743b5`` rewrote the tree stage's group branch in ``flow/lib/cts.tcl`` without changing what it builds. It was
+not signed off again. Rebuilt from it in the working build, the tree stages of the block (``e13fd811...``) and the
+derivative (``76d8d498...``) gave the same DEFs as before at four threads, and the grade's at eight threads gave the
+same tap-sizing log and a database that left the later stages unchanged (final DEF ``091c91fe...``).
