@@ -142,9 +142,9 @@ their own below, since their names S1 to S4 repeat those of the specification re
      - The plan gave a five-cycle cooldown after a pick. The chase, the refresh read and the eligibility register
        make it six, so one dequeue per cycle needs more backlogged queues than the plan counted.
      - minor
-     - The cooldown is stated as built, a queue picked in cycle ``t`` can be picked again in ``t + 6``, so six
-       backlogged queues with credit on different links sustain one dequeue per cycle. The workload uses 16 queues
-       over eight links.
+     - The cooldown is stated as built: a pick that leaves descriptors behind it is followed by the chase, so such a
+       queue can be picked again from ``t + 6``. Six backlogged queues with credit on different links come close to
+       one dequeue per cycle. The workload uses 16 queues over eight links.
      - ``+test=workload``
      - passes (testbench run ``workload``)
    * - R17

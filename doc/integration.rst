@@ -532,8 +532,8 @@ reset. At power-up both resets are asserted together, as in the testbench. In sc
 
 ``reg_rst_n`` alone resets the ``reg_clk`` side of the register port. ``reg_ack`` and ``reg_rdata`` go to 0, and
 traffic, configuration and counters are not disturbed. An access the core has started finishes once. A request
-still high at the release is ignored until ``reg_req`` has been seen low, and one raised in the first ``reg_clk``
-cycle after the release is served.
+still high at the release is served again once the core side is idle, even if it was served before the reset.
+One raised in the first ``reg_clk`` cycle after the release is served.
 
 The *Thirlmere-LAG interface*, sections Resets and Where requests meet, gives the full rules, and the
 *Thirlmere-LAG specification*, section Credits and departures, gives the allowance.

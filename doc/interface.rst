@@ -28,7 +28,9 @@ flop, except ``in_ready``, which is a flop gated by the synchronized core reset.
      - in
      - 1
      -
-     - core clock, 900 MHz (1,111 ps), 100 MHz in ``shift``
+     - core clock, 900 MHz (1,111 ps), 100 MHz in ``shift``. Outside its reset either clock may stop, without
+       glitches, in ``func``. The logic on it waits, and a register request is acknowledged once ``clk`` runs
+       again.
      -
    * - ``rst_n``
      - in
@@ -40,7 +42,9 @@ flop, except ``in_ready``, which is a flop gated by the synchronized core reset.
      - in
      - 1
      -
-     - register-port clock, 100 MHz, asynchronous to ``clk``
+     - register-port clock, 100 MHz, asynchronous to ``clk``. Outside its reset either clock may stop, without
+       glitches, in ``func``. The logic on it waits, and a register request is acknowledged once ``clk`` runs
+       again.
      -
    * - ``reg_rst_n``
      - in
@@ -230,7 +234,8 @@ module and copy are always those of the accepted descriptor.
      - 0
      - 0
      - ``ZERO_LENGTH_COUNT``
-   * - unreachable discard
+   * - unreachable discard: descriptors of a new flowlet or a forced move for which no link that reaches the
+       module is below its cap
      - 0
      - 0
      - ``UNREACH_COUNT``
@@ -246,9 +251,10 @@ module and copy are always those of the accepted descriptor.
 Each accepted handle leaves ``deq_data`` once, unless ``rst_n`` discards the block's contents. Descriptors of one
 queue, that is one link and module (``m mod QPL``, with QPL = 4), leave in acceptance order.
 
-One queue gives at most one descriptor every six cycles, because a queue picked in cycle ``t`` can be picked again
-in cycle ``t + 6`` at the earliest. A load that feeds one queue faster than that for long lowers the output rate
-below one descriptor per cycle.
+A pick that leaves descriptors behind it is followed by the chase, so such a queue can be picked again from
+``t + 6``. After a pick of its last descriptor, a new descriptor is loaded directly and can be picked from ``t + 2``.
+A backlogged queue therefore gives at most one descriptor every six cycles, and a load that feeds one queue faster
+than that for long lowers the output rate below one descriptor per cycle.
 
 Credit returns
 --------------
@@ -352,8 +358,8 @@ queue within a link (0 to QPL - 1). ``QUANTUM[j]`` exists only for ``j`` below Q
      - ``STATUS``
      - RO, W1C
      - 0
-     - [0] ``init_done`` (RO): table cleared and free lists built. [1] ``unreachable`` (W1C): a descriptor came for a
-       module that no link reaches. [15:8] ``credit_error[l]`` (W1C): a credit return on link ``l`` found no sent
+     - [0] ``init_done`` (RO): table cleared and free lists built. [1] ``unreachable`` (W1C): a descriptor of a new
+       flowlet or a forced move came for which no link that reaches the module is below its cap. [15:8] ``credit_error[l]`` (W1C): a credit return on link ``l`` found no sent
        descriptor outstanding. Bits 1 and 15:8 exist only in the status ECO layout (release 1.3) and in the
        1 GHz speed grade, see below.
    * - 0x002
@@ -380,7 +386,7 @@ queue within a link (0 to QPL - 1). ``QUANTUM[j]`` exists only for ``j`` below Q
      - ``QUANTUM[j]``
      - RW
      - 2048
-     - [13:0] bytes earned per turn by queue ``j`` of every link
+     - [13:0] bytes earned per turn by queue ``j`` of every link, 1 to 16,383; 0 is not allowed
    * - 0x018 + l
      - ``HIGH_MARK[l]``
      - RW
@@ -416,7 +422,8 @@ queue within a link (0 to QPL - 1). ``QUANTUM[j]`` exists only for ``j`` below Q
      - ``UNREACH_COUNT``
      - RW
      - 0
-     - [31:0] descriptors whose module no link reaches
+     - [31:0] descriptors of a new flowlet or a forced move for which no link that reaches the module is below
+       its cap
    * - 0x061
      - ``FORCED_MOVE_COUNT``
      - RW

@@ -172,7 +172,9 @@ on, and edge ``e(n+1)`` ends cycle Cn. Nothing behind the port register stalls.
    * - D5
      - head descriptor loaded into the queue's flops
    * - D6
-     - eligibility registered again, so a queue picked in cycle ``t`` can be picked again in cycle ``t + 6``
+     - eligibility registered again. A pick that leaves descriptors behind it is followed by the chase, so such a
+       queue can be picked again from ``t + 6``. After a pick of its last descriptor, a new descriptor is loaded
+       directly and can be picked from ``t + 2``.
 
 Hash and flowlet table
 ----------------------
@@ -433,9 +435,10 @@ time, the queue that holds its turn.
 
 Each link registers a ready flag every cycle: the current queue is not empty, its head is loaded, its deficit
 covers the head's length, and the link has a credit or is marked down. The flag is cleared at the edge after the
-link's pick. A pick uses ``LINK_DOWN`` as it was one cycle earlier. A queue picked in cycle ``t`` can be picked again
-in cycle ``t + 6``, and the same holds for a link whose queues stay backlogged, because it serves one queue at a
-time.
+link's pick. A pick uses ``LINK_DOWN`` as it was one cycle earlier. A pick that leaves descriptors behind it is
+followed by the chase, so such a queue can be picked again from ``t + 6``. After a pick of its last descriptor, a new
+descriptor is loaded directly and can be picked from ``t + 2``. A link whose queues stay backlogged is held to the
+six-cycle spacing, because it serves one queue at a time.
 
 ``link_arbiter`` picks one ready link per cycle. A link is newly active from the cycle in which it goes from no
 queued descriptor to one, until it is picked or empties again. Newly active links are served first, the oldest
@@ -873,12 +876,14 @@ FIFO depths
 Cooldown and sustained rate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A picked queue cannot be picked in the five cycles after its pick, while its next pointer is chased and its new head
-descriptor is read, loaded and registered as eligible. A queue picked in cycle ``t`` can be picked again in cycle
-``t + 6``, so one queue gives at most one descriptor every six cycles, 150 M/s. A link serves one queue at a time,
-and a queue waiting for its head keeps the turn, so a link whose queues stay backlogged is held to the same rate.
-Six backlogged queues with credit on different links therefore sustain one dequeue per cycle. A 50 Gb/s link needs
-at most one descriptor in twelve cycles (74 M/s at minimum frames).
+A queue picked with descriptors left behind cannot be picked in the five cycles after its pick, while its next
+pointer is chased and its new head descriptor is read, loaded and registered as eligible. A pick that leaves
+descriptors behind it is followed by the chase, so such a queue can be picked again from ``t + 6``. After a pick of
+its last descriptor, a new descriptor is loaded directly and can be picked from ``t + 2``. A backlogged queue
+therefore gives at most one descriptor every six cycles, 150 M/s. A link serves one queue at a time, and a queue
+waiting for its head keeps the turn, so a link whose queues stay backlogged is held to the same rate. Six backlogged
+queues with credit on different links come close to one dequeue per cycle, since a queue that renews its own turn
+loses a cycle. A 50 Gb/s link needs at most one descriptor in twelve cycles (74 M/s at minimum frames).
 
 Credit allowance
 ~~~~~~~~~~~~~~~~
