@@ -15,27 +15,23 @@ SDC_FILE = $(CONSTRAINTS_DIR)/func.sdc
 endif
 SDC_FILE ?= constraints/func.sdc
 
-# STATUS ECO SOURCES
-# Release 1.3 adds sticky error flags to STATUS as the patch set eco/*.patch, applied in name order
-# to copies of the frozen RTL, reference model and testbench. The status configuration builds from
-# the copies, which are made again whenever the content of a source or a patch changes.
-STATUS_DESIGN = thirlmere_lag_status
-STATUS_SRC = build/$(STATUS_DESIGN)/src
-STATUS_PATCHES = $(sort $(wildcard eco/*.patch))
-STATUS_INPUTS = $(sort $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv tb/*.svh model/*.sv)) $(STATUS_PATCHES)
-# The 1 GHz speed grade builds the same copies in full
-ifneq ($(filter $(STATUS_DESIGN) $(GRADE),$(DESIGN)),)
-RTL_FILES = $(addprefix $(STATUS_SRC)/,$(wildcard rtl/*.sv))
-endif
-RTL_FILES ?= $(wildcard rtl/*.sv)
+# SOURCES
+# The function is the frozen RTL, reference model and testbench with two patch sets applied to
+# copies: the status flags of release 1.3 (eco/status_*.patch) and then the order and latency mend
+# of release 1.5 (eco/mend_*.patch). Every configuration builds from the copies, which are made again
+# whenever the content of a source or a patch changes.
+SOURCE_DIR = build/src
+SOURCE_PATCHES = $(sort $(wildcard eco/status_*.patch)) $(sort $(wildcard eco/mend_*.patch))
+SOURCE_INPUTS = $(sort $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv tb/*.svh model/*.sv)) $(SOURCE_PATCHES)
+RTL_FILES = $(addprefix $(SOURCE_DIR)/,$(wildcard rtl/*.sv))
 OPENROAD ?= openroad
 FLOW_HOME ?= /opt/orfs/flow
 export DESIGN BUILD_DIR SDC_FILE FLOW_HOME
 
 # CONFIGURATION
 # DESIGN names a configuration: its flow folder, build folder and sign-off configuration. Its design
-# description is design.json for the block, designs/DESIGN.json for a derivative, which gives the RTL
-# top module and the project defines that synthesis and the equivalence check build it with.
+# description is design.json for the block, designs/DESIGN.json for the derivative and the grade, which
+# gives the RTL top module and the project defines that synthesis and the equivalence check build it with.
 DESIGN_JSON = $(firstword $(wildcard designs/$(DESIGN).json) design.json)
 RTL_TOP := $(shell tclsh scripts/design_field.tcl $(DESIGN_JSON) top)
 RTL_DEFINES := $(shell tclsh scripts/design_field.tcl $(DESIGN_JSON) defines)
@@ -55,11 +51,10 @@ ECO_PLAN = $(sort flow/thirlmere_lag/eco.tcl flow/$(DESIGN)/eco.tcl)
 .PHONY: all synth floorplan grid scan place stitch cts grt route repair final gds picture route_picture \
   check_floorplan check_floorplan_bad equiv equiv_bad check_place check_place_bad early test ci readme_picture \
   scan_sim scan_sim_bad four_state four_state_netlist four_state_bad check_targets check_targets_bad \
-  check_clock_tree clock_report handoff check_lef check_lef_bad margin_report bench_checks test_status \
-  proof_release_buffer proof_release_buffer_bad signoff recovery recovery_list check_recovery_list \
+  check_clock_tree clock_report handoff check_lef check_lef_bad margin_report bench_checks \
+  proof_release_buffer proof_release_buffer_bad signoff \
   layout_checks power_classes hold_gap drr_path check_queue_build check_queue_build_bad ci_derivative bench_runs_bad \
-  status_src status_synth status_eco status_list check_status_list status_equiv status_cone status_new_paths status_new_paths_bad \
-  cone_timing grade_trial ci_grade clean FORCE
+  sources mend_before cone_timing ci_grade clean FORCE
 all: place picture check_floorplan
 
 # INPUT HASHES
@@ -95,23 +90,21 @@ $(BUILD_DIR)/$(1)/$(1).odb: $(BUILD_DIR)/$(1)/inputs.sha256
 endef
 $(foreach stage,floorplan grid scan place stitch cts grt route repair final,$(eval $(call stage_rule,$(stage))))
 
-$(STATUS_SRC)/inputs.sha256: FORCE
+# Configurations built side by side share the copies, so each make writes its own temporary sum
+$(SOURCE_DIR)/inputs.sha256: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(STATUS_INPUTS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(SOURCE_INPUTS) > $@.$$$$; if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
-status_src: $(STATUS_SRC)/applied.sha256
-$(STATUS_SRC)/applied.sha256: $(STATUS_SRC)/inputs.sha256
-	rm -rf $(STATUS_SRC)/rtl $(STATUS_SRC)/tb $(STATUS_SRC)/model
-	cp -r rtl tb model $(STATUS_SRC)/
-	for patch in $(STATUS_PATCHES); do \
-	  patch -s -p1 --no-backup-if-mismatch -d $(STATUS_SRC) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+sources: $(SOURCE_DIR)/applied.sha256
+$(SOURCE_DIR)/applied.sha256: $(SOURCE_DIR)/inputs.sha256
+	rm -rf $(SOURCE_DIR)/rtl $(SOURCE_DIR)/tb $(SOURCE_DIR)/model
+	cp -r rtl tb model $(SOURCE_DIR)/
+	for patch in $(SOURCE_PATCHES); do \
+	  patch -s -p1 --no-backup-if-mismatch -d $(SOURCE_DIR) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
 	done
 	cp $< $@
 
-ifneq ($(filter $(STATUS_DESIGN) $(GRADE),$(DESIGN)),)
-$(BUILD_DIR)/synth/inputs.sha256: $(STATUS_SRC)/applied.sha256
-endif
+$(BUILD_DIR)/synth/inputs.sha256: $(SOURCE_DIR)/applied.sha256
 
 # A stage's hash needs the previous stage's result first
 $(BUILD_DIR)/floorplan/inputs.sha256: $(BUILD_DIR)/synth/synth.v
@@ -143,105 +136,9 @@ gds: $(BUILD_DIR)/final/final.gds
 $(BUILD_DIR)/final/final.gds: $(BUILD_DIR)/final/final.odb flow/lib/gds.py
 	$(call gds_merge,$(BUILD_DIR)/final/final.def,$@)
 
-# RECOVERY ECO
-# Hold buffers that the routed wires do not need, taken out of the released layout. The stage starts
-# from the final database and writes its own folder, with a GDS merged as the final one is.
-RECOVERY_DIR = $(BUILD_DIR)/recovery
-INPUTS_recovery = $(BUILD_DIR)/final/final.odb $(FLOW_COMMON) flow/$(DESIGN)/recovery.tcl flow/$(DESIGN)/clock.tcl \
-  flow/lib/mode_scenes.tcl $(MODE_SDC_FILES) $(LAYOUT_HOOKS)
-$(RECOVERY_DIR)/inputs.sha256: $(BUILD_DIR)/final/final.odb
-
-recovery: $(RECOVERY_DIR)/recovery.gds
-$(RECOVERY_DIR)/recovery.odb: $(RECOVERY_DIR)/inputs.sha256
-	$(call pnr_run,flow/$(DESIGN)/recovery.tcl,$(RECOVERY_DIR)/recovery.log) || { rm -f $@; tail -20 $(RECOVERY_DIR)/recovery.log; exit 1; }
-	grep "^round\|^endpoints\|^summary\|^  " $(RECOVERY_DIR)/recovery.log
-
-$(RECOVERY_DIR)/recovery.gds: $(RECOVERY_DIR)/recovery.odb flow/lib/gds.py
-	$(call gds_merge,$(RECOVERY_DIR)/recovery.def,$@)
-
-$(RECOVERY_DIR)/recovery.v $(RECOVERY_DIR)/removed.toml: $(RECOVERY_DIR)/recovery.odb
-
-# The removed buffers stand in the sign-off configuration's frozen placement, a committed copy
-RECOVERY_LIST = signoff/$(DESIGN)_recovery.removed.toml
-recovery_list: $(RECOVERY_DIR)/removed.toml
-	cp $< $(RECOVERY_LIST)
-
-check_recovery_list: $(RECOVERY_DIR)/removed.toml
-	cmp $< $(RECOVERY_LIST) || { echo "$(RECOVERY_LIST) differs from the recovery stage's list: make recovery_list"; exit 1; }
-
-# STATUS ECO
-# The status flags added to the recovered layout as a functional ECO: new cells in free sites, the
-# nine flops in a clk chain and routing of the changed nets only. The patched synthesis gives the
-# names of the new registers and is the reference of the equivalence check.
-STATUS_DIR = $(BUILD_DIR)/status
-STATUS_NETLIST = build/$(STATUS_DESIGN)/synth/synth.v
-INPUTS_status = $(BUILD_DIR)/recovery/recovery.odb $(BUILD_DIR)/scan/chains.txt $(STATUS_NETLIST) $(FLOW_COMMON) \
-  flow/$(DESIGN)/status_eco.tcl flow/$(DESIGN)/clock.tcl flow/lib/mode_scenes.tcl $(MODE_SDC_FILES)
-$(STATUS_DIR)/inputs.sha256: $(BUILD_DIR)/recovery/recovery.odb status_synth
-
-status_synth: status_src
-	$(MAKE) synth DESIGN=$(STATUS_DESIGN)
-
-status_eco: $(STATUS_DIR)/status.gds
-$(STATUS_DIR)/status.odb: $(STATUS_DIR)/inputs.sha256
-	STATUS_NETLIST=$(STATUS_NETLIST) $(call pnr_run,flow/$(DESIGN)/status_eco.tcl,$(STATUS_DIR)/status.log) \
-	  || { rm -f $@; tail -20 $(STATUS_DIR)/status.log; exit 1; }
-	grep "^new \|^cells added\|^chain .*: the flags\|^round\|nets routed again\|^  " $(STATUS_DIR)/status.log
-
-$(STATUS_DIR)/status.gds: $(STATUS_DIR)/status.odb flow/lib/gds.py
-	$(call gds_merge,$(STATUS_DIR)/status.def,$@)
-
-$(STATUS_DIR)/status.v $(STATUS_DIR)/changed.toml $(STATUS_DIR)/chains.txt: $(STATUS_DIR)/status.odb
-
-# The new clock gate and flops stand in the sign-off configuration's frozen clock tree, a committed copy
-STATUS_LIST = signoff/$(STATUS_DESIGN).changed.toml
-status_list: $(STATUS_DIR)/changed.toml
-	cp $< $(STATUS_LIST)
-
-check_status_list: $(STATUS_DIR)/changed.toml
-	cmp $< $(STATUS_LIST) || { echo "$(STATUS_LIST) differs from the status stage's list: make status_list"; exit 1; }
-
-# The new registers of the patched synthesis with their fan-in, which bound the cells and area that
-# the sign-off configuration lets the ECO add
-status_cone: status_synth
-	python3 scripts/cone_cells.py $(STATUS_NETLIST) u_reg_file.credit_error_flag u_reg_file.unreachable \
-	  u_reg_file.u_status_gate -- $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-
-# The ECO's routed netlist against the patched synthesis, which is the reference here
-STATUS_EQUIV_DIR = $(shell mkdir -p $(BUILD_DIR) && cd $(BUILD_DIR) && pwd -P)/status_equiv
-status_equiv: $(STATUS_DIR)/status.odb
-	mkdir -p $(STATUS_EQUIV_DIR)/in
-	$(call equiv_netlist,$<,$(STATUS_EQUIV_DIR)) || { tail -20 $(STATUS_EQUIV_DIR)/netlist.log; exit 1; }
-	printf '%s\n' $(abspath $(STATUS_NETLIST)) > $(STATUS_EQUIV_DIR)/files.f
-	$(call equiv_run,$(STATUS_EQUIV_DIR)/files.f,$(STATUS_EQUIV_DIR))
-
-# Hold and setup at the ends of the new paths as the sign-off timer reads them, with the sign-off run's
-# own parasitics, one mode and corner a session; run after the sign-off command. Hold must keep the
-# 1.1 margin of 4 ps.
-STATUS_PATHS_DIR = $(STATUS_DIR)/new_paths
-STATUS_HOLD_LIMIT = 4
-status_new_paths: $(STATUS_DIR)/status.odb
-	mkdir -p $(STATUS_PATHS_DIR)
-	for mode in func shift; do for corner in SS FF; do \
-	  DATABASE=$(STATUS_DIR)/status.odb ENDS=$(STATUS_DIR)/new_paths.tsv MODE=$$mode CORNER=$$corner \
-	    SPEF=build/signoff/$(STATUS_DESIGN)/parasitics/$$corner.spef OUTPUT=$(STATUS_PATHS_DIR)/$${mode}_$$corner.txt \
-	    $(call pnr_run,scripts/new_path_timing.tcl,$(STATUS_PATHS_DIR)/$${mode}_$$corner.log) \
-	    || { tail -5 $(STATUS_PATHS_DIR)/$${mode}_$$corner.log; exit 1; }; \
-	done; done
-	tclsh scripts/new_path_table.tcl $(STATUS_HOLD_LIMIT) $(STATUS_PATHS_DIR)/*_*.txt > $(STATUS_PATHS_DIR)/table.txt; \
-	  status=$$?; cat $(STATUS_PATHS_DIR)/table.txt; exit $$status
-
-# The table must fail on an end under the limit and on an end without a hold path at one corner
-status_new_paths_bad:
-	if tclsh scripts/new_path_table.tcl $(STATUS_HOLD_LIMIT) tests/cases/bad_new_paths.txt > build/status_new_paths_bad.log; \
-	  then echo "new path check passed a short hold and an untimed end"; exit 1; fi
-	grep -q "^FAIL a/D: hold 3.10 ps in func at FF" build/status_new_paths_bad.log
-	grep -q "^FAIL b/SI: no hold path at SS" build/status_new_paths_bad.log
-	grep "^FAIL" build/status_new_paths_bad.log
-
 # LAYOUT UNDER CHECK
-# The target checks, margin report, clock report and hand-off views read the final database, or the
-# recovery ECO's with LAYOUT_STAGE=recovery, whose reports then go under its own folder
+# The target checks, margin report, clock report and hand-off views read the final database, or with
+# LAYOUT_STAGE another stage's, whose reports then go under its own folder
 LAYOUT_STAGE ?= final
 LAYOUT_ODB = $(BUILD_DIR)/$(LAYOUT_STAGE)/$(LAYOUT_STAGE).odb
 LAYOUT_DEF = $(BUILD_DIR)/$(LAYOUT_STAGE)/$(LAYOUT_STAGE).def
@@ -341,8 +238,7 @@ early: $(CI_ODB)
 # them again on the routed one with SIM_NETLIST=$(BUILD_DIR)/final/final.v.
 SIM_DIR ?= $(BUILD_DIR)/sim
 SIM_NETLIST ?= $(BUILD_DIR)/equiv/netlist.v
-# The status ECO writes its own chain list, with the flags in their chain
-SCAN_CHAINS ?= $(if $(filter status,$(LAYOUT_STAGE)),$(BUILD_DIR)/status/chains.txt,$(BUILD_DIR)/scan/chains.txt)
+SCAN_CHAINS ?= $(BUILD_DIR)/scan/chains.txt
 MACRO_MODELS = $(wildcard rtl/models/*.sv)
 BAD_RTL_FILES = $(addprefix $(SIM_DIR)/bad_rtl/,$(notdir $(RTL_FILES)))
 
@@ -574,14 +470,6 @@ cone_timing: $(CONE_ODB)
 	  $(call pnr_run,scripts/cone_timing.tcl,$(CONE_DIR)/cones.log) || { tail -5 $(CONE_DIR)/cones.log; exit 1; }
 	cat $(CONE_REPORT)
 
-# The released 1.3 layout timed against the grade's constraints, on its extracted wires and, with
-# TRIAL_SPEF, on the sign-off run's parasitics: every endpoint that fails at 1,000 ps, by cone
-TRIAL_SPEF ?=
-grade_trial:
-	$(MAKE) status_eco DESIGN=thirlmere_lag
-	$(MAKE) cone_timing DESIGN=$(GRADE) CONE_ODB=build/thirlmere_lag/status/status.odb CONE_DIR=build/$(GRADE)/trial \
-	  CONE_PARASITICS=$(or $(TRIAL_SPEF),extract) CONE_LIMIT=0
-
 # POWER BY CLASS
 # The sign-off power table of the layout under check, by class, with the hold buffers' area by the
 # margin report's classes; run after the sign-off command and make margin_report on the same build
@@ -602,9 +490,9 @@ BENCH_JOBS = 4
 $(BENCH_CHECKS_DIR)/cells.v: scripts/cell_models.tcl
 	tclsh scripts/cell_models.tcl $(SIM_CELL_DIR) $@
 
-bench_checks: $(BENCH_CHECKS_DIR)/cells.v
-	SIM_COMMAND='$(SIM_BENCH_COMMAND)' BENCH_JOBS=$(BENCH_JOBS) tclsh scripts/check_bench.tcl $(DESIGN_JSON) rtl \
-	  $(BENCH_CHECK_FILE) $(BENCH_CHECKS_DIR)/runs $(BENCH_CHECKS_DIR)/cells.v $(MACRO_MODELS)
+bench_checks: sources $(BENCH_CHECKS_DIR)/cells.v
+	SIM_COMMAND='$(SIM_BENCH_COMMAND)' BENCH_JOBS=$(BENCH_JOBS) tclsh scripts/check_bench.tcl $(DESIGN_JSON) $(SOURCE_DIR)/rtl \
+	  $(SOURCE_DIR)/$(BENCH_CHECK_FILE) $(BENCH_CHECKS_DIR)/runs $(BENCH_CHECKS_DIR)/cells.v $(MACRO_MODELS)
 
 # Checks that must fire on a bad input, each on a copy of the sources with a patch and in one run,
 # and no other case's message may appear in that run. The bound checks must name their fault in the
@@ -615,23 +503,24 @@ bench_checks: $(BENCH_CHECKS_DIR)/cells.v
 # come before the restart); and the two mutants that survived the derivative's mutant check read a
 # departed packet as outstanding, which the flowlet run sees at the link's cap. The scenario checks
 # of both runs must fire on a bench that misses its scenario: an empty start-up window, a sweep
-# without the cap, a sweep whose drained packets were sent. Fields: design description, patch, run,
-# checks that fire (bound or bench), message.
+# without the cap, a sweep whose drained packets were sent. These cases run on the frozen sources,
+# which the design descriptions in tests/cases name, since their patches are written against them.
+# Fields: design description, patch, run, checks that fire (bound or bench), message.
 BENCH_RUN_BAD_DIR = $(BUILD_DIR)/bench_runs_bad
 BENCH_RUN_BAD_JOBS = 4
 BENCH_RUN_BAD_CASES = \
-  "design.json|tests/cases/bank_choice_mutant.patch|flowlet|bound|bank choice:" \
-  "designs/$(DERIVATIVE).json|tests/cases/bank_choice_mutant.patch|flowlet|bound|bank choice:" \
-  "design.json|tests/cases/release_count_reset.patch|flowlet|bound|release buffer of bank" \
-  "designs/$(DERIVATIVE).json|tests/cases/release_count_reset.patch|flowlet|bound|release buffer of bank" \
-  "design.json|tests/faults/startup_pop.patch|startup|bench|the flowlet left link 3 during start-up: handle" \
-  "designs/$(DERIVATIVE).json|tests/faults/startup_pop.patch|startup|bench|the flowlet left link 3 during start-up: handle" \
-  "designs/$(DERIVATIVE).json|tests/cases/startup_allowance_restart.patch|startup|bench|start-up returns, not 64" \
-  "designs/$(DERIVATIVE).json|tests/cases/deferred_count_mutant.patch|flowlet|bench|discarded on link 6, expected enqueue" \
-  "designs/$(DERIVATIVE).json|tests/cases/none_sent_mutant.patch|flowlet|bench|discarded on link 7, expected enqueue" \
-  "design.json|tests/cases/startup_window_empty.patch|startup|bench|no flowlet decision fell inside link 3's start-up" \
-  "design.json|tests/cases/departure_no_cap.patch|flowlet|bench|planned a move" \
-  "design.json|tests/cases/departure_mac_running.patch|flowlet|bench|a tested packet was sent on link"
+  "tests/cases/frozen_block.json|tests/cases/bank_choice_mutant.patch|flowlet|bound|bank choice:" \
+  "tests/cases/frozen_q64.json|tests/cases/bank_choice_mutant.patch|flowlet|bound|bank choice:" \
+  "tests/cases/frozen_block.json|tests/cases/release_count_reset.patch|flowlet|bound|release buffer of bank" \
+  "tests/cases/frozen_q64.json|tests/cases/release_count_reset.patch|flowlet|bound|release buffer of bank" \
+  "tests/cases/frozen_block.json|tests/faults/startup_pop.patch|startup|bench|the flowlet left link 3 during start-up: handle" \
+  "tests/cases/frozen_q64.json|tests/faults/startup_pop.patch|startup|bench|the flowlet left link 3 during start-up: handle" \
+  "tests/cases/frozen_q64.json|tests/cases/startup_allowance_restart.patch|startup|bench|start-up returns, not 64" \
+  "tests/cases/frozen_q64.json|tests/cases/deferred_count_mutant.patch|flowlet|bench|discarded on link 6, expected enqueue" \
+  "tests/cases/frozen_q64.json|tests/cases/none_sent_mutant.patch|flowlet|bench|discarded on link 7, expected enqueue" \
+  "tests/cases/frozen_block.json|tests/cases/startup_window_empty.patch|startup|bench|no flowlet decision fell inside link 3's start-up" \
+  "tests/cases/frozen_block.json|tests/cases/departure_no_cap.patch|flowlet|bench|planned a move" \
+  "tests/cases/frozen_block.json|tests/cases/departure_mac_running.patch|flowlet|bench|a tested packet was sent on link"
 
 # Each case runs in its own shell, at most four side by side. A case that fails exits 1, so xargs
 # goes on with the others and then exits nonzero.
@@ -645,7 +534,7 @@ bench_runs_bad: $(BENCH_CHECKS_DIR)/cells.v
 	  checks=$${rest%%|*}; message=$${rest#*|}; \
 	  copy=$(BENCH_RUN_BAD_DIR)/$$(basename $$json .json)_$$(basename $$patch .patch); log=$$copy/runs/test=$$run.log; \
 	  mkdir $$copy || exit 1; \
-	  cp -r rtl tb model designs design.json $$copy/; \
+	  cp -r rtl tb model tests $$copy/; \
 	  patch -s -p1 -d $$copy < $$patch || { echo "$$patch does not apply"; exit 1; }; \
 	  if (cd $$copy && BENCH_RUNS=+test=$$run BENCH_PLUSARGS=+max_errors=200 \
 	    tclsh $(CURDIR)/scripts/check_bench.tcl $$json rtl $(CURDIR)/$(BENCH_CHECK_FILE) runs \
@@ -687,24 +576,42 @@ proof_release_buffer_bad:
 	grep "failed assertion .*g_bank\[3\]\.written_on_leave" $(PROOF_DIR)/bad/proof.log
 
 # TESTS
-# The testbench on the RTL with coverage and mutants, under the sign-off command
-test:
-	signoff validate signoff/$(DESIGN)_recovery.toml
+# The testbench on the patched copies with coverage and mutants, under the sign-off command
+test: sources
 	signoff validate signoff/$(DERIVATIVE).toml
-	signoff validate signoff/$(STATUS_DESIGN).toml
 	signoff validate signoff/$(GRADE).toml
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/test
 
-# The status configuration's lock, design and bench checks on the patched copy. The command exits 0
-# on a partial run, so the target reads the verdict and every check's line.
-TEST_STATUS_LOG = build/signoff/test_status.log
-test_status:
-	$(MAKE) status_src
-	mkdir -p build/signoff
-	signoff run signoff/$(STATUS_DESIGN).toml --only lock,design,bench --out build/signoff/test_status -j 4 2>&1 \
-	  | tee $(TEST_STATUS_LOG)
-	tail -n 1 $(TEST_STATUS_LOG) | grep -q "^SIGNOFF PARTIAL" || { echo "the status checks did not end in SIGNOFF PARTIAL"; exit 1; }
-	! grep "^FAIL\|^OPEN" $(TEST_STATUS_LOG)
+# MEND TESTS BEFORE THE MEND
+# Each case of the order and latency mend has a test in the bench, which must fail on the RTL without
+# the mend: a copy of the sources with every patch but eco/mend_rtl.patch. The copy links build/src
+# to itself, so the block's design description reads it. Fields: run, message of the case.
+MEND_BEFORE_DIR = build/mend_before
+MEND_BEFORE_CASES = \
+  "flowlet|MEND_CASE_1" \
+  "flowlet|MEND_CASE_2" \
+  "latency|MEND_CASE_3" \
+  "latency|MEND_CASE_4" \
+  "resets|MEND_CASE_5"
+mend_before: $(BENCH_CHECKS_DIR)/cells.v
+	rm -rf $(MEND_BEFORE_DIR)
+	mkdir -p $(MEND_BEFORE_DIR)/build
+	cp -r rtl tb model design.json $(MEND_BEFORE_DIR)/
+	ln -s .. $(MEND_BEFORE_DIR)/build/src
+	for patch in $(filter-out eco/mend_rtl.patch,$(SOURCE_PATCHES)); do \
+	  patch -s -p1 --no-backup-if-mismatch -d $(MEND_BEFORE_DIR) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	runs=$$(printf '%s\n' $(MEND_BEFORE_CASES) | cut -d '|' -f 1 | sort -u | sed 's/^/+test=/' | tr '\n' ' '); \
+	  if (cd $(MEND_BEFORE_DIR) && BENCH_RUNS="$$runs" BENCH_PLUSARGS=+max_errors=200 SIM_COMMAND='$(SIM_BENCH_COMMAND)' \
+	    tclsh $(CURDIR)/scripts/check_bench.tcl design.json rtl tb/queue_manager_checks.sv runs \
+	    $(abspath $(BENCH_CHECKS_DIR)/cells.v) $(abspath $(MACRO_MODELS))) > $(MEND_BEFORE_DIR)/check.log; \
+	  then echo "the mend's runs passed without the mend"; exit 1; fi
+	for case in $(MEND_BEFORE_CASES); do \
+	  run=$${case%%|*}; message=$${case#*|}; log=$(MEND_BEFORE_DIR)/runs/test=$$run.log; \
+	  grep -q "queues per link" $$log || { echo "run $$run did not start"; cat $(MEND_BEFORE_DIR)/check.log; exit 1; }; \
+	  grep -qF -- "$$message" $$log || { echo "missed without the mend: $$message in run $$run"; exit 1; }; \
+	  echo "run $$run without the mend: $$(grep -m1 -F -- "$$message" $$log)"; \
+	done
 
 # DERIVATIVE
 # The 64-queue derivative is a configuration of its own. Its checks show that it is the 8-queue
@@ -743,31 +650,25 @@ ci_grade:
 	$(MAKE) early check_place DESIGN=$(GRADE)
 
 # Everything CI runs
-ci: test test_status status_bench_bad status_new_paths_bad stitch check_queue_build_bad check_floorplan \
+ci: test mend_before status_bench_bad stitch check_queue_build_bad check_floorplan \
   check_floorplan_bad check_place check_place_bad equiv equiv_bad early scan_sim scan_sim_bad four_state \
   four_state_netlist four_state_bad check_lef_bad bench_checks bench_runs_bad proof_release_buffer \
   proof_release_buffer_bad
 
 # SIGN-OFF
-# Every configuration from its sources to GDS (the block, its recovery and status ECOs, the derivative and the
-# 1 GHz speed grade), the sign-off command and the project's own checks of what it does not measure, on each
-# routed netlist and database. Each configuration passes only with the verdict SIGNOFF PASS, since the command
-# exits 0 on open items too.
+# Every configuration from its sources to GDS (the block, the derivative and the 1 GHz speed grade), the
+# sign-off command and the project's own checks of what it does not measure, on each routed netlist and
+# database. Each configuration passes only with the verdict SIGNOFF PASS, since the command exits 0 on open
+# items too.
 signoff_config = signoff run signoff/$(1).toml -j 8 2>&1 | tee build/signoff_$(1).log; \
   tail -n 1 build/signoff_$(1).log | grep -q "^SIGNOFF PASS"
 
-signoff: gds recovery status_eco
+signoff: gds
 	$(MAKE) gds DESIGN=$(DERIVATIVE)
 	$(MAKE) gds DESIGN=$(GRADE)
 	status=0; \
 	$(call signoff_config,$(DESIGN)) || status=1; \
 	$(MAKE) layout_checks LAYOUT_STAGE=final || status=1; \
-	$(MAKE) check_recovery_list || status=1; \
-	$(call signoff_config,$(DESIGN)_recovery) || status=1; \
-	$(MAKE) layout_checks LAYOUT_STAGE=recovery || status=1; \
-	$(MAKE) check_status_list status_equiv || status=1; \
-	$(call signoff_config,$(STATUS_DESIGN)) || status=1; \
-	$(MAKE) layout_checks status_new_paths LAYOUT_STAGE=status || status=1; \
 	$(call signoff_config,$(DERIVATIVE)) || status=1; \
 	$(MAKE) layout_checks DESIGN=$(DERIVATIVE) LAYOUT_STAGE=final || status=1; \
 	$(call signoff_config,$(GRADE)) || status=1; \
@@ -786,10 +687,9 @@ layout_checks:
 
 # STATUS BENCH BAD INPUTS
 # Every check of the STATUS flags must fail with its own message on a copy of the patched sources
-# with a fault in the flag logic, in the one run that holds the check. The copy links
-# build/thirlmere_lag_status/src to itself, so the status design description reads the faulty
-# copy. Fields: patch, run, message.
-STATUS_BAD_DIR = build/$(STATUS_DESIGN)/bench_bad
+# with a fault in the flag logic, in the one run that holds the check. The copy links build/src to
+# itself, so the block's design description reads the faulty copy. Fields: patch, run, message.
+STATUS_BAD_DIR = build/status_bench_bad
 STATUS_BAD_CASES = \
   "tests/cases/status_clear_wins.patch|registers|with its event in the cycle of a write of 1 that clears it" \
   "tests/cases/status_zero_clears.patch|registers|kept by a write of 0" \
@@ -800,16 +700,16 @@ STATUS_BAD_CASES = \
   "tests/cases/status_reset_kept.patch|resets|rst_n clears every flag" \
   "tests/cases/status_reg_reset_clears.patch|resets|reg_rst_n leaves the flags"
 .PHONY: status_bench_bad
-status_bench_bad: status_src $(BENCH_CHECKS_DIR)/cells.v
+status_bench_bad: sources $(BENCH_CHECKS_DIR)/cells.v
 	for case in $(STATUS_BAD_CASES); do \
 	  patch=$${case%%|*}; rest=$${case#*|}; run=$${rest%%|*}; message=$${rest#*|}; \
 	  copy=$(STATUS_BAD_DIR)/$$(basename $$patch .patch); \
-	  rm -rf $$copy; mkdir -p $$copy/build/$(STATUS_DESIGN); \
-	  cp -r $(STATUS_SRC)/rtl $(STATUS_SRC)/tb $(STATUS_SRC)/model designs design.json $$copy/; \
-	  ln -s ../.. $$copy/build/$(STATUS_DESIGN)/src; \
+	  rm -rf $$copy; mkdir -p $$copy/build; \
+	  cp -r $(SOURCE_DIR)/rtl $(SOURCE_DIR)/tb $(SOURCE_DIR)/model design.json $$copy/; \
+	  ln -s .. $$copy/build/src; \
 	  patch -s -p1 -d $$copy < $$patch || exit 1; \
 	  if (cd $$copy && BENCH_RUNS=+test=$$run BENCH_PLUSARGS=+max_errors=200 SIM_COMMAND='$(SIM_BENCH_COMMAND)' \
-	    tclsh $(CURDIR)/scripts/check_bench.tcl designs/$(STATUS_DESIGN).json rtl tb/queue_manager_checks.sv runs \
+	    tclsh $(CURDIR)/scripts/check_bench.tcl design.json rtl tb/queue_manager_checks.sv runs \
 	    $(abspath $(BENCH_CHECKS_DIR)/cells.v) $(abspath $(MACRO_MODELS))) > $$copy/check.log; \
 	    then echo "run $$run passed with $$patch"; exit 1; fi; \
 	  grep -q "queues per link" $$copy/runs/test=$$run.log || { cat $$copy/check.log; exit 1; }; \

@@ -1,31 +1,31 @@
 {
   "top": "thirlmere_lag",
   "files": [
-    "rtl/clock_gate.sv",
-    "rtl/credit_counter.sv",
-    "rtl/deq_engine.sv",
-    "rtl/desc_bank.sv",
-    "rtl/drr_sched.sv",
-    "rtl/enq_engine.sv",
-    "rtl/flow_hash.sv",
-    "rtl/flowlet_decide.sv",
-    "rtl/flowlet_ram.sv",
-    "rtl/flowlet_table.sv",
-    "rtl/free_list.sv",
-    "rtl/in_stage.sv",
-    "rtl/link_arbiter.sv",
-    "rtl/link_load.sv",
-    "rtl/link_ram.sv",
-    "rtl/queue_manager.sv",
-    "rtl/queue_seq.sv",
-    "rtl/queue_state.sv",
-    "rtl/reg_bridge.sv",
-    "rtl/reg_file.sv",
-    "rtl/reg_port.sv",
-    "rtl/reset_sync.sv",
-    "rtl/sync_cell.sv",
-    "rtl/thirlmere_lag.sv",
-    "rtl/time_base.sv"
+    "build/src/rtl/clock_gate.sv",
+    "build/src/rtl/credit_counter.sv",
+    "build/src/rtl/deq_engine.sv",
+    "build/src/rtl/desc_bank.sv",
+    "build/src/rtl/drr_sched.sv",
+    "build/src/rtl/enq_engine.sv",
+    "build/src/rtl/flow_hash.sv",
+    "build/src/rtl/flowlet_decide.sv",
+    "build/src/rtl/flowlet_ram.sv",
+    "build/src/rtl/flowlet_table.sv",
+    "build/src/rtl/free_list.sv",
+    "build/src/rtl/in_stage.sv",
+    "build/src/rtl/link_arbiter.sv",
+    "build/src/rtl/link_load.sv",
+    "build/src/rtl/link_ram.sv",
+    "build/src/rtl/queue_manager.sv",
+    "build/src/rtl/queue_seq.sv",
+    "build/src/rtl/queue_state.sv",
+    "build/src/rtl/reg_bridge.sv",
+    "build/src/rtl/reg_file.sv",
+    "build/src/rtl/reg_port.sv",
+    "build/src/rtl/reset_sync.sv",
+    "build/src/rtl/sync_cell.sv",
+    "build/src/rtl/thirlmere_lag.sv",
+    "build/src/rtl/time_base.sv"
   ],
   "inc": [],
   "clocks": [
@@ -55,11 +55,11 @@
   "bench": {
     "top": "thirlmere_lag_tb",
     "files": [
-      "model/thirlmere_model_pkg.sv",
-      "tb/thirlmere_lag_tb.sv"
+      "build/src/model/thirlmere_model_pkg.sv",
+      "build/src/tb/thirlmere_lag_tb.sv"
     ],
     "inc": [
-      "tb"
+      "build/src/tb"
     ],
     "data": [],
     "seconds": 40,
@@ -79,7 +79,7 @@
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "model/thirlmere_model_pkg.sv",
+  "model": "build/src/model/thirlmere_model_pkg.sv",
   "macros": [
     "fakeregfile_128x64",
     "fakeram7_256x34",

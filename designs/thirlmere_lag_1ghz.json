@@ -1,31 +1,31 @@
 {
   "top": "thirlmere_lag",
   "files": [
-    "build/thirlmere_lag_status/src/rtl/clock_gate.sv",
-    "build/thirlmere_lag_status/src/rtl/credit_counter.sv",
-    "build/thirlmere_lag_status/src/rtl/deq_engine.sv",
-    "build/thirlmere_lag_status/src/rtl/desc_bank.sv",
-    "build/thirlmere_lag_status/src/rtl/drr_sched.sv",
-    "build/thirlmere_lag_status/src/rtl/enq_engine.sv",
-    "build/thirlmere_lag_status/src/rtl/flow_hash.sv",
-    "build/thirlmere_lag_status/src/rtl/flowlet_decide.sv",
-    "build/thirlmere_lag_status/src/rtl/flowlet_ram.sv",
-    "build/thirlmere_lag_status/src/rtl/flowlet_table.sv",
-    "build/thirlmere_lag_status/src/rtl/free_list.sv",
-    "build/thirlmere_lag_status/src/rtl/in_stage.sv",
-    "build/thirlmere_lag_status/src/rtl/link_arbiter.sv",
-    "build/thirlmere_lag_status/src/rtl/link_load.sv",
-    "build/thirlmere_lag_status/src/rtl/link_ram.sv",
-    "build/thirlmere_lag_status/src/rtl/queue_manager.sv",
-    "build/thirlmere_lag_status/src/rtl/queue_seq.sv",
-    "build/thirlmere_lag_status/src/rtl/queue_state.sv",
-    "build/thirlmere_lag_status/src/rtl/reg_bridge.sv",
-    "build/thirlmere_lag_status/src/rtl/reg_file.sv",
-    "build/thirlmere_lag_status/src/rtl/reg_port.sv",
-    "build/thirlmere_lag_status/src/rtl/reset_sync.sv",
-    "build/thirlmere_lag_status/src/rtl/sync_cell.sv",
-    "build/thirlmere_lag_status/src/rtl/thirlmere_lag.sv",
-    "build/thirlmere_lag_status/src/rtl/time_base.sv"
+    "build/src/rtl/clock_gate.sv",
+    "build/src/rtl/credit_counter.sv",
+    "build/src/rtl/deq_engine.sv",
+    "build/src/rtl/desc_bank.sv",
+    "build/src/rtl/drr_sched.sv",
+    "build/src/rtl/enq_engine.sv",
+    "build/src/rtl/flow_hash.sv",
+    "build/src/rtl/flowlet_decide.sv",
+    "build/src/rtl/flowlet_ram.sv",
+    "build/src/rtl/flowlet_table.sv",
+    "build/src/rtl/free_list.sv",
+    "build/src/rtl/in_stage.sv",
+    "build/src/rtl/link_arbiter.sv",
+    "build/src/rtl/link_load.sv",
+    "build/src/rtl/link_ram.sv",
+    "build/src/rtl/queue_manager.sv",
+    "build/src/rtl/queue_seq.sv",
+    "build/src/rtl/queue_state.sv",
+    "build/src/rtl/reg_bridge.sv",
+    "build/src/rtl/reg_file.sv",
+    "build/src/rtl/reg_port.sv",
+    "build/src/rtl/reset_sync.sv",
+    "build/src/rtl/sync_cell.sv",
+    "build/src/rtl/thirlmere_lag.sv",
+    "build/src/rtl/time_base.sv"
   ],
   "inc": [],
   "clocks": [
@@ -55,11 +55,11 @@
   "bench": {
     "top": "thirlmere_lag_tb",
     "files": [
-      "build/thirlmere_lag_status/src/model/thirlmere_model_pkg.sv",
-      "build/thirlmere_lag_status/src/tb/thirlmere_lag_tb.sv"
+      "build/src/model/thirlmere_model_pkg.sv",
+      "build/src/tb/thirlmere_lag_tb.sv"
     ],
     "inc": [
-      "build/thirlmere_lag_status/src/tb"
+      "build/src/tb"
     ],
     "data": [],
     "seconds": 40,
@@ -79,7 +79,7 @@
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "build/thirlmere_lag_status/src/model/thirlmere_model_pkg.sv",
+  "model": "build/src/model/thirlmere_model_pkg.sv",
   "macros": [
     "fakeregfile_128x64",
     "fakeram7_256x34",

@@ -1,4 +1,6 @@
 include = ["signoff/thirlmere_lag.limits.toml", "signoff/thirlmere_lag.common.toml"]
+# The block's function is the frozen RTL, reference model and testbench with the patch sets in eco/
+# applied to the copies under build/src, which make writes again after a fault patch
 design = "design.json"
 
 [files]
@@ -10,11 +12,13 @@ gds = "build/thirlmere_lag/final/final.gds"
 # A descriptor that follows its flowlet's previous one must see that decision through the bypass
 [[fault]]
 patch = "tests/faults/flowlet_bypass.patch"
+build = "make sources"
 fails = "bench:run/test=flowlet"
 
 # The first 64 returns of each link are its start-up allowance and pop no pick
 [[fault]]
 patch = "tests/faults/startup_pop.patch"
+build = "make sources"
 fails = "bench:run/test=startup"
 
 # Macro taps sized and hung without the macros' internal latency. The clock tree is rebuilt from

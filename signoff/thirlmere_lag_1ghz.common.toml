@@ -39,13 +39,13 @@ reason = "the request level enters clk and the done level enters reg_clk through
 scheme = "qualified"
 from = ["u_reg_port.request_write", "u_reg_port.request_address", "u_reg_port.request_write_data", "u_reg_file.read_data"]
 to = ["u_reg_bridge.access_*", "u_reg_port.reg_rdata"]
-reason = "request fields and read data are held while the request is up and are taken only behind a synchronized level"
+reason = "the request fields are held while the request is up and are sampled only when the synchronized request level starts an access; the read data is loaded only in the access cycle, at the edge that raises the done level, and holds until the core sees the request level fall, also through a core reset, which the handshake takes through two flops, so the port takes it only behind the synchronized done level"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "each reset asserts asynchronously and is released through its own two-flop reset_sync"
+reason = "each reset asserts asynchronously and is released through a two-flop reset_sync in each clock domain that takes it, rst_n in clk and reg_rst_n in reg_clk and, for the register handshake alone, in clk"
 
 [[crossing]]
 scheme = "static"

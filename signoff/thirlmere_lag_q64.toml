@@ -1,6 +1,6 @@
 include = ["signoff/thirlmere_lag_q64.limits.toml", "signoff/thirlmere_lag.common.toml"]
-# The 64-queue derivative: the block's RTL built with 8 queues per link by the define in its design
-# description, with the block's modes, crossings, macros, scan and power
+# The 64-queue derivative: the block's function built with 8 queues per link by the define in its
+# design description, with the block's modes, crossings, macros, scan and power
 design = "designs/thirlmere_lag_q64.json"
 
 [files]
@@ -9,16 +9,18 @@ def = "build/thirlmere_lag_q64/final/final.def"
 gds = "build/thirlmere_lag_q64/final/final.gds"
 
 # FAULTS
-# The block's faults, which all apply: the RTL is the same, and the derivative's clock tree is built
-# by the same stage
+# The block's faults, which all apply: the sources are the same, and the derivative's clock tree is
+# built by the same stage
 # A descriptor that follows its flowlet's previous one must see that decision through the bypass
 [[fault]]
 patch = "tests/faults/flowlet_bypass.patch"
+build = "make sources"
 fails = "bench:run/test=flowlet"
 
 # The first 64 returns of each link are its start-up allowance and pop no pick
 [[fault]]
 patch = "tests/faults/startup_pop.patch"
+build = "make sources"
 fails = "bench:run/test=startup"
 
 # Macro taps sized and hung without the macros' internal latency. The clock tree is rebuilt from

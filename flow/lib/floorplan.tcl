@@ -30,6 +30,11 @@ set row_height [ord::dbu_to_microns [$site getHeight]]
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 set core_width [expr {round(sqrt($core_area * $core_aspect) / $site_width) * $site_width}]
 set core_height [expr {round($core_width / $core_aspect / $row_height) * $row_height}]
+
+# A configuration whose outline was frozen with an earlier netlist keeps it
+if {[llength $core_size] == 2} {
+  lassign $core_size core_width core_height
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" \

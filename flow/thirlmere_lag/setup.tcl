@@ -10,6 +10,9 @@ set core_utilization 0.53
 set core_aspect 1.5 ;# width over height
 set core_margin 1.08 ;# die edge to core, both ways
 set utilization_tolerance 0.02
+# Core of the netlist frozen at 1.0 (3,708 sites by 494 rows), whose die area the limits hold. The
+# mended netlists of later releases keep it, at a starting utilization within the tolerance.
+set core_size {200.232 133.38}
 set macro_halo 2.0
 set macro_channel 8.0 ;# between the pin edges of two facing macros
 set register_port_gap {} ;# empty: the macro pairs abut and the gap takes what is left
