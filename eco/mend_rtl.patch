@@ -199,7 +199,7 @@ index d697755..7a902cb 100644
      .pick_chase     (pick_chase),
      .pick_slot      (pick_slot),
 diff --git a/rtl/queue_seq.sv b/rtl/queue_seq.sv
-index a5d4891..2829e05 100644
+index a5d4891..5f40378 100644
 --- a/rtl/queue_seq.sv
 +++ b/rtl/queue_seq.sv
 @@ -14,6 +14,9 @@ module queue_seq #(
@@ -265,18 +265,17 @@ index a5d4891..2829e05 100644
    end
  
    // CREDIT ORDER
-@@ -153,6 +180,10 @@ module queue_seq #(
+@@ -153,6 +180,9 @@ module queue_seq #(
      logic [11:0] mark_enqueues;
      logic [15:0] mark_set_tick;
      logic [15:0] mark_reached_tick;
 +    logic [1:0]  mark_quarters;       // crossings since the mark was taken, up to 2
 +    logic [1:0]  reached_quarters;    // crossings since the reached mark was taken, up to 2
 +    logic        mark_reached;
-+    logic        age_clock;
  
      assign pick_hit = pick_valid & (pick_queue == 6'(queue));
      assign send_hit = pick_hit & ~pick_drain;
-@@ -209,7 +240,7 @@ module queue_seq #(
+@@ -209,7 +239,7 @@ module queue_seq #(
      // drain mark
      clock_gate u_mark_gate (
        .clk         (clk),
@@ -285,7 +284,7 @@ index a5d4891..2829e05 100644
        .test_enable (scan_en),
        .gated_clk   (mark_clock)
      );
-@@ -223,9 +254,38 @@ module queue_seq #(
+@@ -223,9 +253,33 @@ module queue_seq #(
        mark_set_tick <= now;
      end
  
@@ -294,23 +293,18 @@ index a5d4891..2829e05 100644
 +    // it, so the decision uses a mark only while at most one crossing has passed since it was taken.
 +    assign mark_reached = departures == mark_enqueues;
 +
-+    clock_gate u_age_gate (
-+      .clk         (clk),
-+      .enable      (crossing | mark_reached | core_reset),
-+      .test_enable (scan_en),
-+      .gated_clk   (age_clock)
-+    );
-+
-+    always_ff @(posedge age_clock) begin
++    // The counts sit on the free-running clock: a gate of their own would open in every cycle of an
++    // idle queue, whose mark is reached in every cycle.
++    always_ff @(posedge clk) begin
 +      if (core_reset) begin
 +        mark_quarters <= 2'd0;
 +        reached_quarters <= 2'd0;
 +      end else if (mark_reached) begin
 +        mark_quarters <= 2'd0;
 +        reached_quarters <= mark_quarters[1] ? 2'd2 : mark_quarters + 2'(crossing);
-+      end else begin
-+        mark_quarters <= mark_quarters[1] ? 2'd2 : mark_quarters + 2'(crossing);
-+        reached_quarters <= reached_quarters[1] ? 2'd2 : reached_quarters + 2'(crossing);
++      end else if (crossing) begin
++        mark_quarters <= mark_quarters[1] ? 2'd2 : mark_quarters + 2'd1;
++        reached_quarters <= reached_quarters[1] ? 2'd2 : reached_quarters + 2'd1;
 +      end
 +    end
 +
