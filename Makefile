@@ -584,21 +584,23 @@ test: sources
 
 # MEND TESTS BEFORE THE MEND
 # Each case of the order and latency mend has a test in the bench, which must fail on the RTL without
-# the mend: a copy of the sources with every patch but eco/mend_rtl.patch. The copy links build/src
+# the mend: a copy of the sources with every patch but eco/mend_rtl.patch (MEND_LEFT_OUT, which an
+# empty value turns into the bad input of the check itself). The copy links build/src
 # to itself, so the block's design description reads it. Fields: run, message of the case.
 MEND_BEFORE_DIR = build/mend_before
+MEND_LEFT_OUT = eco/mend_rtl.patch
 MEND_BEFORE_CASES = \
-  "flowlet|MEND_CASE_1" \
-  "flowlet|MEND_CASE_2" \
-  "latency|MEND_CASE_3" \
-  "latency|MEND_CASE_4" \
-  "resets|MEND_CASE_5"
+  "order|window wrap: flowlet F's packet N left on link" \
+  "flowlet|stale drain mark: flowlet F's packet N left on link" \
+  "latency|links that went active without credit: latency" \
+  "latency|link 7 idle in a burst of 20 discards: latency" \
+  "resets|returned 00000064, expected the word before the reset, 00001234"
 mend_before: $(BENCH_CHECKS_DIR)/cells.v
 	rm -rf $(MEND_BEFORE_DIR)
 	mkdir -p $(MEND_BEFORE_DIR)/build
 	cp -r rtl tb model design.json $(MEND_BEFORE_DIR)/
 	ln -s .. $(MEND_BEFORE_DIR)/build/src
-	for patch in $(filter-out eco/mend_rtl.patch,$(SOURCE_PATCHES)); do \
+	for patch in $(filter-out $(MEND_LEFT_OUT),$(SOURCE_PATCHES)); do \
 	  patch -s -p1 --no-backup-if-mismatch -d $(MEND_BEFORE_DIR) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
 	done
 	runs=$$(printf '%s\n' $(MEND_BEFORE_CASES) | cut -d '|' -f 1 | sort -u | sed 's/^/+test=/' | tr '\n' ' '); \
