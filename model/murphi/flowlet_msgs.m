@@ -1,12 +1,16 @@
 -- SIZES
 const
+  -- a credit window of one, sequence counts modulo 4 and a store of two, so that E - D can wrap
+  SEQ_WRAP: false;
   LINKS: 2;
   FLOWS: 2;
   PACKETS: 2;
   HANDLES: 4;
   ENTRIES: 2;
-  WINDOW: 2;
-  SEQ_MOD: 8;
+  WINDOW: SEQ_WRAP ? 1 : 2;
+  SEQ_MOD: SEQ_WRAP ? 4 : 8;
+  STORE: SEQ_WRAP ? 2 : HANDLES;
+  DEFERRED_LIMIT: SEQ_MOD / 4;
   TICK_LAST: 1;
   GAP_THRESHOLD: 0;
   HIGH_MARK: 1;
@@ -17,6 +21,8 @@ const
   BROKEN_ALLOWANCE: false;
   -- a drain counts as departed at once, even behind a send of its queue in the MAC
   DRAIN_COUNTED_AT_ONCE: false;
+  -- a queue takes enqueues however many drains it has deferred
+  NO_DEFERRED_LIMIT: false;
 
 type
   value_t: -32..32;
@@ -109,14 +115,30 @@ begin
   return wrap(s - dep_count[l]) < wrap(enq_count[l] - dep_count[l]);
 end;
 
--- least-loaded reachable link, LINKS when none
+function closed(l: link_t): boolean;
+begin
+  return !NO_DEFERRED_LIMIT & deferred[l] >= DEFERRED_LIMIT;
+end;
+
+function stored(): value_t;
+var
+  total: value_t;
+begin
+  total := 0;
+  for l: link_t do
+    total := total + queue_length[l];
+  end;
+  return total;
+end;
+
+-- least-loaded reachable link with its queue open, LINKS when none
 function best_link(): 0..LINKS;
 var
   best: 0..LINKS;
 begin
   best := LINKS;
   for l: link_t do
-    if reach(l) then
+    if reach(l) & !closed(l) then
       if best = LINKS then
         best := l;
       elsif queue_length[l] < queue_length[best] then
@@ -190,9 +212,10 @@ ruleset share: boolean do
 end;
 
 -- DESCRIPTOR ARRIVAL AND DECISION
+-- An arrival waits while the store is full, which stands for the input buffer and in_ready.
 ruleset f: flow_t do
   rule "arrive"
-    issued[f] < PACKETS
+    issued[f] < PACKETS & stored() < STORE
   ==>
   var
     h: handle_t;
@@ -218,6 +241,12 @@ ruleset f: flow_t do
       end;
     else
       target := table[i].link;
+    end;
+
+    if target != LINKS then
+      if closed(target) then
+        target := LINKS;
+      end;
     end;
 
     if target = LINKS then
@@ -386,6 +415,11 @@ invariant "each handle held exactly once"
         & (forall k: count_t do k < queue_length[l] -> status[queue[l][k]] = QUEUED end)
         & (forall k: credit_t do k < mac_length[l] -> status[mac[l][k]] = IN_MAC end)
       end
+  end;
+
+invariant "waiting descriptors fit the sequence window"
+  forall l: link_t do
+    queue_length[l] + credit_fifo_length[l] + deferred[l] < SEQ_MOD
   end;
 
 invariant "departure count matches"

@@ -3,20 +3,29 @@ const
   LINKS: 2;
   MODULES: 2;
   QUEUES: 4;
-  FLOWS: 2;
-  HANDLES: 3;
   ENTRIES: 2;
   WINDOW: 1;
   SEQ_MOD: 4;
   TICK_MOD: 8;
   TICK_HALF: 3;
+  QUARTER: TICK_MOD / 4;
   TICK_LAST: 2;
   GAP_THRESHOLD: 0;
   HIGH_MARK: 1;
-  CONFIG_CHANGES: 2;
   CHASE_DONE: 4;
+
+-- CONFIGURATIONS
   -- flow 1 in module 0, so two entries share a queue
   SHARED_QUEUE: false;
+  -- one flow, no toggles, and a time base that runs on and wraps instead of stopping at TICK_LAST
+  RUNNING_TIME: false;
+  -- one flow of four descriptors on a store of two, so that E - D can wrap, and link 0 toggles
+  SEQ_WRAP: false;
+  FLOWS: (RUNNING_TIME | SEQ_WRAP) ? 1 : 2;
+  HANDLES: SEQ_WRAP ? 4 : 3;
+  STORE: SEQ_WRAP ? 2 : HANDLES;
+  DEFERRED_LIMIT: SEQ_WRAP ? SEQ_MOD / 4 : HANDLES;
+  CONFIG_CHANGES: RUNNING_TIME ? 0 : 2;
 
 -- VARIANTS
   -- the decision compares its index with C3 only
@@ -29,6 +38,10 @@ const
   DRAIN_COUNTED_AT_ONCE: false;
   -- a deferred drain counts together with the return that empties sent[q]
   DRAIN_COUNTED_WITH_RETURN: false;
+  -- a queue takes enqueues however many drains it has deferred
+  NO_DEFERRED_LIMIT: false;
+  -- a reached mark is used however long ago it was taken
+  MARK_AGE_UNCHECKED: false;
 
 type
   value_t: -32..32;
@@ -40,6 +53,8 @@ type
   entry_index_t: 0..ENTRIES-1;
   seq_t: 0..SEQ_MOD-1;
   tick_t: 0..TICK_MOD-1;
+  quarter_t: 0..3;
+  quarters_t: 0..2;
   count_t: 0..HANDLES;
 
   entry_t: record
@@ -67,6 +82,7 @@ type
 
 var
   now: tick_t;
+  quarter_before: quarter_t;
   issued: count_t;
   changes_left: 0..CONFIG_CHANGES;
 
@@ -85,6 +101,8 @@ var
   mark_seq: array [queue_t] of seq_t;
   mark_tick: array [queue_t] of tick_t;
   reached_tick: array [queue_t] of tick_t;
+  mark_quarters: array [queue_t] of quarters_t;
+  reached_quarters: array [queue_t] of quarters_t;
 
   -- link_load
   occupancy: array [link_t] of count_t;
@@ -138,10 +156,10 @@ begin
 end;
 
 -- New flowlets start on link 0, so with a shared queue link 0 toggles. Only then can one of three
--- descriptors drain behind an earlier send of its queue.
+-- descriptors drain behind an earlier send of its queue. The window-wrap sizes need the same.
 function toggled_link(): link_t;
 begin
-  if SHARED_QUEUE then
+  if SHARED_QUEUE | SEQ_WRAP then
     return 0;
   end;
   return 1;
@@ -176,7 +194,54 @@ var
   difference: tick_t;
 begin
   difference := tick_wrap(reached_tick[q] - last_seen);
-  return difference >= 1 & difference <= TICK_HALF;
+  return (MARK_AGE_UNCHECKED | reached_quarters[q] <= 1) & difference >= 1 & difference <= TICK_HALF;
+end;
+
+function quarters_after(count: quarters_t; crossing: boolean): quarters_t;
+begin
+  if crossing & count < 2 then
+    return count + 1;
+  end;
+  return count;
+end;
+
+function closed(q: queue_t): boolean;
+begin
+  return !NO_DEFERRED_LIMIT & deferred[q] >= DEFERRED_LIMIT;
+end;
+
+-- An arrival waits while the store has no slot left for it, which stands for the input buffer and
+-- in_ready. Descriptors in C1 and C2 hold a slot already.
+function store_full(): boolean;
+var
+  used: value_t;
+begin
+  used := 0;
+  for l: link_t do
+    used := used + occupancy[l];
+  end;
+  if c1.valid then
+    used := used + 1;
+  end;
+  if c2.valid then
+    used := used + 1;
+  end;
+  return used >= STORE;
+end;
+
+function waiting(q: queue_t): value_t;
+var
+  count: value_t;
+begin
+  count := 0;
+  for h: handle_t do
+    if !isundefined(handle_queue[h]) then
+      if handle_queue[h] = q then
+        count := count + 1;
+      end;
+    end;
+  end;
+  return count;
 end;
 
 function best_now(m: module_t): 0..LINKS;
@@ -185,7 +250,7 @@ var
 begin
   choice := LINKS;
   for l: link_t do
-    if !link_down[l] then
+    if !link_down[l] & !closed(queue_of(l, m)) then
       if choice = LINKS then
         choice := l;
       elsif occupancy[l] < occupancy[choice] then
@@ -206,6 +271,13 @@ begin
   departed[h] := true;
   undefine handle_queue[h];
   undefine handle_seq[h];
+end;
+
+procedure shift_tick(var t: tick_t);
+begin
+  if !isundefined(t) then
+    t := tick_wrap(t - QUARTER);
+  end;
 end;
 
 procedure clear_entry(var e: entry_t);
@@ -237,6 +309,7 @@ end;
 -- START
 startstate "reset"
   now := 0;
+  quarter_before := 0;
   issued := 0;
   changes_left := CONFIG_CHANGES;
   for i: entry_index_t do
@@ -256,6 +329,8 @@ startstate "reset"
     mark_seq[q] := 0;
     mark_tick[q] := 0;
     reached_tick[q] := 0;
+    mark_quarters[q] := 0;
+    reached_quarters[q] := 0;
     queue_length[q] := 0;
     undefine head[q];
     undefine tail[q];
@@ -291,13 +366,14 @@ end;
 -- arrival: FLOWS means none; pick: QUEUES means none; credit: LINKS means none
 ruleset arrival: 0..FLOWS; tick: boolean; credit_link: 0..LINKS; pick: 0..QUEUES; toggle: boolean do
   rule "cycle"
-    (arrival = FLOWS | issued < HANDLES)
-    & (!tick | now < TICK_LAST)
+    (arrival = FLOWS | (issued < HANDLES & !store_full()))
+    & (!tick | RUNNING_TIME | now < TICK_LAST)
     & (credit_link = LINKS | mac_owed[credit_link] > 0)
     & (pick = QUEUES | eligible(pick))
     & (!toggle | changes_left > 0)
   ==>
   var
+    crossing: boolean;
     e: entry_t;
     m: module_t;
     i: entry_index_t;
@@ -358,6 +434,11 @@ ruleset arrival: 0..FLOWS; tick: boolean; credit_link: 0..LINKS; pick: 0..QUEUES
           end;
         else
           target := e.link;
+        end;
+      end;
+      if target != LINKS then
+        if closed(queue_of(target, m)) then
+          target := LINKS;
         end;
       end;
 
@@ -503,15 +584,25 @@ ruleset arrival: 0..FLOWS; tick: boolean; credit_link: 0..LINKS; pick: 0..QUEUES
     end;
 
     -- DRAIN MARKS FROM REGISTERED VALUES
+    crossing := now / QUARTER != quarter_before;
     for j: queue_t do
       if dep_count[j] = mark_seq[j] then
         reached_tick[j] := mark_tick[j];
+        reached_quarters[j] := quarters_after(mark_quarters[j], crossing);
         mark_seq[j] := enq_count[j];
         mark_tick[j] := now;
+        mark_quarters[j] := 0;
+      else
+        mark_quarters[j] := quarters_after(mark_quarters[j], crossing);
+        reached_quarters[j] := quarters_after(reached_quarters[j], crossing);
       end;
     end;
 
     -- REGISTER UPDATES
+    -- best is taken from this cycle's occupancy and closed flags, as the design registers it
+    for k: module_t do
+      best[k] := best_now(k);
+    end;
     for j: queue_t do
       enq_count[j] := next_enq_count[j];
       dep_count[j] := seq_wrap(dep_count[j] + departures[j]);
@@ -527,9 +618,6 @@ ruleset arrival: 0..FLOWS; tick: boolean; credit_link: 0..LINKS; pick: 0..QUEUES
     end;
     for j: link_t do
       occupancy[j] := next_occupancy[j];
-    end;
-    for k: module_t do
-      best[k] := best_now(k);
     end;
 
     -- RAM READ FOR C1, OLD DATA ON A SAME-EDGE WRITE
@@ -551,12 +639,33 @@ ruleset arrival: 0..FLOWS; tick: boolean; credit_link: 0..LINKS; pick: 0..QUEUES
       issued := issued + 1;
     end;
 
+    quarter_before := now / QUARTER;
     if tick then
-      now := now + 1;
+      now := tick_wrap(now + 1);
     end;
     if toggle then
       link_down[toggled_link()] := !link_down[toggled_link()];
       changes_left := changes_left - 1;
+    end;
+
+    -- TIME KEPT WITHIN ONE QUARTER
+    -- A running time base is moved back by a quarter, together with every stored tick, once it enters
+    -- the next quarter. The rule tests only differences and crossings, so this folds states a whole
+    -- quarter apart.
+    if RUNNING_TIME & now = QUARTER then
+      shift_tick(now);
+      quarter_before := (quarter_before + 3) % 4;
+      for j: entry_index_t do
+        shift_tick(ram[j].last_seen);
+        shift_tick(shadow[j].last_seen);
+      end;
+      shift_tick(c2.data.last_seen);
+      shift_tick(c3.entry.last_seen);
+      shift_tick(c4.entry.last_seen);
+      for j: queue_t do
+        shift_tick(mark_tick[j]);
+        shift_tick(reached_tick[j]);
+      end;
     end;
   end;
 end;
@@ -578,6 +687,11 @@ invariant "credit within the window"
 invariant "sends waiting match the credit order"
   forall q: queue_t do
     sent[q] = ((fifo_valid[link_of(q)] & fifo_queue[link_of(q)] = q) ? 1 : 0)
+  end;
+
+invariant "waiting descriptors fit the sequence window"
+  forall q: queue_t do
+    waiting(q) + deferred[q] < SEQ_MOD
   end;
 
 invariant "departure count stays behind every waiting descriptor"

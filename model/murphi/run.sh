@@ -15,25 +15,30 @@ for tool in rumur cc timeout; do
   fi
 done
 
-# build and run one model, one constant flipped
+# build and run one model, with the constants named in the comma-separated list flipped
 check() {
   name=$1
-  variant=$2
+  variants=$2
   expect=$3
   message=${4:-}
-  tag=$name${variant:+.$variant}
-  source=$out/$tag.m
-  if [ -z "$variant" ]; then
-    cp "$here/$name.m" "$source"
-  elif grep -q "^  $variant: false;" "$here/$name.m"; then
-    sed "s/^  $variant: false;/  $variant: true;/" "$here/$name.m" > "$source"
-  else
-    sed "s/^  $variant: true;/  $variant: false;/" "$here/$name.m" > "$source"
-  fi
-  if cmp -s "$here/$name.m" "$source" && [ -n "$variant" ]; then
-    echo "FAIL: $tag: no constant $variant"
-    status=1
-    return
+  tag=$name
+  source=$out/$name.m
+  cp "$here/$name.m" "$source"
+  for variant in $(echo "$variants" | tr ',' ' '); do
+    tag=$tag.$variant
+    if grep -q "^  $variant: false;" "$source"; then
+      sed -i "s/^  $variant: false;/  $variant: true;/" "$source"
+    elif grep -q "^  $variant: true;" "$source"; then
+      sed -i "s/^  $variant: true;/  $variant: false;/" "$source"
+    else
+      echo "FAIL: $name: no constant $variant"
+      status=1
+      return
+    fi
+  done
+  if [ "$tag" != "$name" ]; then
+    mv "$source" "$out/$tag.m"
+    source=$out/$tag.m
   fi
 
   if ! rumur --quiet --threads $threads --value-type int32_t --pack-state off \
@@ -69,8 +74,11 @@ check() {
 
 # MODELS
 check flowlet_msgs "" pass
+check flowlet_msgs SEQ_WRAP pass
 check flowlet_pipe "" pass
 check flowlet_pipe SHARED_QUEUE pass
+check flowlet_pipe RUNNING_TIME pass
+check flowlet_pipe SEQ_WRAP pass
 
 # BROKEN VARIANTS
 check flowlet_msgs BROKEN_ALLOWANCE fail "credit return with no pick waiting"
@@ -80,5 +88,8 @@ check flowlet_pipe DRAIN_COUNTED_WITH_RETURN fail "idle queue keeps its drain ma
 check flowlet_pipe BYPASS_ONE_STAGE fail "decision read a stale flowlet entry"
 check flowlet_pipe INDEX_WITHOUT_MODULE fail "flowlet moved while its last packet is outstanding"
 check flowlet_pipe NO_PICK_FORWARD fail "queue state matches its contents"
+check flowlet_msgs SEQ_WRAP,NO_DEFERRED_LIMIT fail "waiting descriptors fit the sequence window"
+check flowlet_pipe SEQ_WRAP,NO_DEFERRED_LIMIT fail "waiting descriptors fit the sequence window"
+check flowlet_pipe RUNNING_TIME,MARK_AGE_UNCHECKED fail "flowlet moved while its last packet is outstanding"
 
 exit $status
