@@ -218,6 +218,11 @@ Bits [33:0] are the stored descriptor, the 34 bits kept in the descriptor banks.
 ``deq_data`` is a discard. The buffer read unit frees its handle and sends nothing, and no credit is used. Handle,
 module and copy are always those of the accepted descriptor.
 
+A link counts as at its cap for a module when its occupancy has reached ``CAP[l]``, or when its queue for the
+module holds 1,792 or more drains that wait behind sends still in the MAC. Such a queue takes no enqueue until the
+MAC has returned those credits and the drains have been counted, which keeps the order of the queue's flowlets
+exact.
+
 .. list-table:: Output kinds
    :header-rows: 1
    :widths: 25 12 18 45
@@ -359,9 +364,9 @@ queue within a link (0 to QPL - 1). ``QUANTUM[j]`` exists only for ``j`` below Q
      - RO, W1C
      - 0
      - [0] ``init_done`` (RO): table cleared and free lists built. [1] ``unreachable`` (W1C): a descriptor of a new
-       flowlet or a forced move came for which no link that reaches the module is below its cap. [15:8] ``credit_error[l]`` (W1C): a credit return on link ``l`` found no sent
-       descriptor outstanding. Bits 1 and 15:8 exist only in the status ECO layout (release 1.3) and in the
-       1 GHz speed grade, see below.
+       flowlet or a forced move came for which no link that reaches the module is below its cap. [15:8]
+       ``credit_error[l]`` (W1C): a credit return on link ``l`` found no sent descriptor outstanding. Bits 1 and
+       15:8 exist from release 1.3 on, see below.
    * - 0x002
      - ``TICK_DIV``
      - RW
@@ -540,16 +545,21 @@ Where requests meet
        with a send gives 63. The pick is judged on a ready flag registered before the return was added. A return is
        matched against the descriptors that have appeared on ``deq_data`` up to and including its own cycle.
    * - discard and dequeue for the output in one cycle
-     - The pick goes first and the discard waits in its FIFO, unless the FIFO holds 12 or more, when the discard goes
-       first and the pick waits. A drain counts as a pick.
+     - The pick goes first and the discard waits in its FIFO. While the FIFO holds 12 or more the discard goes first
+       and the pick waits, unless the pick is of a link that has just gone from idle to non-empty with a credit and
+       the FIFO holds 15 or fewer. A drain counts as a pick.
    * - credit return and drain of one queue in one cycle
      - Both count, one a cycle. A drain of a queue with a send still in a MAC is deferred, and the deferred drains
        count one a cycle once every such send has returned its credit. A flowlet whose last packet is still in a MAC
        therefore does not move.
    * - register access during ``rst_n``
-     - A request waits and is served after the core leaves reset, on the reset values. A request whose level the core
-       still sees high when it leaves reset is performed then, even if it had been performed before the reset, so a
-       write can land once more on the reset values.
+     - A request raised during the reset waits and is served after the core leaves reset, on the reset values. An
+       access that the core performed before the reset and has not yet seen acknowledged is acknowledged with the
+       word that it read before the reset (0 for a write), and is not performed again. The core's register side
+       sees ``rst_n`` two ``clk`` edges late, so an access in those two cycles is still performed and can read
+       reset values, in a word that does not change. An access that the core had taken but not yet performed when
+       its register side saw the reset is performed after the reset, on the reset values.
+       ``reg_rdata`` never changes while ``reg_ack`` is 1.
    * - register access during ``reg_rst_n``
      - The request is not acknowledged during the reset. A request still high when the reset ends is taken as a new
        one once the core side is idle, and performed and acknowledged even if it had been performed before the

@@ -91,15 +91,23 @@ Clocks and resets
 
 ``clk`` runs the whole data path and the registers. ``reg_clk`` runs only the request side of the register port
 (``reg_port`` and the ``reg_clk`` half of ``reg_bridge``). The two are asynchronous. The request level crosses into
-``clk`` and the done level back into ``reg_clk`` through two-flop ``sync_cell`` instances. Address, write data and
-read data are sampled only behind a synchronized level, so they cross as qualified data without synchronizers.
+``clk`` and the done level back into ``reg_clk`` through two-flop ``sync_cell`` instances. Address and write data are
+sampled only when the synchronized request level starts an access. The read data is loaded only in the access cycle,
+at the edge that raises the done level, and holds until the core has seen the request level fall, also through a
+core reset. All three therefore cross as qualified data without synchronizers.
 
 Each reset is asserted asynchronously and released through the ``reset_sync`` of its domain, two flops with asynchronous
 reset that give ``core_reset`` (``clk``) and ``reg_reset`` (``reg_clk``). All other flops have a synchronous reset
-from these. A reset of any width, even a pulse between two edges, holds its domain in reset until the second edge of
-its clock after the reset input rises, or the third when the release falls close to an edge. Both clocks must run
+from these, with exceptions in ``reg_bridge`` and ``reg_file``. The register handshake takes ``core_reset`` through
+a two-flop ``sync_cell``, so that its done level, started flag and the read-data gate see the reset at one clean edge,
+two edges late. ``reg_rst_n`` has a third ``reset_sync``, in ``clk``, which clears the handshake and the request
+synchronizer only while the core reset is seen as well, as at power-up. Under ``rst_n`` alone the request
+synchronizer keeps following the request level, and the started flag and the done level keep a performed access
+while the synchronized request level is high. The sampled request fields and the read data take no reset. A reset of any width, even a pulse between two edges, holds its domain in reset until the second edge
+of its clock after the reset input rises, or the third when the release falls close to an edge. Both clocks must run
 during their resets. Clock gates are forced on while ``core_reset`` is asserted, so gated flops take their
-synchronous reset.
+synchronous reset. The gates of the sampled request fields and of the read data are the exception, and open only
+for a capture and an access.
 
 ``rst_n`` alone resets the core domain:
 
@@ -109,7 +117,12 @@ synchronous reset.
   flowlet table has been cleared (128 cycles) and the free lists have been built (64 cycles, in parallel);
 - descriptors held in the block are lost with their buffer handles, which the buffer manager must reclaim, and the
   stack MACs' credit state must be reset with the core domain;
-- a register request raised during the reset waits and is served after the release;
+- a register request raised during the reset waits and is served after the release. A read or write that the core
+  performed before the handshake sees the reset, whose done level is up, keeps that level and its read data through
+  the reset. The port acknowledges it with that word, and it is not performed again. An access performed in the two
+  cycles before the handshake sees the reset can read registers that are already taking their reset values, so its
+  word can hold reset values, but it does not change. An access that the core has captured but not yet performed
+  when the handshake sees the reset is dropped and performed after the release;
 - the ``reg_clk`` side keeps its state.
 
 ``reg_rst_n`` alone resets ``reg_port`` and the ``reg_clk`` half of ``reg_bridge``:
@@ -239,7 +252,9 @@ Per queue ``q`` the block keeps:
 - ``D[q]``, a 12-bit count of descriptors of ``q`` that have departed;
 - a drain mark of ``mark_seq[q]`` (12 bits), ``mark_tick[q]`` (16 bits) and ``reached_tick[q]`` (16 bits);
 - ``sent[q]``, a 7-bit count of the picks of ``q`` in its link's credit-order FIFO, and ``deferred[q]``, a 12-bit
-  count of drained descriptors of ``q`` not yet counted in ``D[q]``.
+  count of drained descriptors of ``q`` not yet counted in ``D[q]``;
+- ``mark_quarters[q]`` and ``reached_quarters[q]``, 2-bit counts, saturating at 2, of the crossings of a multiple of
+  16,384 ticks by ``now`` since the current mark was taken and since the reached mark was taken.
 
 All reset to 0. A packet departs when its MAC returns its credit, because a dequeued frame can still wait in the MAC
 behind a full credit window. Departures are counted through the credit-order FIFOs (see below).
@@ -249,9 +264,17 @@ The drain marks of all queues are updated in each cycle, from registered values:
 .. code-block:: text
 
    if D[q] == mark_seq[q]:
-       reached_tick[q] <= mark_tick[q]
-       mark_seq[q]     <= E[q]
-       mark_tick[q]    <= now
+       reached_tick[q]     <= mark_tick[q]
+       reached_quarters[q] <= min(mark_quarters[q] + crossing, 2)
+       mark_seq[q]         <= E[q]
+       mark_tick[q]        <= now
+       mark_quarters[q]    <= 0
+   else:
+       mark_quarters[q]    <= min(mark_quarters[q] + crossing, 2)
+       reached_quarters[q] <= min(reached_quarters[q] + crossing, 2)
+
+``crossing`` is 1 in the cycle in which ``now[15:14]`` differs from its value one cycle earlier, held in a
+register, so a crossing is counted at the end of the cycle that first shows it.
 
 The mark is reached only when ``D`` equals it. This is safe because ``D`` moves by at most one in a cycle (see
 Credits and departures), so it cannot step over the mark. ``mark_seq`` always lies between the ``D`` of the cycle in
@@ -262,13 +285,21 @@ The tests used by the decision are:
 .. code-block:: text
 
    outstanding(S, q)  = ((S - D[q]) mod 4096) < ((E[q] - D[q]) mod 4096)
-   before_mark(ls, q) = ((reached_tick[q] - ls) mod 65536) in [1, 32767]
+   fresh(q)           = reached_quarters[q] <= 1
+   before_mark(ls, q) = fresh(q) && ((reached_tick[q] - ls) mod 65536) in [1, 32767]
    departed(e, q)     = !outstanding(e.seq, q) || before_mark(e.last_seen, q)
 
 The window test alone would let an old entry alias into the window once its queue has moved on by 4,096 or more.
 The drain mark settles that case. Every descriptor enqueued before ``mark_tick`` had a sequence below ``mark_seq``,
 and all of them have departed once ``D`` reaches the mark, so an entry last seen strictly before the reached mark's
 tick reads as departed.
+
+A queue that never empties reaches its marks one reach interval apart, and the reached mark was taken one such
+interval before it was reached, so ``reached_tick`` can lag ``now`` by almost two intervals. Once it lags by more
+than 32,767 ticks, an entry written now would read as written before the mark. ``fresh`` uses a mark only while at
+most one crossing has been counted since it was taken, that is while it lags by at most 32,768 ticks, and the test
+then cannot take an entry written after the mark for one written before it. A stale mark leaves the decision to the
+window test, which can only err toward staying.
 
 Per link ``l`` the block keeps the occupancy ``occ[l]``, 12 bits, which rises by one per enqueue decision to ``l``
 and falls by one per pick of one of its descriptors, sent or drained. With ``CAP[l]``, ``HIGH_MARK[l]``,
@@ -280,9 +311,18 @@ and falls by one per pick of one of its descriptors, sent or drained. With ``CAP
    at_cap[l]   = occ[l] >= CAP[l]
    high[l]     = occ[l] > HIGH_MARK[l]
 
-``at_cap`` and ``high`` count all decisions up to the previous cycle. ``best[m]`` is the reachable link that is not
-at its cap with the smallest occupancy, the lowest link number winning a tie, and ``best_valid[m]`` is 0 when no such
-link exists. ``best`` is registered every cycle, so it can lag the occupancy by one cycle.
+``at_cap`` and ``high`` count all decisions up to the previous cycle. A queue is closed while it holds 1,792 or more
+deferred drains:
+
+.. code-block:: text
+
+   closed[q]       = deferred[q] >= 1792
+   full[m][l]      = at_cap[l] || closed[queue(l, m)]
+
+A closed queue takes no enqueue, which keeps ``E[q] - D[q]`` below 4,096 (see Window test). ``best[m]`` is the
+reachable link that is not full for ``m`` with the smallest occupancy, the lowest link number winning a tie, and
+``best_valid[m]`` is 0 when no such link exists. ``best`` is registered every cycle, so it can lag the occupancy
+and the closed flags by one cycle.
 
 The decision for a descriptor of module ``m`` with entry ``e``, read through the bypass, is taken in this order:
 
@@ -296,7 +336,7 @@ The decision for a descriptor of module ``m`` with entry ``e``, read through the
    flowlet that may not leave targets ``e.link``.
 #. Rules 2 and 3 with ``best_valid[m]`` = 0 leave no target. The descriptor is discarded as unreachable, with link
    field 0.
-#. ``at_cap[target]``: discard at the cap, with the target as link field.
+#. ``full[m][target]``: discard at the cap, with the target as link field.
 #. Otherwise enqueue to ``q = queue(target, m)`` with sequence ``S = E[q]``. ``E[q]`` and ``occ[target]`` rise by one
    and the entry becomes ``{link = target, valid = 1, last_seen = now, seq = S}``.
 
@@ -406,7 +446,7 @@ FIFO) and ``deferred[q]`` (12 bits, the drains of ``q`` not yet counted). In eac
 
 - a return that pops ``q`` adds 1 to ``D[q]`` and takes 1 from ``sent[q]``, and a send of ``q`` adds 1 to ``sent[q]``;
 - a drain of ``q`` adds 1 to ``D[q]`` at once when ``sent[q]`` and ``deferred[q]`` are both 0, and otherwise adds 1
-  to ``deferred[q]``;
+  to ``deferred[q]``, which closes the queue to enqueues once it reaches 1,792 (see The flowlet rule);
 - while ``sent[q]`` is 0 and ``deferred[q]`` is not, one deferred drain is counted (``D[q]`` up 1, ``deferred[q]``
   down 1), and a drain in that same cycle leaves ``deferred[q]`` unchanged.
 
@@ -441,10 +481,12 @@ descriptor is loaded directly and can be picked from ``t + 2``. A link whose que
 six-cycle spacing, because it serves one queue at a time.
 
 ``link_arbiter`` picks one ready link per cycle. A link is newly active from the cycle in which it goes from no
-queued descriptor to one, until it is picked or empties again. Newly active links are served first, the oldest
-first, and links that become active in the same cycle go by link number. Otherwise the pick goes round robin from
-the link after the last pick. This bounds the latency of a descriptor on an idle link whatever the other links
-carry. No pick is made while the discard FIFO holds 12 or more.
+queued descriptor to one while it has a credit or is marked down, until it is picked or empties again. A link that
+goes non-empty without a credit is not newly active, and the round robin serves it once its credit returns.
+Newly active links are served first, the oldest first, and links that become active in the same cycle go by link
+number. Otherwise the pick goes round robin from the link after the last pick. This bounds the latency of a
+descriptor on an idle link whatever the other links carry. While the discard FIFO holds 12 or more, only a newly
+active link can be picked, and only while the FIFO has a free entry.
 
 Discards and the output
 -----------------------
@@ -452,8 +494,10 @@ Discards and the output
 Discards from the decision (zero length, unreachable, cap) wait in a discard FIFO of 16 entries. The output
 register carries at most one descriptor per cycle. A pick goes first, and a waiting discard leaves in any cycle
 without a pick. Once the FIFO holds 12 or more after an edge, no pick is made in the next cycle, so the discard goes
-first. A discard leaves with length 0, so the buffer read unit frees its handle and sends nothing, and no credit is
-used. Drains leave the same way, as picks.
+first, except for a pick of a newly active link, which is still made while the FIFO holds 15 or fewer after the
+edge. The FIFO then holds at most 16. A descriptor for an idle link took an input cycle without a discard, so the
+FIFO can give up one output cycle for it without growing. A discard leaves with length 0, so the buffer read unit
+frees its handle and sends nothing, and no credit is used. Drains leave the same way, as picks.
 
 .. list-table:: Output words
    :header-rows: 1
@@ -476,28 +520,51 @@ Model checking
 --------------
 
 The flowlet rule and the pipeline that reads and writes its state were model-checked in Murphi before the RTL was
-written, with two small models that ``make model`` runs outside CI.
+written, with two small models that ``make model`` runs outside CI. The closed queue was added to both models and
+the fresh drain mark to the pipeline model, with the same checks, at the smallest sizes at which the window wraps
+and a reached mark goes stale.
 
 - The message model has two links, one module (so one queue per link, and ``sent`` is the length of the link's
   credit-order FIFO), two flows of two packets, two flowlet entries (shared or separate, chosen by the start state),
-  a window and allowance of 2, sequence counts modulo 8, ticks 0 and 1 with a threshold of 0, a high mark of 1 and at
-  most two configuration changes. Each message is an atomic rule: arrival and decision, pick (a send with credit, or
-  a drain on a down link that is counted at once or deferred), a frame leaving its MAC, a credit return, the count of
-  one deferred drain, a tick, a link-down or mask change. A message that a state does not expect is an error (a
-  credit return with an empty FIFO, credit beyond the window, a FIFO or MAC overflow).
-- The pipeline model takes one rule per clock edge, with two links, two modules, four queues, two flows, three
-  descriptors and a window and allowance of 1. It holds the flowlet RAM (old data on a same-edge read and write), C1
-  to C4 with the bypass, ``E``, ``D``, ``sent``, ``deferred`` and the drain marks, occupancy, the registered
-  ``best``, credits, the allowance, the credit-order FIFO, drains, the chase and the forward of a last-descriptor
-  pick. It runs in two configurations. In the first, flow ``m`` is in module ``m``, each queue is fed by one entry and
-  ``LINK_DOWN[1]`` toggles. In the second (shared queue), both flows are in module 0 with separate entries, so two
-  entries feed one queue, and ``LINK_DOWN[0]`` toggles. That is the only way, with three descriptors, for a drain of
-  one entry's packet to meet an earlier send of the other entry on the same queue. One start state holding both
-  configurations took more than five minutes, so they are two runs.
+  ticks 0 and 1 with a threshold of 0, a high mark of 1 and at most two configuration changes. Each message is an
+  atomic rule: arrival and decision, pick (a send with credit, or a drain on a down link that is counted at once or
+  deferred), a frame leaving its MAC, a credit return, the count of one deferred drain, a tick, a link-down or mask
+  change. A message that a state does not expect is an error (a credit return with an empty FIFO, credit beyond the
+  window, a FIFO or MAC overflow). A closed queue takes no enqueue and is left out of the best link, and an arrival
+  waits while the store is full. It runs in two configurations. The first has a window and allowance of 2, sequence
+  counts modulo 8, a store that holds all four descriptors and queues that close at 2 deferred drains. The second
+  (window wrap) has a window and allowance of 1, sequence counts modulo 4, a store of two descriptors and queues that
+  close at one deferred drain.
+- The pipeline model takes one rule per clock edge, with two links, two modules, four queues and a window and
+  allowance of 1. It holds the flowlet RAM (old data on a same-edge read and write), C1 to C4 with the bypass, ``E``,
+  ``D``, ``sent``, ``deferred``, the closed test, the drain marks with ``mark_quarters``, ``reached_quarters`` and
+  the register of ``now``'s quarter, occupancy, the registered ``best``, credits, the allowance, the credit-order
+  FIFO, drains, the chase and the forward of a last-descriptor pick. It runs in four configurations:
+
+  - In the first, two flows send three descriptors, flow ``m`` is in module ``m``, each queue is fed by one entry and
+    ``LINK_DOWN[1]`` toggles.
+  - In the second (shared queue), both flows are in module 0 with separate entries, so two entries feed one queue,
+    and ``LINK_DOWN[0]`` toggles. That is the only way, with three descriptors, for a drain of one entry's packet to
+    meet an earlier send of the other entry on the same queue.
+  - In the third (running time), one flow sends three descriptors and no link toggles. The time base runs on and
+    wraps modulo 8, a quarter is 2 ticks, and ``before_mark`` takes differences of 1 to 3.
+  - In the fourth (window wrap), one flow sends four descriptors into a store of two, queues close at one deferred
+    drain, and ``LINK_DOWN[0]`` toggles.
+
+  In the first three configurations queues close at 3 deferred drains, which three descriptors cannot reach,
+  because a drain is deferred only behind a send. A queue with a deferred drain there still takes enqueues, as in
+  the design below its threshold.
+
+One start state holding the first two pipeline configurations took more than five minutes, so they are two runs.
+The cuts of the other two were chosen in the same way. With two flows the running-time configuration passed five
+minutes even without link toggles (2.0 million states with ticks modulo 4, more than 8 million modulo 8), and so
+did one flow with link toggles. The window-wrap configuration with two flows explored 5.5 million states and did not
+finish its liveness pass in five minutes.
 
 The models check order per flow at link exit (waived after a forced move until the entry's flows have nothing
 queued or in a MAC), that each handle is held once, that ``E - D`` equals the descriptors queued, awaiting credit
-or deferred, that credit, FIFO and unused allowance add up to the window, that the entry used in C2 equals an
+or deferred, that those descriptors number fewer than the sequence modulus, so that the window test is exact for
+each of them, that credit, FIFO and unused allowance add up to the window, that the entry used in C2 equals an
 unpipelined table, that a move happens only after the last packet has departed, that ``D`` never passes a
 descriptor that has not departed, that ``sent`` agrees with the FIFO, that queue state matches its contents, that an
 idle queue keeps its drain mark equal to ``D``, and that every descriptor can still leave with ``D = E`` on every
@@ -509,7 +576,26 @@ In writing them we fixed these points, which hold for the design:
 - a MAC keeps returning credits for the frames it holds after ``LINK_DOWN`` is set, and every credit returns in the
   end;
 - the start-up allowance arrives as ordinary returns, in any order with other events;
-- the chase takes four cycles from pick to loaded head, with the next-pointer read sampled at the end of D2.
+- the chase takes four cycles from pick to loaded head, with the next-pointer read sampled at the end of D2;
+- a pick frees its slot of the store at once, a drain included, while the drain can stay uncounted in ``D``;
+- ``best`` is registered from the occupancy and closed flags of the cycle, so a decision sees them one cycle late,
+  while its own closed test reads ``deferred`` as registered at the start of the cycle;
+- a crossing is counted at the end of the cycle whose ``now`` first differs in quarter from the registered quarter
+  of the cycle before.
+
+The models scale the design's sizes as follows:
+
+- The store is a bound on arrivals. An arrival waits while the store is full, and in the pipeline model a
+  descriptor in C1 or C2 already holds a slot. This stands for the input buffer and ``in_ready``, so while a queue
+  is open its ``E - D`` is at most the window, the threshold less one and the store. That is 1 + 0 + 2 = 3, below
+  4, in the window-wrap configurations and 2 + 1 + 4 = 7, below 8, in the first message-model configuration. The
+  design's bound is derived in Window test.
+- The quarter is a quarter of the tick modulus, 2 ticks of 8, and ``fresh`` is ``reached_quarters <= 1``, so a mark
+  in use was taken at most 4 ticks, half the modulus, before ``now``.
+- In the running-time configuration ``now`` is kept within one quarter. When it enters the next quarter, it and
+  every stored tick (``last_seen`` in the RAM, the table and C2 to C4, ``mark_tick`` and ``reached_tick``) move back
+  by one quarter, and so does the registered quarter. The rule tests only differences and crossings, so this folds
+  states a whole number of quarters apart without losing any.
 
 Two counterexamples changed the departure rule before the RTL was written:
 
@@ -523,9 +609,31 @@ Two counterexamples changed the departure rule before the RTL was written:
   are counted one a cycle from the registered ``sent``, so ``D`` moves by at most one a cycle and the equality test
   stays.
 
+Two more show the faults that the closed queue and the fresh mark remove:
+
+- Without the closing threshold the window wraps after one down and up of a link whose MAC holds a frame. In the
+  message model, flow 0's first packet is sent on link 0 and held in the MAC, and its second is queued. Link 0 is
+  marked down, the second packet drains and is deferred behind the first, and link 0 comes up. Two packets of flow 1
+  are then enqueued on link 0, and ``E - D`` reaches 4, the modulus, so ``E`` equals ``D`` with four descriptors
+  waiting. The pipeline model gives the same case with one flow. With the two direct invariants taken out and one
+  more descriptor (a fifth in the pipeline model, a third packet per flow in the message model), the models go on
+  to the consequence. A flowlet reads its last packet as departed after a tick and moves while that packet is
+  queued (pipeline, 462,774 states in 15 s), and a packet leaves link 1 ahead of an earlier packet of its flow
+  still held in link 0's MAC (message model, 565,383 states in 41 s). With the closing threshold, which discards the
+  enqueues after the first deferred drain, the same sizes with every invariant pass (pipeline, 1,632,428 states in
+  294 s, message model, 2,685,982 states in 237 s). They are too slow for ``make model`` and were run once.
+- Without the freshness test a mark reached late makes a queued packet read as departed. Descriptor A of the flow is
+  enqueued on queue (0, 0) at tick 1 and sent, and the MAC holds its credit. The mark taken at tick 2 waits for A,
+  so the reached mark stays the one taken at tick 1. At tick 6 the flowlet's next packet P stays on link 0, because
+  A is outstanding, and A's credit returns. At tick 7 the packet after it, N, reads the mark of tick 1, six ticks
+  old. P's tick is 3 before it modulo 8, inside the half range, so P reads as departed while it is queued. By then
+  ``reached_quarters`` is 2, so the design leaves the decision to the window test, which keeps the flowlet where it
+  is.
+
 Each broken rule is kept in the models as a constant that ``make model`` flips, one run at a time, and the run
-fails unless the variant ends on its expected message. ``make model`` also fails when the checker or the compiler is
-missing, when a run passes 300 s, or when a model that must pass reports an error.
+fails unless the variant ends on its expected message. A run can flip a configuration constant together with a
+variant. ``make model`` also fails when the checker or the compiler is missing, when a run passes 300 s, or when a
+model that must pass reports an error.
 
 .. list-table:: Model runs (4 threads, model binary alone)
    :header-rows: 1
@@ -539,18 +647,33 @@ missing, when a run passes 300 s, or when a model that must pass reports an erro
    * - message model
      - no error
      - no error
-     - 973,877
-     - 39 to 41 s
+     - 974,529
+     - 46 to 54 s
+   * - message model, window wrap
+     - no error
+     - no error
+     - 286,998
+     - 11 to 13 s
    * - pipeline model
      - no error
      - no error
-     - 615,982
-     - 77 to 83 s
+     - 693,464
+     - 121 to 133 s
    * - pipeline model, shared queue
      - no error
      - no error
-     - 1,088,274
-     - 125 to 128 s
+     - 1,288,312
+     - 209 to 235 s
+   * - pipeline model, running time
+     - no error
+     - no error
+     - 1,212,092
+     - 160 to 168 s
+   * - pipeline model, window wrap
+     - no error
+     - no error
+     - 485,552
+     - 83 s
    * - message model, start-up returns pop the credit-order FIFO
      - error
      - credit return with no pick waiting
@@ -559,45 +682,63 @@ missing, when a run passes 300 s, or when a model that must pass reports an erro
    * - message model, a drain counted at once
      - error
      - flow order broken at link exit
-     - 404,307
-     - 11 to 16 s
+     - 453,744
+     - 16 s
    * - pipeline model, a drain counted at once
      - error
      - departure count stays behind every waiting descriptor
-     - 55,232
-     - 1 to 2 s
+     - 185,276
+     - 5 s
    * - pipeline model, a deferred drain counted with the return
      - error
      - idle queue keeps its drain mark current
-     - 132,696
-     - 2 to 3 s
+     - 182,214
+     - 5 to 6 s
    * - pipeline model, bypass from C3 only
      - error
      - decision read a stale flowlet entry
-     - 2,297
+     - 2,240
      - < 1 s
    * - pipeline model, index without the module
      - error
      - flowlet moved while its last packet is outstanding
-     - 834
+     - 602
      - < 1 s
    * - pipeline model, no forward for an enqueue in a last-descriptor pick's cycle
      - error
      - queue state matches its contents
-     - 1,142
+     - 1,924
      - < 1 s
+   * - message model, window wrap, no closing threshold
+     - error
+     - waiting descriptors fit the sequence window
+     - 12,417
+     - 1 s
+   * - pipeline model, window wrap, no closing threshold
+     - error
+     - waiting descriptors fit the sequence window
+     - 53,904
+     - 1 s
+   * - pipeline model, running time, a reached mark used at any age
+     - error
+     - flowlet moved while its last packet is outstanding
+     - 40,830
+     - 1 s
 
 The failing runs end on an invariant or assertion, whose name the result column gives. Their state counts change
-from run to run, because four threads race to the first error. The whole of ``make model``, with ten generations and
-compilations, takes about 5 minutes, and the longest single run, the shared-queue one, about 125 s, most of it in
-the liveness pass. With the shared queue and a drain counted at once, and with the two direct invariants taken out,
-the pipeline model also reaches the consequence of the first counterexample, a flowlet that moves while its last
-packet is outstanding.
+from run to run, because four threads race to the first error. The times were taken on a machine shared with other
+jobs, at a load of 9 to 14 on 15 cores. The whole of ``make model``, with sixteen generations and compilations, took
+13 to 14 minutes, and the longest single run, the shared-queue one, up to 235 s, most of it in the liveness pass.
+With the shared queue and a drain counted at once, and with the two direct invariants taken out, the pipeline model
+also reaches the consequence of the first counterexample, a flowlet that moves while its last packet is
+outstanding.
 
-The message model leaves out the drain marks, cap and zero-length discards, the discard FIFO and output priority,
-deficit round robin and the link arbiter (picks interleave freely, which covers them), the one-cycle lag of
-``best``, pipeline timing and more than one queue per link. It lets a deferred drain be counted at any time after
-its queue's sends have returned, a superset of one a cycle.
+The message model leaves out the drain marks and so the freshness test, cap and zero-length discards, the discard
+FIFO and output priority, deficit round robin and the link arbiter (picks interleave freely, which covers them), the
+one-cycle lag of ``best``, pipeline timing and more than one queue per link. It lets a deferred drain be counted at
+any time after its queue's sends have returned, a superset of one a cycle. In the window-wrap configuration the
+window is 1, so a credit-order FIFO of two picks is checked only in the first configuration, and a queue closes at
+its first deferred drain, so an enqueue behind a deferred drain is checked only in the first.
 
 The pipeline model leaves out the ``crd_return`` input flop and the registered pick events. Both lags are equal, so
 they are left out together, but in the design the ``D`` used by a decision is one cycle older than modelled. That
@@ -605,32 +746,38 @@ errs low, toward staying, and is not checked. It also leaves out banks, the refr
 ``enq_stall``, the free lists and release buffers, deficit round robin, the discard FIFO and output register, cap,
 zero length, ``MODULE_MASK``, the C0 port register, per-flow order at link exit (its cause, a move while
 outstanding, is checked directly), more than two deferred drains and a toggle of the other link in each
-configuration. The chase is this model's reading of D2 to D5, which the RTL follows. Sequence counts are modulo 4
-with at most three descriptors outstanding per queue, ticks are modulo 8 with a half range of 3, and ``now`` stops
-at 2, so no entry or mark is older than half the range, which excludes the known limits below. The slot number is
-the handle.
+configuration. The input buffer is folded into the store bound, which is stricter than the design. In the design up
+to 8 decided descriptors can wait in it for a slot, and decisions go on while the store is full. The chase is this
+model's reading of D2 to D5, which the RTL follows. Sequence counts are modulo 4. In the first two configurations
+ticks are modulo 8 and ``now`` stops at 2, so no entry or mark is older than half the range. In the running-time
+configuration entries can stay idle for more than half the range and for a whole period (the first known limit
+below), and the run shows that neither moves a flowlet whose last packet is outstanding. That configuration has one
+flow and no link toggles, so drains, deferred drains and two entries on one queue are checked with the time stopped
+only. The window-wrap configuration has one flow, so a closed queue is checked against one entry, and its effect on
+the choice of other flowlets is not checked. The slot number is the handle.
 
 Neither model has a credit-order FIFO holding picks of several queues of one link, a MAC that stops returning
 credits, or a later send's return counted ahead of a deferred drain, which only the message model could reach and
-which we did not probe. The one-a-cycle count of deferred drains is checked only in the pipeline model, with one
-deferred drain behind one send. The models check no per-cycle bound on the movement of ``D`` themselves. The RTL
-asserts that a return pops only a queue with a send waiting, which with the counting rule above gives it. Liveness is
-that a good state stays reachable, without fairness. Progress under a fair scheduler is argued from the invariant
-that a queued descriptor on an up link has a credit, a frame in its MAC or a return on the wire.
+which we did not probe. The one-a-cycle count of deferred drains is checked only in the pipeline model, with at most
+two deferred drains behind one send. The models check no per-cycle bound on the movement of ``D`` themselves. The
+RTL asserts that a return pops only a queue with a send waiting, which with the counting rule above gives it.
+Liveness is that a good state stays reachable, without fairness. Progress under a fair scheduler is argued from the
+invariant that a queued descriptor on an up link has a credit, a frame in its MAC or a return on the wire.
 
-Each broken variant has a testbench run that covers its case, listed in the design review. The directed cases
-written from the two drain counterexamples are in run ``flowlet``: a frame held in a MAC while later descriptors of
-its queue drain, and a credit return swept across the drain picks of its own queue. Drains that meet credit returns
-of their own queue also occur in run ``stall`` and in the random runs. In run B4 a probe of the RTL's counters
-found the reference model's ``D`` equal to the RTL's in every cycle of every run, but the testbench itself does not
-compare them.
+Each broken variant has a testbench run that covers its case, listed in the design review. The directed cases written from the two drain counterexamples are in run ``flowlet``: a frame held in a MAC while later
+descriptors of its queue drain, and a credit return swept across the drain picks of its own queue. Drains that meet
+credit returns of their own queue also occur in run ``stall`` and in the random runs. In run B4 a probe of the RTL's
+counters found the reference model's ``D`` equal to the RTL's in every cycle of every run, but the testbench itself
+does not compare them. The cases of the closed queue and the fresh mark are faults O1 and O2 of the design review:
+a MAC that holds its frames while its link goes down and up is in run ``order``, and a mark reached late on a queue
+that does not empty is in run ``flowlet``.
 
 Test
 ----
 
 Both domains have full scan, in eight chains. Chain 0 holds the ``reg_clk`` flops, and chains 1 to 7 are balanced
 over the core flops. The chains are stitched by placement. Functional flops use synchronous resets, so each has
-a scan twin. Only the four ``reset_sync`` flops are left out. In ``shift`` both resets are held inactive, ``scan_en``
+a scan twin. Only the six ``reset_sync`` flops are left out. In ``shift`` both resets are held inactive, ``scan_en``
 is high and both clocks run at 100 MHz. ``scan_en`` is also the test enable of all clock gates. No chain ends on
 the first stage of a synchronizer.
 
@@ -870,8 +1017,10 @@ FIFO depths
 - Release buffer, 8 entries per bank, enqueues paused from 6, so at most 7 are held. Prefetch, 4 free slots per
   bank.
 - Discard FIFO, 16 entries, discard first from 12. At most one discard arrives per cycle, since there is one
-  decision per cycle. From the cycle in which the FIFO holds 12, one discard leaves every cycle, so the level can
-  pass 12 only by the few arrivals already in flight when the priority turns. The four spare entries cover those.
+  decision per cycle. From the cycle in which the FIFO holds 12, one discard leaves in every cycle without a pick of
+  a newly active link, and such a pick is made only while the FIFO holds 15 or fewer, so the level never passes 16.
+  Each such pick belongs to a descriptor that took an input cycle without a discard, so the level stays near 12
+  through a burst.
 
 Cooldown and sustained rate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -894,19 +1043,32 @@ takes 13.4 ns on a 50 Gb/s link, so 64 credits cover about 860 ns of MAC window 
 Window test
 ~~~~~~~~~~~
 
-``outstanding`` is exact while the tested packet is outstanding, because ``E - D`` of one queue counts at most the
-2,048 slots of the store, the at most 8 enqueues in the queue manager's input buffer and the 64 descriptors held by
-the MAC, well under 4,096. Deferred drains are descriptors that held slots of the store until their drain, so they stay
-inside the same bound while the MAC returns its credits. A stale ``D``, behind the real departures, errs toward
-staying.
+``outstanding`` is exact while the tested packet is outstanding, as long as ``E - D`` of its queue stays below 4,096.
+``E - D`` counts the descriptors of the queue in the store (at most 2,048 slots), in the queue manager's input buffer
+(at most 8), held by the MAC (at most 64) and drained but deferred. A drained slot returns to the free lists at once,
+so without a bound the store could fill again behind the deferred drains, and a MAC that holds its frames while its
+link goes down and up could wrap the window. A queue therefore closes at 1,792 deferred drains, a threshold that
+takes four bits of the count. While it is open, ``E - D`` is at most 2,048 + 8 + 64 + 1,791 and the one decision in
+flight, 3,912. Once it is closed, no enqueue
+adds to ``E``, and drains only move descriptors from the store into the deferred count, so ``E - D`` does not grow.
+It opens again when its sends have returned and the deferred drains have been counted below 1,792. A stale ``D``,
+behind the real departures, errs toward staying.
 
 Latency
 ~~~~~~~
 
 Latency is counted from the accepting edge to the first edge that presents the descriptor on ``deq_valid`` and
-``deq_data``. On a link with no queued descriptor and with credit it is at most 10 cycles, whatever the other links
-carry, while the discard FIFO holds fewer than 12. Our target is 8. It does not depend on the descriptor's length,
-because the only backlogged queue of a link is topped up to its head's length when it gets the turn.
+``deq_data``. On an idle link with credit it is at most 10 cycles, whatever the other links carry, as long as the
+store has a free slot (see Known limits). A link is idle for a descriptor when no descriptor of that link accepted
+before it is still in the block, that is has not yet appeared on ``deq_data``. A second descriptor accepted for the
+same link one cycle after the first waits behind it and is not covered. Our target is 8. It does not depend on the descriptor's length, because the only backlogged queue of a link
+is topped up to its head's length when it gets the turn.
+
+The descriptor's link becomes newly active, since it goes non-empty with a credit, and newly active links go ahead
+of the round robin, the oldest first. Links that went non-empty without a credit are served by the round robin, so
+they do not queue ahead of it when their credits return. During a burst of discards the FIFO gives the newly active
+link its output cycle while it has a free entry. The descriptor itself took an input cycle without a discard, so the
+level does not grow over the burst.
 
 .. list-table:: Latency budget
    :header-rows: 1
@@ -931,8 +1093,10 @@ because the only backlogged queue of a link is topped up to its head's length wh
    * - margin to the limit
      - 2
 
-The testbench measures 8 cycles at worst, on every link alone and on link 7 while links 0 to 6 carry a backlog (run
-``latency``).
+Run ``latency`` measures the latency on every link alone, on link 7 while links 0 to 6 carry a backlog, on link 7
+while links 0 to 6 wait for credit as they went non-empty and their credits return together, and on link 7 in the
+middle of bursts of 20 to 80 discards while links 0 to 6 fill the output. It prints the worst case as the figure
+``idle_latency_cycles``.
 
 Throughput
 ~~~~~~~~~~
@@ -1011,17 +1175,23 @@ of standard cells and 7,120.3 um2 of macros by their footprints. At 53% and 3:2 
 Known limits
 ------------
 
-- An entry idle for more than 32,767 ticks can misread its drain mark, and one idle for a multiple of 65,536 ticks
-  reads as fresh and stays.
-- A link whose credits stop for more than 32 ms can let an old mark make a recent entry read as departed.
+- An entry idle for more than 32,767 ticks can miss its drain mark, and one idle for a multiple of 65,536 ticks
+  reads as fresh. Both keep the flowlet on its link.
+- A reached mark taken more than 16,384 to 32,768 ticks ago is not used. On a queue whose marks are reached more
+  slowly than that, an entry whose sequence has aliased into the window keeps its flowlet on its link until the
+  next mark.
+- The caps at their reset values add up to 4,096 descriptors, twice the store. When the other links fill the
+  store, a descriptor for an idle link waits in the queue manager's input buffer for a free slot, which comes only
+  with a pick, so its latency then has no bound. Caps that add up to less than the store keep free slots in it,
+  but the testbench does not measure the latency in that configuration.
 - ``best`` lags the occupancy by one cycle, so two new flowlets in consecutive cycles can both choose the same link.
   It lags a change of ``MODULE_MASK`` or ``LINK_DOWN`` in the same way, so a new or moving flowlet decided in the
   first cycle after such a write can still go to the link that was just removed.
 - A forced move, when a flowlet's link no longer reaches its module or is marked down, does not keep order, and it
   is counted.
-- A MAC that keeps one frame of a queue while that link is marked down and up again many times lets the deferred
-  drains of the queue grow, and past 4,096 the window test is no longer exact. The models assume that every credit
-  returns in the end.
+- A MAC that keeps frames of a queue while its link is marked down lets the deferred drains of the queue grow. At
+  1,792 the queue closes, and its descriptors are discarded at the cap until the MAC returns those credits and the
+  deferred drains are counted.
 
 Derivative with 64 queues
 -------------------------
