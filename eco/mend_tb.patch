@@ -206,7 +206,7 @@
          mac_exit_enable[1] = 0;
          send_now(f0, flow_f);
          expect_decision(f0, KIND_ENQUEUE, 1);
-@@ -808,6 +968,76 @@
+@@ -808,6 +968,123 @@
        departures_every_queue();
      endtask
  
@@ -227,6 +227,22 @@
 +      longint start;
 +      logic [15:0] age;
 +      logic [11:0] to_mark;
++      int held_flow [8];
++      int held [8];
++      int behind [8];
++      int next_packet [8];
++
++      // one frame of module 1 held in the MAC of every other link, so that the mark of each of
++      // those queues stays unreached through the feed and goes stale
++      for (int l = 0; l < 8; l++) begin
++        if (l == 2) continue;
++        held_flow[l] = fresh_flow(1);
++        set_mask(1, 8'h01 << l);
++        mac_exit_enable[l] = 0;
++        send_now(held[l], held_flow[l]);
++        expect_decision(held[l], KIND_ENQUEUE, l);
++      end
++
 +      write_reg(ADDR_TICK_DIV, 1);
 +      write_reg(ADDR_GAP_THRESHOLD, 45000);
 +      write_reg(ADDR_CAP + 6, 0);
@@ -278,12 +294,43 @@
 +      end
 +      set_mask(0, 8'hFF);
 +      write_reg(ADDR_GAP_THRESHOLD, 100);
++
++      // stale marks beside idle queues
++      // Each held flowlet sends a packet behind its held frame and then one more past the gap with every
++      // link open. Its mark is stale and the queue of module 3 on the same link is idle with a fresh
++      // mark, so the packet must stay. Link 0 is at its cap for its own packet, since it is otherwise
++      // the least-loaded link.
++      set_mask(1, 8'hFF);
++      for (int l = 0; l < 8; l++) begin
++        if (l == 2) continue;
++        send_now(behind[l], held_flow[l]);
++        expect_decision(behind[l], KIND_ENQUEUE, l);
++      end
++      wait_cycles(110);
++      write_reg(ADDR_CAP, 0);
++      send_now(next_packet[0], held_flow[0]);
++      expect_decision(next_packet[0], KIND_CAP, 0);
++      write_reg(ADDR_CAP, 512);
++      for (int l = 1; l < 8; l++) begin
++        if (l == 2) continue;
++        send_now(next_packet[l], held_flow[l]);
++        expect_decision(next_packet[l], KIND_ENQUEUE, l);
++        wait_output(next_packet[l]);
++        if (output_link_of[next_packet[l]] != l) begin
++          fail($sformatf("stale mark beside an idle queue: packet %0d of a held flowlet left on link %0d, not %0d",
++                         next_packet[l], output_link_of[next_packet[l]], l));
++        end
++      end
++      for (int l = 0; l < 8; l++) begin
++        mac_exit_enable[l] = 1;
++      end
++      wait_drained();
 +    endtask
 +
      // ORDER AT LINK EXIT
      static task run_order();
        int flow_ids [32];
-@@ -926,6 +1156,204 @@
+@@ -926,6 +1203,204 @@
        write_reg(ADDR_CAP + 4, 512);
        write_reg(ADDR_HIGH_MARK + 4, 256);
        check_all_left();
@@ -488,7 +535,7 @@
      endtask
  
      // STALLED LINK, LINK_DOWN, DISCARDS
-@@ -2353,6 +2781,186 @@
+@@ -2353,6 +2828,186 @@
        wait_drained();
        check_all_left();
        check_counters_quiet();
