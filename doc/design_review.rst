@@ -376,3 +376,120 @@ closure, and SO11 and SO12 the grade's first sign-off runs.
        closed the whole list in one attempt (T2): none fails placed or routed, and sign-off passes with +24.0 ps.
        The grade's split macro clock branch (T3) left the list empty, and the release layout passes with +51.1 ps
        (SO14).
+
+Order and latency mend
+----------------------
+
+Five faults of the released function were found after release 1.4, each with a worked case (O1 to O5). The mend
+changes the flowlet rule and the arbitration, so its rules were reviewed in the same way before the layouts were
+built again, with the requirements, the specification, the faults and the proposed rules, and gave V1 to V6. The
+cases of O1 to O5 are in the testbench runs named below, and ``make mend_before`` runs them on the sources without
+the RTL mend, where each must fail. Records F2 (the mend and its tests) and SO15 (the sign-off of the three
+layouts) hold the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 22 18 18
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+     - result
+   * - O1
+     - A MAC holds 64 frames of queue (2, 0) while link 2 goes down and up. The 2,056 drains behind them are
+       deferred while their slots return to the free lists, the store fills again, and ``E - D`` reaches 4,121,
+       which wraps the 12-bit window. A later packet of a flowlet reads its predecessor as departed and moves to
+       link 6 ahead of it.
+     - serious
+     - A queue closes at 1,792 deferred drains and counts as at its cap until they are counted, which keeps
+       ``E - D`` at most 3,912.
+     - ``+test=flowlet`` (window case), ``make mend_before``, message model (no closing must fail)
+     - fails without the mend (window wrap, N on link 6 before P), passes with it at 4 and 8 queues (F2, SO15); model variant fails as required
+   * - O2
+     - On a queue that never empties, ``reached_tick`` lags ``now`` by up to two reach intervals. Once the lag
+       passes 32,767 ticks, a packet enqueued now reads as written before the mark, so as departed, and the
+       flowlet's next packet moves ahead of it. At ``TICK_DIV`` 1 a slow link in plain traffic reaches it.
+     - serious
+     - A reached mark is used only while at most one crossing of a multiple of 16,384 ticks has been counted since it
+       was taken.
+     - ``+test=flowlet`` (stale mark case), ``make mend_before``, pipeline model (no freshness must fail)
+     - fails without the mend (stale drain mark), passes with it at 4 and 8 queues (F2, SO15); model variant fails as required
+   * - O3
+     - Links 0 to 6 go non-empty without credit and count as newly active. When their credits return together
+       they all go ahead of link 7, which went idle-to-busy later with credit, and its descriptor leaves after 15
+       cycles.
+     - serious
+     - A link becomes newly active only when it goes non-empty with a credit or marked down. The others wait in the
+       round robin.
+     - ``+test=latency`` (waiting links), ``make mend_before``
+     - 11 to 15 cycles without the mend, 8 with it (F2)
+   * - O4
+     - The specification excused the 10-cycle limit while the discard FIFO held 12 or more. In bursts of 20 to 80
+       discards with links 0 to 6 filling the output, link 7's descriptor left after 16 to 46 cycles.
+     - serious
+     - The requirement's wording is restored. A newly active link is still picked while the FIFO has a free entry,
+       since its descriptor took an input cycle without a discard.
+     - ``+test=latency`` (discard bursts), ``make mend_before``, the sign-off goal on ``idle_latency_cycles``
+     - 16, 26, 36 and 46 cycles without the mend, 8 with it; the figure ``idle_latency_cycles`` is 8 (F2, SO15)
+   * - O5
+     - ``rst_n`` falls while the done level of a read is in the ``reg_clk`` synchronizer. The reset holds the
+       read-data gate open, the read data reloads on every ``clk`` edge, first with the read word and then with the
+       reset value, and the port samples it as it changes.
+     - serious
+     - The read-data gate opens only in an access cycle and the sample gate only on a capture. The handshake keeps
+       a performed access through ``rst_n`` alone, so the access is acknowledged with its own word and is not
+       performed again.
+     - ``+test=resets`` (reset swept across a read), ``make mend_before``, the crossing check of the sign-off command
+     - fails without the mend (reset value returned for a read performed before the reset), passes with it (F2, SO15); crossings pass (SO15)
+   * - V1
+     - Under the first form of the O5 fix, the request synchronizer had no reset and the handshake kept its state
+       under ``rst_n``. At power-up with ``rst_n`` released before ``reg_rst_n`` has reached ``reg_port``, the
+       started flag and done level stay unknown in a four-state simulation and no read is ever acknowledged.
+     - serious
+     - A ``reset_sync`` of ``reg_rst_n`` in ``clk`` clears the handshake and the request synchronizer while both
+       resets are seen, as at power-up. Under ``rst_n`` alone the handshake keeps its state as before.
+     - four-state simulation after reset, ``+test=resets``
+     - the four-state check passes on the RTL and the final netlists (SO15). The case of V1 itself, ``rst_n`` released before ``reg_rst_n`` acts, is not simulated
+   * - V2
+     - ``core_reset`` asserts between edges. Under the first form of the O5 fix it reached the done level and the
+       read-data gate's enable by different paths, so at the assertion edge the done level could rise while the
+       read data kept the word of the previous read, and the port then took the wrong word.
+     - serious
+     - The handshake takes the core reset through a two-flop ``sync_cell``, so the done level, the started flag and
+       the read-data gate decide from registered inputs at one edge. A read in the two cycles before can return
+       reset values in a word that does not change, and the interface says so.
+     - ``+test=resets``, the crossing check of the sign-off command
+     - passes (F2, SO15). The two-cycle window is not separated from a read performed before the reset at the ports, so the sweep checks it only in part
+   * - V3
+     - The reset caps add up to 4,096 descriptors, twice the store. With links 0 to 6 holding 2,048 descriptors
+       behind stopped credits, a descriptor for idle link 7 waits in the input buffer for a free slot, with no
+       bound.
+     - moderate
+     - None in this release. The specification lists it as a known limit, and the README's open list names it.
+     - none: no testbench case fills the store and then measures an idle link
+     - not measured
+   * - V4
+     - A second descriptor for link 7 accepted one cycle after the first found no descriptor queued on the link,
+       so it counted as on an idle link under the old wording, and left after 15 cycles behind the round robin.
+     - moderate
+     - The latency target is defined on a link with no earlier descriptor still in the block, which is the
+       requirement's idle link. The second descriptor waits behind the first.
+     - the Latency section of the specification
+     - wording changed, no test
+   * - V5
+     - A first threshold of 1,024 deferred drains closed a queue whose ``E - D`` was 1,164, and discarded packets
+       for about 13,900 cycles far from any wrap.
+     - minor
+     - The threshold is 1,792, decoded from four bits of the count, and still keeps ``E - D`` at most 3,912.
+     - ``+test=flowlet`` (window case)
+     - passes (F2)
+   * - V6
+     - The interface's rows for a register access during ``rst_n`` and for a discard and a pick in one cycle, the
+       two known limits of stale marks and deferred drains, and the description of ``STATUS.unreachable``
+       contradicted the mended rules.
+     - minor
+     - Restated in the specification and the interface.
+     - reading of the documents
+     - restated

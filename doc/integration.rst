@@ -8,7 +8,8 @@ unit and the stack MACs on the east edge, and software on the north edge through
 its clock and reset with it. ``clk``, ``rst_n`` and the scan ports are on the south edge. These notes cover the
 4-queue block and, in sections of their own, its status ECO, its 64-queue derivative and its 1 GHz speed grade.
 
-The layout we hand over is that of release 1.1. It starts from the routed layout of run R4, which the whole
+The layouts we hand over as current are those of release 1.5, in the section of that name below, which also says
+what differs for the chip. The rest of these notes was written for releases 1.0 to 1.4. The 1.1 layout starts from the routed layout of run R4, which the whole
 sign-off command passed in run SO3 at commit ``ad8453f`` and again, rebuilt byte for byte from a clean checkout with
 the release bars, in runs SO4 and SO5 (release 1.0, commit ``ba18969``). The whole sign-off command
 passed on the 1.1 layout in the release run SO7, from a clean checkout. The 1.1 database is
@@ -31,6 +32,37 @@ freed sites. The figures of the 1.1 layout come from the whole sign-off run SO6 
 another run is named. Every timing, clock, power and IR figure rests on the kit's abstract, typical-only SRAM views
 and on the macro clock latencies that we assumed, so each is an estimate and is marked as one. The behaviour at the
 ports is specified in the *Thirlmere-LAG interface* and is not repeated here.
+
+Release 1.5
+-----------
+
+Releases 1.0 to 1.4 carry five faults of the function: two ways to break packet order on a reachable link, two ways
+to miss the 10-cycle idle-link latency, and a register read that can return a changing word when ``rst_n`` falls
+while the read completes (rows O1 to O5 of the *Thirlmere-LAG design review*). Every layout of those releases has
+them, the 1.0 and 1.1 blocks, the 1.2 derivative, the 1.3 status ECO and the 1.4 grade, and so does every chip that
+takes their views. Release 1.5 mends them in all three configurations, and its layouts replace the earlier ones:
+
+- the block ``thirlmere_lag`` at 900 MHz, with 4 queues per link;
+- the derivative ``thirlmere_lag_q64`` at 900 MHz, with 8 queues per link;
+- the speed grade ``thirlmere_lag_1ghz`` at 1 GHz, with 4 queues per link.
+
+Each is built in full from the synthesis of the mended sources, not as an ECO, on the outline frozen with its first
+netlist (block 202.392 x 135.540 um, derivative 227.016 x 152.010 um, grade 202.716 x 135.810 um). Macro places,
+pin edges, pin layers, reserved tracks and the power grid come from the same scripts and settings as before. Pin
+positions along each edge follow the placement, so they differ from those of 1.4, and the chip takes the 1.5 LEF.
+The block and the derivative now have the ``STATUS`` flags of release 1.3, so every 1.5 layout has them.
+
+What the chip sees change:
+
+- A queue whose MAC holds frames while its link is marked down closes at 1,792 deferred drains, and its descriptors
+  leave as cap discards until those credits return. Before, its order test could wrap.
+- A read or write that the core has performed when ``rst_n`` falls is acknowledged with the word read before the
+  reset and is not performed again. Before, it was performed again after the reset, and a read could return a
+  changing word.
+- The idle-link latency holds through discard bursts and links waiting for credit.
+
+The *Thirlmere-LAG interface* gives the rules. The figures of the three layouts are in record SO15 and in the
+README's table. Every timing, clock, power and IR figure is an estimate on the abstract SRAM views.
 
 Placement
 ---------
