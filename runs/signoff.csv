@@ -5,19 +5,19 @@ thirlmere_lag,bench_enq_per_kcycle,1000
 thirlmere_lag,bench_idle_latency_cycles,8
 thirlmere_lag,bench_steady_end_ns,17097
 thirlmere_lag,bench_steady_start_ns,3765
-thirlmere_lag,cell_area_um2,8598.35
+thirlmere_lag,cell_area_um2,8686.72
 thirlmere_lag,core_area_um2,26706.9
 thirlmere_lag,die_area_um2,27432.2
-thirlmere_lag,excepted_endpoints,316
+thirlmere_lag,excepted_endpoints,320
 thirlmere_lag,exceptions,13
-thirlmere_lag,hold_slack_ns,0.004158
+thirlmere_lag,hold_slack_ns,0.005684
 thirlmere_lag,max_delays_ns,1.111
 thirlmere_lag,period_ns,1.111
-thirlmere_lag,power_mw,156.934
-thirlmere_lag,setup_slack_ns,0.038122
-thirlmere_lag,synth_cells,48122
-thirlmere_lag,timed_endpoints,50728
-thirlmere_lag,wire_length_um,399528
+thirlmere_lag,power_mw,156.864
+thirlmere_lag,setup_slack_ns,0.030465
+thirlmere_lag,synth_cells,48569
+thirlmere_lag,timed_endpoints,51302
+thirlmere_lag,wire_length_um,401723
 thirlmere_lag_1ghz,bench_cycles,20899
 thirlmere_lag_1ghz,bench_deq_per_kcycle,1000
 thirlmere_lag_1ghz,bench_enq_per_kcycle,1000
