@@ -24,19 +24,19 @@ thirlmere_lag_1ghz,bench_enq_per_kcycle,1000
 thirlmere_lag_1ghz,bench_idle_latency_cycles,8
 thirlmere_lag_1ghz,bench_steady_end_ns,15488
 thirlmere_lag_1ghz,bench_steady_start_ns,3488
-thirlmere_lag_1ghz,cell_area_um2,8591.83
+thirlmere_lag_1ghz,cell_area_um2,8766.59
 thirlmere_lag_1ghz,core_area_um2,26804.3
 thirlmere_lag_1ghz,die_area_um2,27530.9
-thirlmere_lag_1ghz,excepted_endpoints,316
+thirlmere_lag_1ghz,excepted_endpoints,320
 thirlmere_lag_1ghz,exceptions,13
-thirlmere_lag_1ghz,hold_slack_ns,0.005803
+thirlmere_lag_1ghz,hold_slack_ns,0.004486
 thirlmere_lag_1ghz,max_delays_ns,1
 thirlmere_lag_1ghz,period_ns,1
-thirlmere_lag_1ghz,power_mw,173.762
-thirlmere_lag_1ghz,setup_slack_ns,0.051086
-thirlmere_lag_1ghz,synth_cells,48668
-thirlmere_lag_1ghz,timed_endpoints,50766
-thirlmere_lag_1ghz,wire_length_um,398811
+thirlmere_lag_1ghz,power_mw,174.13
+thirlmere_lag_1ghz,setup_slack_ns,0.03656
+thirlmere_lag_1ghz,synth_cells,49779
+thirlmere_lag_1ghz,timed_endpoints,51302
+thirlmere_lag_1ghz,wire_length_um,406465
 thirlmere_lag_q64,bench_cycles,20296
 thirlmere_lag_q64,bench_deq_per_kcycle,1000
 thirlmere_lag_q64,bench_enq_per_kcycle,1000
