@@ -43,19 +43,19 @@ thirlmere_lag_q64,bench_enq_per_kcycle,1000
 thirlmere_lag_q64,bench_idle_latency_cycles,8
 thirlmere_lag_q64,bench_steady_end_ns,16907
 thirlmere_lag_q64,bench_steady_start_ns,3575
-thirlmere_lag_q64,cell_area_um2,12871.8
+thirlmere_lag_q64,cell_area_um2,13038.9
 thirlmere_lag_q64,core_area_um2,33694.7
 thirlmere_lag_q64,die_area_um2,34508.7
-thirlmere_lag_q64,excepted_endpoints,316
+thirlmere_lag_q64,excepted_endpoints,320
 thirlmere_lag_q64,exceptions,13
-thirlmere_lag_q64,hold_slack_ns,0.001673
+thirlmere_lag_q64,hold_slack_ns,0.001485
 thirlmere_lag_q64,max_delays_ns,1.111
 thirlmere_lag_q64,period_ns,1.111
-thirlmere_lag_q64,power_mw,160.677
-thirlmere_lag_q64,setup_slack_ns,0.024545
-thirlmere_lag_q64,synth_cells,73015
-thirlmere_lag_q64,timed_endpoints,75350
-thirlmere_lag_q64,wire_length_um,562887
+thirlmere_lag_q64,power_mw,160.736
+thirlmere_lag_q64,setup_slack_ns,0.0208
+thirlmere_lag_q64,synth_cells,73692
+thirlmere_lag_q64,timed_endpoints,76436
+thirlmere_lag_q64,wire_length_um,574237
 thirlmere_lag_recovery,bench_cycles,20467
 thirlmere_lag_recovery,bench_deq_per_kcycle,1000
 thirlmere_lag_recovery,bench_enq_per_kcycle,1000
