@@ -8,14 +8,16 @@ unit and the stack MACs on the east edge, and software on the north edge through
 its clock and reset with it. ``clk``, ``rst_n`` and the scan ports are on the south edge. These notes cover the
 4-queue block and, in sections of their own, its status ECO, its 64-queue derivative and its 1 GHz speed grade.
 
-The layouts we hand over as current are those of release 1.5, in the section of that name below, which also says
-what differs for the chip. The rest of these notes was written for releases 1.0 to 1.4. The 1.1 layout starts from the routed layout of run R4, which the whole
-sign-off command passed in run SO3 at commit ``ad8453f`` and again, rebuilt byte for byte from a clean checkout with
-the release bars, in runs SO4 and SO5 (release 1.0, commit ``ba18969``). The whole sign-off command
-passed on the 1.1 layout in the release run SO7, from a clean checkout. The 1.1 database is
-``build/thirlmere_lag/recovery/recovery.odb``, with its DEF, GDS and netlist beside it. Release 1.3 is the 1.1
-layout with sticky error flags added to ``STATUS`` by a functional ECO. Its pins, outline and every 1.1 cell's place
-are unchanged, and its own section gives what differs. A chip that reads the flags takes the 1.3 views.
+The layouts we hand over as current are those of 1.5, in the section of that name below, which also says what differs
+for the chip. 1.5 has passed ``make signoff`` in all three configurations and is the block's release; the derivative
+and the grade have had no release run at 1.5. The rest of these notes was written for releases 1.0 to 1.4. The 1.1
+layout starts from the routed layout of run R4, which the whole sign-off command passed in run SO3 at commit
+``ad8453f`` and again, rebuilt byte for byte from a clean checkout with the release bars, in runs SO4 and SO5
+(release 1.0, commit ``ba18969``). The whole sign-off command passed on the 1.1 layout in the release run SO7, from a
+clean checkout. The 1.1 database is ``build/thirlmere_lag/recovery/recovery.odb``, with its DEF, GDS and netlist
+beside it. Release 1.3 is the 1.1 layout with sticky error flags added to ``STATUS`` by a functional ECO. Its pins,
+outline and every 1.1 cell's place are unchanged, and its own section gives what differs. A chip that reads the flags
+takes the 1.3 views.
 
 Release 1.1 differs from 1.0 only in its hold buffers. A scripted ECO on the released layout (``make recovery``,
 run E1) removed the 1,683 of the 2,611 hold buffers that the routed wires do not need, routed again only the 1,655
@@ -33,14 +35,14 @@ another run is named. Every timing, clock, power and IR figure rests on the kit'
 and on the macro clock latencies that we assumed, so each is an estimate and is marked as one. The behaviour at the
 ports is specified in the *Thirlmere-LAG interface* and is not repeated here.
 
-Release 1.5
------------
+1.5
+---
 
 Releases 1.0 to 1.4 carry five faults of the function: two ways to break packet order on a reachable link, two ways
 to miss the 10-cycle idle-link latency, and a register read that can return a changing word when ``rst_n`` falls
 while the read completes (rows O1 to O5 of the *Thirlmere-LAG design review*). Every layout of those releases has
 them, the 1.0 and 1.1 blocks, the 1.2 derivative, the 1.3 status ECO and the 1.4 grade, and so does every chip that
-takes their views. Release 1.5 mends them in all three configurations, and its layouts replace the earlier ones:
+takes their views. 1.5 mends them in all three configurations, and its layouts replace the earlier ones:
 
 - the block ``thirlmere_lag`` at 900 MHz, with 4 queues per link;
 - the derivative ``thirlmere_lag_q64`` at 900 MHz, with 8 queues per link;

@@ -40,6 +40,11 @@ the earlier layouts byte for byte, and run SO14 found the final DEFs of 1.0, 1.1
      - ``thirlmere_lag_1ghz``
      - SO14 (runs T1 to T3)
      - ``runs/so14_release.rst``, ``runs/t3_grade_skew.rst``
+   * - 1.5
+     - ``7ad3ad9``
+     - ``thirlmere_lag``
+     - SO15
+     - ``runs/so15_mend_signoff.rst``, ``runs/f2_order_mend.rst``
 
 Every timing, clock, power and IR figure below rests on the abstract, typical-only SRAM views and the assumed macro
 clock latencies, and is an estimate.
@@ -98,11 +103,6 @@ queues judged the flowlet against an assumed window. Run B5 took the window from
 derivative's two new surviving mutants a test. In run SO9 on ``977546a`` ``make signoff`` rebuilt all three layouts
 byte for byte and passed all three configurations, and the derivative's release run, ``--record`` and ``make
 handoff DESIGN=thirlmere_lag_q64`` followed on the same build. The block's and the recovery's figures did not move.
-
-.. image:: images/layout_q64.png
-   :width: 480
-
-The derivative's routed layout (final DEF ``b06e852a...``, runs Q2 and SO9).
 
 Figures of SO9 for the derivative: setup +24.5 ps, hold +1.7 ps at FF, skew 63.6 ps at SS, insertion 301.8 ps at
 SS, IR 1.66%, 160.677 mW, 81,090 cells after routing, die 34,508.7 um2.
@@ -175,11 +175,6 @@ The hand-off views are written by ``make handoff DESIGN=thirlmere_lag_1ghz`` int
 under the module's name, ``thirlmere_lag.*``, because the grade replaces the block in a chip at 1 GHz. The integration
 notes give its outline, macro and pin positions and figures.
 
-.. image:: images/layout_1ghz.png
-   :width: 480
-
-The grade's routed layout (final DEF ``091c91fe...``, runs T3 and SO14).
-
 Figures of SO14 for the grade: setup +51.1 ps, hold +5.8 ps at FF and +21.1 ps at SS, clk skew 42.1 / 39.7 ps and
 insertion 276.0 / 184.7 ps at SS / FF, IR 1.61%, 173.76 mW (macros 159.73), 55,469 cells after routing, 8,591.8 um2
 of cells, die 27,531 um2.
@@ -194,3 +189,34 @@ Open at 1.4:
 - The grade's coverage and mutant checks run in ``make signoff`` and the release run, not in CI, where the grade
   runs only to scan stitching with the early check.
 - Mutants 9 and 97, hold at FF and the IR pessimism as in 1.3.
+
+1.5, the order and latency mend
+-------------------------------
+
+1.5 mends five faults of the function that every layout from 1.0 to 1.4 carries (rows O1 to O5 of the design review,
+record F2): the 12-bit sequence window wrapped behind deferred drains, a drain mark reached late made a queued packet
+read as departed, links waiting for credit and discard bursts delayed an idle link beyond 10 cycles, and a read
+completed across ``rst_n`` could return a changing word. The mend is the patch set ``eco/mend_*.patch``, applied
+after the status patches of 1.3, so every 1.5 layout has the ``STATUS`` flags, the derivative included. The block,
+the derivative and the grade were laid out afresh from synthesis on their frozen outlines. The derivative's clock
+plan takes the grade's quarter buffers for the register files' macro taps (``27210af``), since its banks otherwise
+set a tree-stage skew of 87.5 ps at FF.
+
+The recovery and status ECOs of 1.1 and 1.3 are not part of the 1.5 build. Their scripts, sign-off configurations
+and lists stay in the tree and run at commit ``fc2fac8``, where ``make signoff`` also rebuilds the DEFs of 1.0 to
+1.4.
+
+In run SO15, ``make signoff`` on a clean clone of ``7ad3ad9`` passed all three configurations, each with the verdict
+SIGNOFF PASS (30 checks passed, the record among them) and the project's checks of its layout. The figures are in
+the README's table and in record SO15. The block's release run (``--release``) on the same build passed with nothing
+open, so 1.5 is the block's release. The derivative's and the grade's 1.5 layouts have had no release run, so their
+views from ``make handoff`` carry none.
+
+Open at 1.5:
+
+- When the other links fill the store, a descriptor for an idle link waits for a free slot and the 10-cycle latency
+  does not hold. No testbench case measures it (review V3).
+- Mutants 12, 19 and 21, and the mark-age mutants 91 (4 queues), 92 and 102 (8 queues), survive within the bars,
+  beside 9 and 98 (record F2).
+- The 8-queue bench's runs take 54 s in the sign-off command, over its 40 s aim.
+- Hold at FF, the IR pessimism and the design name of the views as in 1.4.

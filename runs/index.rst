@@ -390,3 +390,26 @@ Every figure rests on the abstract, typical-only SRAM views, so every timing fig
      - 0
      - 8,592
      - ``so14_release.rst``
+   * - F2
+     - ``fa9bb4b``
+     - order and latency mend: five faults mended as the patch set ``eco/mend_*.patch``; each case fails without
+       the RTL mend (``make mend_before``) and passes with it; bench, coverage, mutants and Murphi models
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``f2_order_mend.rst``
+   * - SO15
+     - ``7ad3ad9``
+     - release 1.5 of the block: the three mended layouts from synthesis, each signed off whole with ``--record``,
+       ``make signoff`` of all three on a clean clone, all SIGNOFF PASS, and the block's release run (figures of the
+       block)
+     - +30.5
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 8,687
+     - ``so15_mend_signoff.rst``
