@@ -63,6 +63,18 @@ Runs
      - the clone's build, after ``make signoff``
      - SIGNOFF PASS, 30 passed, release true, nothing open; 2,289 s
 
+Last lines of the three runs of ``make signoff`` and of the block's release run, and the derivative's slack
+and IR items (excerpts of the sign-off logs and of its report)::
+
+   SIGNOFF PASS thirlmere_lag: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS thirlmere_lag_q64: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS thirlmere_lag_1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS thirlmere_lag: 30 passed; not applicable: frozen, antenna, rebuilt, levels   (--release)
+   setup/func/SS  0.0208 ns, u_flowlet_decide.c3_link[0]$_SDFF_PP0_/QN to u_reg_file.g_counter[30].count[31]$_SDFF_PP0_/D
+   hold/func/FF   0.001485 ns, u_queue_seq.g_queue[33].sent[4]$_SDFF_PP0_/QN to u_queue_seq.g_order[6].slot[22][0]$_DFF_P_/SI
+   drop/VDD       1.413 % (at most 3), 9.89 mV at macro_clock_tap_22 (160.92, 120.15)
+   drop/VSS       1.4307 % (at most 3), 10 mV at u_queue_manager.g_memory[4].u_link_ram.u_macro (112.292, 15.192)
+
 The record check of the clone's run compared the 21 recorded figures of each configuration with
 ``runs/signoff.csv`` and found them equal, so the figures below are those of the clean clone as well.
 
@@ -139,11 +151,12 @@ Figures
 
 The worst setup path of the block runs from the pick register to an event counter, and the grade's from the time
 base's prescaler, as at 1.4; the derivative's runs from the flowlet decision's link register to an event counter.
-Hold at FF is thinnest on the register port's write data against its port budget in the block and the grade, and
-in the derivative on a scan shift path from a queue's send count to an order slot's scan input, which the func mode
-times too. Against 1.3 and 1.4 the block loses 7.0 ps of setup and the grade 14.5 ps, and against 1.2 the
-derivative loses 3.7 ps. None of the three worst paths runs through the mended logic, and the loss was not traced
-further.
+Hold at FF is thinnest on the register port's write data against its port budget in the block and the grade, and in
+the derivative on a scan shift path from a queue's send count to an order slot's scan input, which the func mode
+times too. Against 1.3 and 1.4 the block loses 7.0 ps of setup and the grade 14.5 ps, and against 1.2 the derivative
+loses 3.7 ps. The derivative's worst path, read cell by cell in this run's report, is the link register's select
+into the carry chain of a 32-bit event counter, outside the mended logic; the block's and the grade's paths were not
+read cell by cell in this run, and the loss was not traced further.
 
 Not done: the release runs (``--release``) of the derivative and the grade. The hand-off views of all three were
 written by ``make handoff`` in the clone's build during the project's checks. ``make model`` ran in record F2, and
