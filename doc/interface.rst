@@ -28,9 +28,7 @@ flop, except ``in_ready``, which is a flop gated by the synchronized core reset.
      - in
      - 1
      -
-     - core clock, 900 MHz (1,111 ps), 100 MHz in ``shift``. Outside its reset either clock may stop, without
-       glitches, in ``func``. The logic on it waits, and a register request is acknowledged once ``clk`` runs
-       again.
+     - core clock, 900 MHz (1,111 ps), 100 MHz in ``shift``
      -
    * - ``rst_n``
      - in
@@ -42,9 +40,7 @@ flop, except ``in_ready``, which is a flop gated by the synchronized core reset.
      - in
      - 1
      -
-     - register-port clock, 100 MHz, asynchronous to ``clk``. Outside its reset either clock may stop, without
-       glitches, in ``func``. The logic on it waits, and a register request is acknowledged once ``clk`` runs
-       again.
+     - register-port clock, 100 MHz, asynchronous to ``clk``
      -
    * - ``reg_rst_n``
      - in
@@ -142,6 +138,9 @@ flop, except ``in_ready``, which is a flop gated by the synchronized core reset.
      - ``reg_clk`` (bit 0), ``clk``
      - chain outputs, 0 in the RTL until the chains are stitched
      - 40% of the chain's clock in ``shift``
+
+Outside its reset, either clock may stop in ``func``, without glitches. The logic on a stopped clock waits, and a
+register request is acknowledged once ``clk`` runs again.
 
 Descriptor input
 ----------------
@@ -254,7 +253,8 @@ exact.
      - ``DISCARD_COUNT[link]``, after ``ENQ_COUNT[link]`` at its decision
 
 Each accepted handle leaves ``deq_data`` once, unless ``rst_n`` discards the block's contents. Descriptors of one
-queue, that is one link and module (``m mod QPL``, with QPL = 4), leave in acceptance order.
+queue, that is one link and module (``m mod QPL``, with QPL = 4 in the block and 8 in the derivative), leave in
+acceptance order.
 
 A pick that leaves descriptors behind it is followed by the chase, so such a queue can be picked again from
 ``t + 6``. After a pick of its last descriptor, a new descriptor is loaded directly and can be picked from ``t + 2``.
@@ -365,8 +365,8 @@ queue within a link (0 to QPL - 1). ``QUANTUM[j]`` exists only for ``j`` below Q
      - 0
      - [0] ``init_done`` (RO): table cleared and free lists built. [1] ``unreachable`` (W1C): a descriptor of a new
        flowlet or a forced move came for which no link that reaches the module is below its cap. [15:8]
-       ``credit_error[l]`` (W1C): a credit return on link ``l`` found no sent descriptor outstanding. Bits 1 and
-       15:8 exist from release 1.3 on, see below.
+       ``credit_error[l]`` (W1C): a credit return on link ``l`` found no sent descriptor outstanding. See Status
+       flags.
    * - 0x002
      - ``TICK_DIV``
      - RW
@@ -481,10 +481,8 @@ is set at the edge at which its counter counts the event (``UNREACH_COUNT`` for 
 ``STATUS`` with 1 in a flag's bit clears the flag, and 0 leaves it. Writes to the other bits of ``STATUS`` are
 ignored.
 
-Only the layout of release 1.3, the status ECO on the 1.1 layout (configuration ``thirlmere_lag_status``), and the
-1 GHz speed grade (configuration ``thirlmere_lag_1ghz``) have the flags. Both are built from the RTL with the status
-patch of ``eco/`` applied. The 1.0 and 1.1 layouts and the 64-queue derivative are built from the RTL without it.
-There ``STATUS`` is read-only, bits 1 and 15:8 read 0, and every write to it is ignored.
+Every layout from release 1.3 on has the flags. In the layouts of releases 1.0, 1.1 and 1.2, bits 1 and 15:8 read
+0 and writes to ``STATUS`` are ignored.
 
 Resets
 ------

@@ -2,9 +2,11 @@ Thirlmere-LAG releases
 ======================
 
 A release is named by its commit. It is a commit on which ``make signoff`` from a clean checkout passed, followed by
-``signoff run --release`` of the released configuration on the same build with nothing open. ``make signoff`` rebuilds
-the earlier layouts byte for byte, and run SO14 found the final DEFs of 1.0, 1.1, the derivative and 1.3 at sha256
-``ad5f77ba...``, ``db4fca54...``, ``b06e852a...`` and ``3e4dfc2c...``, as first built.
+``signoff run --release`` of the released configuration on the same build with nothing open. At ``fc2fac8``,
+``make signoff`` rebuilds the layouts of 1.0 to 1.4 byte for byte, and run SO14 found the final DEFs of 1.0, 1.1, the
+derivative and 1.3 at sha256 ``ad5f77ba...``, ``db4fca54...``, ``b06e852a...`` and ``3e4dfc2c...``, as first built.
+The final DEFs of 1.5 (run SO15) are at ``1f3a2911...`` (block), ``9a142d92...`` (derivative) and ``fac0719e...``
+(grade).
 
 .. list-table::
    :header-rows: 1
@@ -82,7 +84,9 @@ signoff`` rebuilt 1.0 and the ECO and passed both configurations, and the releas
 handoff LAYOUT_STAGE=recovery`` followed on the same build.
 
 Figures of SO7: setup +37.5 ps, hold +3.9 ps at FF and +15.3 ps at SS, 928 hold buffers (1.01%), 8,471.72 um2 of
-cells, 156.905 mW, IR 1.43%.
+cells, 156.905 mW, IR 1.43%. Split by class (run SO6, ``make power_classes``), the macros took 144.0 mW, of which
+44.0 mW was the specified macro power added to their Liberty power, and the standard cells 12.9 mW (flops 5.5 mW,
+clock-tree buffers 4.1 mW, clock gates 0.4 mW, hold buffers 0.2 mW, other logic 2.8 mW).
 
 Open at 1.1:
 
@@ -172,8 +176,7 @@ DESIGN=thirlmere_lag_1ghz`` followed on the same build, from a second clone of t
 so that the release run compared the lock.
 
 The hand-off views are written by ``make handoff DESIGN=thirlmere_lag_1ghz`` into ``build/thirlmere_lag_1ghz/handoff/``
-under the module's name, ``thirlmere_lag.*``, because the grade replaces the block in a chip at 1 GHz. The integration
-notes give its outline, macro and pin positions and figures.
+under the module's name, ``thirlmere_lag.*``, because the grade replaces the block in a chip at 1 GHz.
 
 Figures of SO14 for the grade: setup +51.1 ps, hold +5.8 ps at FF and +21.1 ps at SS, clk skew 42.1 / 39.7 ps and
 insertion 276.0 / 184.7 ps at SS / FF, IR 1.61%, 173.76 mW (macros 159.73), 55,469 cells after routing, 8,591.8 um2
@@ -202,9 +205,19 @@ the derivative and the grade were laid out afresh from synthesis on their frozen
 plan takes the grade's quarter buffers for the register files' macro taps (``27210af``), since its banks otherwise
 set a tree-stage skew of 87.5 ps at FF.
 
+What a chip sees change against 1.4:
+
+- A queue whose MAC holds frames while its link is marked down closes at 1,792 deferred drains, and its descriptors
+  leave as cap discards until those credits return. Before, its order test could wrap.
+- A read or write that the core has performed when ``rst_n`` falls is acknowledged with the word read before the
+  reset and is not performed again. Before, it was performed again after the reset, and a read could return a
+  changing word. ``reg_rst_n`` now also reaches a synchronizer in ``clk`` (``u_port_reset``), under the same bound.
+- The idle-link latency holds through discard bursts and links waiting for credit.
+- The outlines, macro places, pin edges and layers, reserved tracks and power grid are those of the earlier layouts
+  of each configuration, but the pin positions along each edge are new, so the chip takes the 1.5 LEF.
+
 The recovery and status ECOs of 1.1 and 1.3 are not part of the 1.5 build. Their scripts, sign-off configurations
-and lists stay in the tree and run at commit ``fc2fac8``, where ``make signoff`` also rebuilds the DEFs of 1.0 to
-1.4.
+and lists stay in the tree and run at commit ``fc2fac8``.
 
 In run SO15, ``make signoff`` on a clean clone of ``7ad3ad9`` passed all three configurations, each with the verdict
 SIGNOFF PASS (30 checks passed, the record among them) and the project's checks of its layout. The figures are in
