@@ -16,12 +16,14 @@ endif
 SDC_FILE ?= constraints/func.sdc
 
 # SOURCES
-# The function is the frozen RTL, reference model and testbench with two patch sets applied to
-# copies: the status flags of release 1.3 (eco/status_*.patch) and then the order and latency mend
-# of release 1.5 (eco/mend_*.patch). Every configuration builds from the copies, which are made again
+# The function is the frozen RTL, reference model and testbench with three patch sets applied to
+# copies, in this order: the status flags of release 1.3 (eco/status_*.patch), the order and latency
+# mend of release 1.5 (eco/mend_*.patch), and the slot claim and lane at the queue manager's input
+# (eco/admission_*.patch). Every configuration builds from the copies, which are made again
 # whenever the content of a source or a patch changes.
 SOURCE_DIR = build/src
-SOURCE_PATCHES = $(sort $(wildcard eco/status_*.patch)) $(sort $(wildcard eco/mend_*.patch))
+SOURCE_PATCHES = $(sort $(wildcard eco/status_*.patch)) $(sort $(wildcard eco/mend_*.patch)) \
+  $(sort $(wildcard eco/admission_*.patch))
 SOURCE_INPUTS = $(sort $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv tb/*.svh model/*.sv)) $(SOURCE_PATCHES)
 RTL_FILES = $(addprefix $(SOURCE_DIR)/,$(wildcard rtl/*.sv))
 OPENROAD ?= openroad
@@ -54,7 +56,7 @@ ECO_PLAN = $(sort flow/thirlmere_lag/eco.tcl flow/$(DESIGN)/eco.tcl)
   check_clock_tree clock_report handoff check_lef check_lef_bad margin_report bench_checks \
   proof_release_buffer proof_release_buffer_bad signoff \
   layout_checks power_classes hold_gap drr_path check_queue_build check_queue_build_bad ci_derivative bench_runs_bad \
-  sources mend_before cone_timing ci_grade clean FORCE
+  sources mend_before admission_before cone_timing ci_grade clean FORCE
 all: place picture check_floorplan
 
 # INPUT HASHES
@@ -582,11 +584,34 @@ test: sources
 	signoff validate signoff/$(GRADE).toml
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/test
 
-# MEND TESTS BEFORE THE MEND
-# Each case of the order and latency mend has a test in the bench, which must fail on the RTL without
-# the mend: a copy of the sources with every patch but eco/mend_rtl.patch (MEND_LEFT_OUT, which an
-# empty value turns into the bad input of the check itself). The copy links build/src
-# to itself, so the block's design description reads it. Fields: run, message of the case.
+# TESTS BEFORE THEIR CHANGE
+# Each case of an RTL change has a test in the bench, which must fail on the RTL without the change:
+# a copy of the sources with every patch but the change's RTL patch (the LEFT_OUT list, which an empty
+# value turns into the bad input of the check itself). The copy links build/src to itself, so the
+# block's design description reads it. Arguments: the copy's folder, the patches left out, the cases
+# (run|message) and the change's name for the messages.
+define before_check
+	rm -rf $(1)
+	mkdir -p $(1)/build
+	cp -r rtl tb model design.json $(1)/
+	ln -s .. $(1)/build/src
+	for patch in $(filter-out $(2),$(SOURCE_PATCHES)); do \
+	  patch -s -p1 --no-backup-if-mismatch -d $(1) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	runs=$$(printf '%s\n' $(3) | cut -d '|' -f 1 | sort -u | sed 's/^/+test=/' | tr '\n' ' '); \
+	  if (cd $(1) && BENCH_RUNS="$$runs" BENCH_PLUSARGS=+max_errors=200 SIM_COMMAND='$(SIM_BENCH_COMMAND)' \
+	    tclsh $(CURDIR)/scripts/check_bench.tcl design.json rtl tb/queue_manager_checks.sv runs \
+	    $(abspath $(BENCH_CHECKS_DIR)/cells.v) $(abspath $(MACRO_MODELS))) > $(1)/check.log; \
+	  then echo "the $(4) runs passed without the $(4)"; exit 1; fi
+	for case in $(3); do \
+	  run=$${case%%|*}; message=$${case#*|}; log=$(1)/runs/test=$$run.log; \
+	  grep -q "queues per link" $$log || { echo "run $$run did not start"; cat $(1)/check.log; exit 1; }; \
+	  grep -qF -- "$$message" $$log || { echo "missed without the $(4): $$message in run $$run"; exit 1; }; \
+	  echo "run $$run without the $(4): $$(grep -m1 -F -- "$$message" $$log)"; \
+	done
+endef
+
+# The order and latency mend of release 1.5
 MEND_BEFORE_DIR = build/mend_before
 MEND_LEFT_OUT = eco/mend_rtl.patch
 MEND_BEFORE_CASES = \
@@ -596,24 +621,20 @@ MEND_BEFORE_CASES = \
   "latency|link 7 idle in a burst of 20 discards: latency" \
   "resets|returned 00000064, expected the word before the reset, 00001234"
 mend_before: $(BENCH_CHECKS_DIR)/cells.v
-	rm -rf $(MEND_BEFORE_DIR)
-	mkdir -p $(MEND_BEFORE_DIR)/build
-	cp -r rtl tb model design.json $(MEND_BEFORE_DIR)/
-	ln -s .. $(MEND_BEFORE_DIR)/build/src
-	for patch in $(filter-out $(MEND_LEFT_OUT),$(SOURCE_PATCHES)); do \
-	  patch -s -p1 --no-backup-if-mismatch -d $(MEND_BEFORE_DIR) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
-	done
-	runs=$$(printf '%s\n' $(MEND_BEFORE_CASES) | cut -d '|' -f 1 | sort -u | sed 's/^/+test=/' | tr '\n' ' '); \
-	  if (cd $(MEND_BEFORE_DIR) && BENCH_RUNS="$$runs" BENCH_PLUSARGS=+max_errors=200 SIM_COMMAND='$(SIM_BENCH_COMMAND)' \
-	    tclsh $(CURDIR)/scripts/check_bench.tcl design.json rtl tb/queue_manager_checks.sv runs \
-	    $(abspath $(BENCH_CHECKS_DIR)/cells.v) $(abspath $(MACRO_MODELS))) > $(MEND_BEFORE_DIR)/check.log; \
-	  then echo "the mend's runs passed without the mend"; exit 1; fi
-	for case in $(MEND_BEFORE_CASES); do \
-	  run=$${case%%|*}; message=$${case#*|}; log=$(MEND_BEFORE_DIR)/runs/test=$$run.log; \
-	  grep -q "queues per link" $$log || { echo "run $$run did not start"; cat $(MEND_BEFORE_DIR)/check.log; exit 1; }; \
-	  grep -qF -- "$$message" $$log || { echo "missed without the mend: $$message in run $$run"; exit 1; }; \
-	  echo "run $$run without the mend: $$(grep -m1 -F -- "$$message" $$log)"; \
-	done
+	$(call before_check,$(MEND_BEFORE_DIR),$(MEND_LEFT_OUT),$(MEND_BEFORE_CASES),mend)
+
+# The slot claim and the lane of empty queues at the queue manager's input
+ADMISSION_BEFORE_DIR = build/admission_before
+ADMISSION_LEFT_OUT = eco/admission_rtl.patch
+ADMISSION_BEFORE_CASES = \
+  "latency|store full, links 0 to 6 holding their credits: link 7 latency" \
+  "latency|input faster than the links: link 7 latency" \
+  "latency|free slots in the refresh bank: link 7 latency" \
+  "latency|first descriptors ahead in the lane: link 7 latency" \
+  "latency|store full: handle" \
+  "latency|slot claims:"
+admission_before: $(BENCH_CHECKS_DIR)/cells.v
+	$(call before_check,$(ADMISSION_BEFORE_DIR),$(ADMISSION_LEFT_OUT),$(ADMISSION_BEFORE_CASES),admission)
 
 # DERIVATIVE
 # The 64-queue derivative is a configuration of its own. Its checks show that it is the 8-queue
@@ -652,7 +673,7 @@ ci_grade:
 	$(MAKE) early check_place DESIGN=$(GRADE)
 
 # Everything CI runs
-ci: test mend_before status_bench_bad stitch check_queue_build_bad check_floorplan \
+ci: test mend_before admission_before status_bench_bad stitch check_queue_build_bad check_floorplan \
   check_floorplan_bad check_place check_place_bad equiv equiv_bad early scan_sim scan_sim_bad four_state \
   four_state_netlist four_state_bad check_lef_bad bench_checks bench_runs_bad proof_release_buffer \
   proof_release_buffer_bad

@@ -467,9 +467,9 @@ layouts) hold the figures.
        behind stopped credits, a descriptor for idle link 7 waits in the input buffer for a free slot, with no
        bound.
      - moderate
-     - None in this release. The specification lists it as a known limit, and the README's open list names it.
-     - none: no testbench case fills the store and then measures an idle link
-     - not measured
+     - Mended after 1.5 by the slot claim and the lane of empty queues (A1, A2 below).
+     - ``+test=latency`` (store-full cases), ``make admission_before``
+     - 2,040 cycles without the change, 8 with it (F3)
    * - V4
      - A second descriptor for link 7 accepted one cycle after the first found no descriptor queued on the link,
        so it counted as on an idle link under the old wording, and left after 15 cycles behind the round robin.
@@ -493,3 +493,106 @@ layouts) hold the figures.
      - Restated in the specification and the interface.
      - reading of the documents
      - restated
+
+Slot claim and lane
+-------------------
+
+After 1.5 the idle-link latency was shown to miss its limit when the other links fill the store (A1, A2, the case of
+V3). The change adds a slot claim at the descriptor input and a lane of one entry for enqueues to empty queues. It
+touches the queue manager's flow control, so it was reviewed in the same way, three times, each time with the
+requirements, the plan, the specification and the RTL change as it then stood. The first form counted free slots
+of the store and gave W1 to W3. The second added a lane of two entries and gave L1 to L3. The final form counts
+prefetched slots and has a lane of one entry, and its review gave P1 and P2. The cases are in the testbench runs
+named below, and ``make admission_before`` runs them on the sources without the RTL change, where each must fail.
+Record F3 holds the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 22 18 18
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+     - result
+   * - A1
+     - Every link's module mask names it alone and the caps are at reset. The MACs of links 0 to 6 keep 64 frames
+       each, and 2,049 more descriptors for them fill the store with one waiting in the input buffer. Link 7, idle
+       with 64 credits, then takes a descriptor, which waits behind that one for about 2,000 cycles until the MACs
+       return credits.
+     - serious
+     - Every accepted descriptor holds a free slot from its accepting edge, and ``in_ready`` rises only with one set
+       aside for it, so no enqueue waits for a pick of another link. While the store is full the input takes
+       nothing.
+     - ``+test=latency`` (store full, credits held), ``make admission_before``
+     - 2,040 cycles without the change, 8 with it (F3)
+   * - A2
+     - The MACs of links 0 to 6 return a credit about every 12 cycles while the input offers one descriptor of
+       modules 0 to 6 a cycle, so the store fills. Link 7's descriptors, offered when it holds nothing, leave 14 to
+       19 cycles after acceptance.
+     - serious
+     - As A1.
+     - ``+test=latency`` (input faster than the links), ``make admission_before``
+     - 15 cycles without the change, 8 with it (F3)
+   * - W1
+     - Under the first form, the store is filled with no pick so that the queues of links 0 to 5 lie in bank 0 and
+       every free slot is in bank 0. Back-to-back picks free bank-0 slots and refresh-read bank 0, so no enqueue
+       may write a bank, and link 7's descriptor waits 246 cycles in the input buffer (latency 254).
+     - serious
+     - An enqueue to an empty queue goes into a lane ahead of the buffer. It loads the head flops directly, so it
+       writes no bank, and it may take a slot of the bank being read.
+     - ``+test=latency`` (free slots in the refresh bank)
+     - see F3
+   * - W2
+     - The interface still listed the old reasons for ``in_ready`` to be 0, so a bench written from it would flag
+       ``in_ready`` low with an empty input buffer and a full store.
+     - minor
+     - The interface gives the claim rule.
+     - reading of the documents
+     - restated
+   * - W3
+     - With the store full, 40 zero-length descriptors are offered. None is accepted in 300 cycles, although a
+       discard needs no slot, where 1.5 took all 40.
+     - minor
+     - None. ``in_ready`` is a flop set before the descriptor is seen, so it cannot tell a discard. The
+       specification and the interface say that nothing is accepted while the store is full.
+     - reading of the documents
+     - stated
+   * - L1
+     - Under the second form, a full lane sent an idle link's first descriptor into the input buffer. With every
+       free slot in one bank's RAM list, which pops one slot every second cycle, three first descriptors filled the
+       lane, and link 7's descriptor then waited behind buffer entries that could write no bank: latency 222.
+     - serious
+     - The claim counts prefetched slots, which leave only by an enqueue, so a lane entry always finds one and
+       leaves in the cycle after its push. One entry is enough and no push finds it full.
+     - ``+test=latency`` (first descriptors ahead in the lane), an assertion in ``enq_engine``
+     - see F3
+   * - L2
+     - Under the second form, a lane that never diverts still waits at the pop rate when every free slot is in one
+       bank's RAM list: 11 cycles with three first descriptors ahead.
+     - serious
+     - As L1.
+     - ``+test=latency`` (first descriptors ahead in the lane)
+     - see F3
+   * - L3
+     - The specification's pipeline table put every enqueue into the input buffer, and Known limits repeated a line.
+     - minor
+     - Restated.
+     - reading of the documents
+     - restated
+   * - P1
+     - When every free slot lies in two banks, each refills its prefetch one slot every second cycle, which is just
+       enough for one acceptance a cycle. A second register on the refill count, the first remedy for P2, took 267
+       of 300 offered descriptors in 300 cycles, against 300 with the one register in ``in_stage``.
+     - risk
+     - The refill count takes that one register and no more.
+     - review case with two banks (not in the bench)
+     - 300 of 300 on the final form
+   * - P2
+     - The bank choice now feeds the prefetch refill, which reaches the claim count in the west strip, about 110 um
+       away: an estimated 900 ps against the 880 ps budget.
+     - risk
+     - Read in the routed timing of the three layouts.
+     - the sign-off command's setup check
+     - see F3 and SO16

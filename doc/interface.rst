@@ -153,6 +153,13 @@ depend on ``in_valid``, and the block places no rule on ``in_valid`` or ``in_dat
 - from the moment ``rst_n`` falls, without waiting for an edge;
 - after ``rst_n`` rises, until ``STATUS.init_done`` is set (the table clear of 128 cycles and the free-list build of
   64 cycles, in parallel, after the synchronizer's two cycles);
+- while no free slot that the queue manager holds ready is left for another descriptor. Each of the eight banks
+  keeps up to 4 free slots ready (32 in all), and every accepted descriptor holds one from its accepting edge until
+  it is stored, or until its decision makes it a discard (cycle C3 in the specification). ``in_ready`` is set a
+  cycle ahead, so it leaves a slot for the descriptor that the present ``in_ready`` may still take. The store and
+  the accepted descriptors on their way to it therefore never hold more than 2,048, and nothing is accepted while
+  the store is full, discards included. ``in_ready`` can also fall for a few cycles while freed slots are on their
+  way to the banks' ready slots, or while a discard still holds its slot;
 - from the cycle after the queue manager's input buffer of 8 enqueues holds 3 or more, which happens only when no
   descriptor bank can take a write for several cycles, that is with a nearly full store.
 

@@ -156,10 +156,10 @@ on, and edge ``e(n+1)`` ends cycle Cn. Nothing behind the port register stalls.
      - RAM data arrives about 240 ps into the cycle (estimate), bypass, decision, loaded at e3
    * - C3
      - decision registers, enqueue or discard handed to the queue manager, entry write-back sampled by the RAM
-       at e4, enqueue written into the queue manager's input buffer at e4
+       at e4, enqueue written into the queue manager's lane or input buffer at e4
    * - C4
-     - at the earliest, bank choice, descriptor written to its bank, queue state updated at e5 (an empty queue
-       loads head, tail and head descriptor directly)
+     - at the earliest, bank choice, descriptor written to its bank (not from the lane), queue state updated at
+       e5 (an empty queue loads head, tail and head descriptor directly)
    * - C5
      - the queue is visible to its link's scheduler, which gives it the turn and its quantum
 
@@ -369,17 +369,35 @@ linked list through the same RAM.
 
 Per queue, the occupancy, head and tail pointers, the whole 34-bit head descriptor, a head-loaded flag and the
 deficit are held in flops behind clock gates. A pick therefore reads no bank. Each dequeue costs one bank read, the
-refresh read of its queue's new head, and each enqueue one bank write.
+refresh read of its queue's new head, and each enqueue from the input buffer one bank write.
 
 Enqueue:
 
-- Every enqueue passes through an input buffer of 8 entries and is taken from it in the cycle after the decision
-  registers at the earliest. Discards do not enter it. ``enq_stall`` is a flop, set when the buffer holds 3 or more
+- A descriptor holds a prefetched free slot from its accepting edge until its enqueue takes a slot, or until its
+  decision makes it a discard, which gives the slot back in C3. Each bank prefetches up to 4 free slots (see Free
+  lists), and a prefetched slot leaves only by an enqueue. ``in_stage`` counts the prefetched slots less those
+  held, 0 after ``rst_n``, adding the slots that entered a prefetch in the cycle before. ``in_ready`` rises for the
+  next cycle only when the count leaves a slot beyond the descriptor that the present ``in_ready`` may still take.
+  So a descriptor is accepted only with a prefetched slot set aside for it, and its enqueue never waits for a pick
+  of another link to free a slot or for a RAM list to pop one. The store and the descriptors on their way to it
+  hold at most 2,048. ``in_ready`` can fall while free slots are still on their way into the prefetches, or while
+  a discard still holds its slot, and while the store is full the input takes nothing, discards included, because
+  ``in_ready`` is set before the descriptor is seen.
+- An enqueue whose queue is empty, with no earlier descriptor of the queue waiting in the queue manager, goes into
+  a lane of one entry, and every other enqueue into an input buffer of 8 entries. The lane is taken in the cycle
+  after the decision registers, ahead of the buffer, which waits while the lane holds an entry. A later descriptor
+  of the same queue goes into the buffer, behind it. A lane enqueue loads head, tail and head descriptor directly,
+  so its bank copy would never be read. It takes a prefetched slot, which its claim guarantees, but writes no bank
+  and no next pointer, so it waits neither for the refresh read nor for a full release buffer. It takes a bank that
+  the refresh read uses only when no other bank has a prefetched slot. An idle link's descriptor therefore never
+  waits behind enqueues that wait for a bank. Discards enter neither.
+- Every enqueue of the input buffer needs a bank write. ``enq_stall`` is a flop, set when the buffer holds 3 or more
   after the edge, that is when it cannot take six more, and ``in_ready`` falls in the next cycle. A margin of six is
   exactly enough for the descriptors still on their way, and margins of 5 and 4 overflowed the buffer in the queue
   manager's unit runs.
 - The enqueue chooses its bank by one rule. A bank is eligible when it holds a prefetched free slot and the refresh
-  read of that cycle does not use it, so an enqueue never writes the bank being read. The refresh banks are
+  read of that cycle does not use it, so an enqueue never writes the bank being read. For a lane enqueue with no
+  eligible bank, every bank with a prefetched free slot is eligible. The refresh banks are
   registered a cycle ahead (D3), so the choice starts from flops. When any eligible bank has released slots waiting
   in its release buffer, only those banks are candidates, so that slots recycle without a trip through the RAM list.
   Otherwise every eligible bank is a candidate. The enqueue takes the first candidate after the bank that the
@@ -401,8 +419,8 @@ Free lists:
 - A pop from the RAM list takes at most one slot every two cycles, and only while the release buffer is empty, the
   prefetch has room and no chase read uses the RAM's read port.
 - On the RAM ports the chase read goes before a pop and a link write before a push.
-- A registered busy flag pauses enqueues while any release buffer holds 6 or more, so a buffer never holds more than
-  7. The flag never fired in the unit runs, where the release buffers peaked at 2, but we have no proof that the
+- A registered busy flag pauses enqueues from the input buffer while any release buffer holds 6 or more, so a
+  buffer never holds more than 7. Lane enqueues write no next pointer and so never hold back a push. The flag never fired in the unit runs, where the release buffers peaked at 2, but we have no proof that the
   buffers stay bounded without it.
 - After ``rst_n`` the lists are built in 64 cycles. Word ``w`` of next-pointer RAM ``b`` gets the slots ``{b, 4w+1}``
   to ``{b, 4w+4}``, so each bank starts as one list from index 0 with 256 slots. ``qm_ready`` is 1 from the 65th
@@ -586,7 +604,7 @@ In writing them we fixed these points, which hold for the design:
 The models scale the design's sizes as follows:
 
 - The store is a bound on arrivals. An arrival waits while the store is full, and in the pipeline model a
-  descriptor in C1 or C2 already holds a slot. This stands for the input buffer and ``in_ready``, so while a queue
+  descriptor in C1 or C2 already holds a slot. This is the design's slot rule at ``in_ready``, so while a queue
   is open its ``E - D`` is at most the window, the threshold less one and the store. That is 1 + 0 + 2 = 3, below
   4, in the window-wrap configurations and 2 + 1 + 4 = 7, below 8, in the first message-model configuration. The
   design's bound is derived in Window test.
@@ -742,12 +760,12 @@ its first deferred drain, so an enqueue behind a deferred drain is checked only 
 
 The pipeline model leaves out the ``crd_return`` input flop and the registered pick events. Both lags are equal, so
 they are left out together, but in the design the ``D`` used by a decision is one cycle older than modelled. That
-errs low, toward staying, and is not checked. It also leaves out banks, the refresh-read bank exclusion,
-``enq_stall``, the free lists and release buffers, deficit round robin, the discard FIFO and output register, cap,
-zero length, ``MODULE_MASK``, the C0 port register, per-flow order at link exit (its cause, a move while
-outstanding, is checked directly), more than two deferred drains and a toggle of the other link in each
-configuration. The input buffer is folded into the store bound, which is stricter than the design. In the design up
-to 8 decided descriptors can wait in it for a slot, and decisions go on while the store is full. The chase is this
+errs low, toward staying, and is not checked. It also leaves out banks, the refresh-read bank exclusion, the
+lane of empty queues, ``enq_stall``, the free lists and release buffers, deficit round robin, the discard FIFO and
+output register, cap, zero length, ``MODULE_MASK``, the C0 port register, per-flow order at link exit (its cause, a
+move while outstanding, is checked directly), more than two deferred drains and a toggle of the other link in each
+configuration. The input buffer and the lane are folded into the store bound, as in the design, where every
+descriptor on its way to the store holds a free slot. The chase is this
 model's reading of D2 to D5, which the RTL follows. Sequence counts are modulo 4. In the first two configurations
 ticks are modulo 8 and ``now`` stops at 2, so no entry or mark is older than half the range. In the running-time
 configuration entries can stay idle for more than half the range and for a whole period (the first known limit
@@ -1014,6 +1032,7 @@ FIFO depths
 - Credit-order FIFO, 64 entries per link. Each entry is a sent descriptor whose credit the MAC still holds, and the
   MAC holds at most its allowance of 64, so the FIFO cannot overflow.
 - Queue manager input buffer, 8 entries, ``enq_stall`` from 3. Six more can arrive after the stall is set.
+- Lane, 1 entry. Its entry holds a claim on a prefetched slot and leaves in the cycle after its push.
 - Release buffer, 8 entries per bank, enqueues paused from 6, so at most 7 are held. Prefetch, 4 free slots per
   bank.
 - Discard FIFO, 16 entries, discard first from 12. At most one discard arrives per cycle, since there is one
@@ -1044,12 +1063,11 @@ Window test
 ~~~~~~~~~~~
 
 ``outstanding`` is exact while the tested packet is outstanding, as long as ``E - D`` of its queue stays below 4,096.
-``E - D`` counts the descriptors of the queue in the store (at most 2,048 slots), in the queue manager's input buffer
-(at most 8), held by the MAC (at most 64) and drained but deferred. A drained slot returns to the free lists at once,
+``E - D`` counts the descriptors of the queue that are decided and not yet stored, or in the store (at most
+2,048 together, since each holds its slot), held by the MAC (at most 64) and drained but deferred. A drained slot returns to the free lists at once,
 so without a bound the store could fill again behind the deferred drains, and a MAC that holds its frames while its
 link goes down and up could wrap the window. A queue therefore closes at 1,792 deferred drains, a threshold that
-takes four bits of the count. While it is open, ``E - D`` is at most 2,048 + 8 + 64 + 1,791 and the one decision in
-flight, 3,912. Once it is closed, no enqueue
+takes four bits of the count. While it is open, ``E - D`` is at most 2,048 + 64 + 1,791 = 3,903. Once it is closed, no enqueue
 adds to ``E``, and drains only move descriptors from the store into the deferred count, so ``E - D`` does not grow.
 It opens again when its sends have returned and the deferred drains have been counted below 1,792. A stale ``D``,
 behind the real departures, errs toward staying.
@@ -1058,8 +1076,7 @@ Latency
 ~~~~~~~
 
 Latency is counted from the accepting edge to the first edge that presents the descriptor on ``deq_valid`` and
-``deq_data``. On an idle link with credit it is at most 10 cycles, whatever the other links carry, as long as the
-store has a free slot (see Known limits). A link is idle for a descriptor when no descriptor of that link accepted
+``deq_data``. On an idle link with credit it is at most 10 cycles, whatever the other links carry. A link is idle for a descriptor when no descriptor of that link accepted
 before it is still in the block, that is has not yet appeared on ``deq_data``. A second descriptor accepted for the
 same link one cycle after the first waits behind it and is not covered. Our target is 8. It does not depend on the descriptor's length, because the only backlogged queue of a link
 is topped up to its head's length when it gets the turn.
@@ -1078,7 +1095,7 @@ level does not grow over the burst.
      - cycles
    * - port register, hash, decision (C0 to C2)
      - 3
-   * - decision registers, written into the queue manager's input buffer (C3)
+   * - decision registers, written into the queue manager's lane (C3)
      - 1
    * - bank write, the empty queue loaded directly (C4)
      - 1
@@ -1095,7 +1112,10 @@ level does not grow over the burst.
 
 Run ``latency`` measures the latency on every link alone, on link 7 while links 0 to 6 carry a backlog, on link 7
 while links 0 to 6 wait for credit as they went non-empty and their credits return together, and on link 7 in the
-middle of bursts of 20 to 80 discards while links 0 to 6 fill the output. It prints the worst case as the figure
+middle of bursts of 20 to 80 discards while links 0 to 6 fill the output. It also measures link 7 with the store
+full in four ways: with links 0 to 6 holding their credits, with the input faster than links 0 to 6 drain, with
+every free slot in the bank that back-to-back head refreshes read, and with the free slots in one bank's RAM list
+while first descriptors of three empty queues go ahead of it into the lane. It prints the worst case as the figure
 ``idle_latency_cycles``.
 
 Throughput
@@ -1180,10 +1200,9 @@ Known limits
 - A reached mark taken more than 16,384 to 32,768 ticks ago is not used. On a queue whose marks are reached more
   slowly than that, an entry whose sequence has aliased into the window keeps its flowlet on its link until the
   next mark.
-- The caps at their reset values add up to 4,096 descriptors, twice the store. When the other links fill the
-  store, a descriptor for an idle link waits in the queue manager's input buffer for a free slot, which comes only
-  with a pick, so its latency then has no bound. Caps that add up to less than the store keep free slots in it,
-  but the testbench does not measure the latency in that configuration.
+- The caps at their reset values add up to 4,096 descriptors, twice the store. A full store holds ``in_ready`` low
+  for every link until a pick frees a slot, so a descriptor for an idle link, and a discard, then wait at the
+  source. Caps that add up to less than 2,048 keep the store from filling.
 - ``best`` lags the occupancy by one cycle, so two new flowlets in consecutive cycles can both choose the same link.
   It lags a change of ``MODULE_MASK`` or ``LINK_DOWN`` in the same way, so a new or moving flowlet decided in the
   first cycle after such a write can still go to the link that was just removed.

@@ -88,7 +88,7 @@ close $handle
 
 # RUNS
 # At most $jobs side by side, each under the bench's own time limit
-set check_messages {{bank choice:} {release buffer of bank}}
+set check_messages {{bank choice:} {release buffer of bank} {slot claims:} {refresh source:}}
 set waiting $runs
 set running 0
 set finished 0
