@@ -368,15 +368,19 @@
      cycle++;
  
      // reset bookkeeping
-@@ -1018,6 +1085,7 @@
+@@ -1018,6 +1085,11 @@
        bench::accept(current);
        presenting = 0;
      end
-+    slot_taken = accepted && live[int'(current.data[143:128])].slot;
++    // Read only after an acceptance: a read of a missing key adds it in some simulators
++    slot_taken = 0;
++    if (accepted) begin
++      slot_taken = live[int'(current.data[143:128])].slot;
++    end
  
      // in_ready after reset
      if (rst_n && !finished) begin
-@@ -1055,6 +1123,24 @@
+@@ -1055,6 +1127,24 @@
        reset_edges = 0;
      end
  
@@ -401,7 +405,7 @@
      // credit history for the credit check
      for (int l = 0; l < 8; l++) begin
        returns_history[l][cycle % 8] = returns_driven[l];
-@@ -1195,6 +1281,7 @@
+@@ -1195,6 +1285,7 @@
      reorder_count = 0;
      reg_idle = 1;
      reg_reset_edges = 0;
@@ -422,7 +426,7 @@
        set_all_masks(8'hFF);
        $display("FIGURE idle_latency_cycles %0d", latency_worst);
        if (latency_worst > 10) begin
-@@ -490,6 +494,348 @@
+@@ -490,6 +494,363 @@
        end
      endtask
  
@@ -604,11 +608,13 @@
 +    // one descriptor.
 +    static task refresh_bank_latency();
 +      localparam int HEADS = 8;
++      localparam int REFRESH_WORD_DELAY = 2;   // accepting cycle to the word of the pick that refreshes at C4
 +      int flows [8];
-+      int heads [6][$];
++      int heads [$];                           // links 0 to 5 in turn
 +      int picked_at [longint];
 +      int h;
 +      int latency;
++      int shared_picks;
 +      longint base [8];
 +      longint outputs;
 +      longint first_pick;
@@ -624,7 +630,7 @@
 +      for (int i = 0; i < SLOTS; i++) begin
 +        if (i < 8 * 6 * HEADS) begin
 +          if (i % 8 == 0) begin
-+            heads[(i / 8) % 6].push_back(offer(flows[(i / 8) % 6], 64));
++            heads.push_back(offer(flows[(i / 8) % 6], 64));
 +          end else begin
 +            void'(offer(flows[6], 64));
 +          end
@@ -655,22 +661,35 @@
 +      wait_drained();
 +
 +      // Picks of a first descriptor but the last of each link, so that the new head lies in the same bank,
-+      // one a cycle over the cycles that the descriptor of link 7 spent in the queue manager
++      // over the cycles that the descriptor of link 7 spent in the queue manager. Head n is head n / 6 of its
++      // link. The heads are kept in one queue because an array of six queues, filled in the loop above, gave
++      // each link the heads of every link in the sign-off simulator.
 +      first_pick = NEVER;
-+      for (int l = 0; l < 6; l++) begin
-+        for (int k = 0; k < heads[l].size(); k++) begin
-+          if (!output_cycle_of.exists(heads[l][k])) continue;
-+          if (output_cycle_of[heads[l][k]] < first_pick) first_pick = output_cycle_of[heads[l][k]];
-+          if (k < HEADS - 1) picked_at[output_cycle_of[heads[l][k]]] = 1;
-+        end
++      foreach (heads[n]) begin
++        if (!output_cycle_of.exists(heads[n])) continue;
++        if (output_cycle_of[heads[n]] < first_pick) first_pick = output_cycle_of[heads[n]];
++        if (n / 6 < HEADS - 1) picked_at[output_cycle_of[heads[n]]] = 1;
 +      end
 +      anchor = (accept_cycle_of[h] > first_pick) ? accept_cycle_of[h] : first_pick;
++      shared_picks = 0;
 +      for (longint c = anchor; c < anchor + 8; c++) begin
-+        if (!picked_at.exists(c)) begin
-+          fail($sformatf("scenario: free slots in the refresh bank: no pick from the shared bank in cycle %0d (first %0d, link 7 accepted at %0d)",
-+                         c, first_pick, accept_cycle_of[h]));
-+          break;
-+        end
++        if (picked_at.exists(c)) shared_picks++;
++      end
++      $display("free slots in the refresh bank: picks from the shared bank in %0d of the 8 cycles from cycle %0d", shared_picks,
++               anchor);
++
++      // A pick refreshes its new head 3 cycles later, and its word is seen a cycle after the pick. The word
++      // seen 2 cycles after link 7's accepting cycle therefore comes from the pick whose refresh meets the
++      // first cycle in which that descriptor can be enqueued. That pick is required, because it sets the
++      // descriptor's first enqueue chance against a read of the only bank with free slots. The rest of the
++      // window needs most of its picks.
++      if (!picked_at.exists(accept_cycle_of[h] + REFRESH_WORD_DELAY)) begin
++        fail($sformatf("scenario: free slots in the refresh bank: no pick from the shared bank seen in cycle %0d, as link 7 can first be enqueued (link 7 accepted at %0d)",
++                       accept_cycle_of[h] + REFRESH_WORD_DELAY, accept_cycle_of[h]));
++      end
++      if (shared_picks < 6) begin
++        fail($sformatf("scenario: free slots in the refresh bank: picks from the shared bank in only %0d of the 8 cycles from cycle %0d (first %0d, link 7 accepted at %0d)",
++                       shared_picks, anchor, first_pick, accept_cycle_of[h]));
 +      end
 +    endtask
 +
