@@ -543,7 +543,7 @@ Record F3 holds the figures.
      - An enqueue to an empty queue goes into a lane ahead of the buffer. It loads the head flops directly, so it
        writes no bank, and it may take a slot of the bank being read.
      - ``+test=latency`` (free slots in the refresh bank)
-     - see F3
+     - 82 cycles without the change, 8 with it (F3)
    * - W2
      - The interface still listed the old reasons for ``in_ready`` to be 0, so a bench written from it would flag
        ``in_ready`` low with an empty input buffer and a full store.
@@ -567,14 +567,14 @@ Record F3 holds the figures.
      - The claim counts prefetched slots, which leave only by an enqueue, so a lane entry always finds one and
        leaves in the cycle after its push. One entry is enough and no push finds it full.
      - ``+test=latency`` (first descriptors ahead in the lane), an assertion in ``enq_engine``
-     - see F3
+     - 8 with the change; the reviewers' cases of L1 gave 8 on the final form (F3)
    * - L2
      - Under the second form, a lane that never diverts still waits at the pop rate when every free slot is in one
        bank's RAM list: 11 cycles with three first descriptors ahead.
      - serious
      - As L1.
      - ``+test=latency`` (first descriptors ahead in the lane)
-     - see F3
+     - 13 cycles without the change, 8 with it (F3)
    * - L3
      - The specification's pipeline table put every enqueue into the input buffer, and Known limits repeated a line.
      - minor
@@ -595,4 +595,4 @@ Record F3 holds the figures.
      - risk
      - Read in the routed timing of the three layouts.
      - the sign-off command's setup check
-     - see F3 and SO16
+     - the cone is not among the worst paths of the block or the grade, and setup passes (SO16)

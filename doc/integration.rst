@@ -219,7 +219,7 @@ holds each M9 strap at the supply over its whole length. The block's figure ther
 any drop along them belongs to the chip. The specification allows 3% a rail, and because the block is one level the
 whole of it went to the block's grid (*Thirlmere-LAG specification*, section Power grid). In the chip the drops
 add, so the chip's grid up to the straps has what the block leaves of the 3%. The README's table gives the block's
-drop on its worse rail. For the 1.5 block it is 1.65% (run SO15), which leaves 1.35% to the chip.
+drop on its worse rail. For the block's layout built at ``37eabec`` it is 1.43% (run SO16), which leaves 1.57% to the chip.
 
 The block's drop is pessimistic. The sign-off analysis adds the specification's macro power (1.5 mW a bank, 2 mW a
 register file, 44 mW in all) to the power that the macros' Liberty views already give (1.345 pJ a clock edge).

@@ -233,3 +233,18 @@ Open at 1.5:
   beside 9 and 98 (record F2).
 - The 8-queue bench's runs take 54 s in the sign-off command, over its 40 s aim.
 - Hold at FF, the IR pessimism and the design name of the views as in 1.4.
+
+After 1.5, not released
+-----------------------
+
+The tree after 1.5 mends the store-full idle-link latency with a slot claim at the input and a lane for enqueues
+to empty queues (``eco/admission_*.patch``, record F3). Its three layouts were built at ``37eabec``, and a clean
+clone rebuilt them byte for byte. In run SO16 the block's whole sign-off run failed only the clean run of the fault
+check of its clock plan (tree-stage FF skew estimate 85.0 ps), the grade's passed (SIGNOFF PASS, with its routed cell count 48 over the project's
+bound), and the derivative had no whole
+run. So none is a release, and 1.5 stays the current release. What a chip will see change against 1.5:
+
+- ``in_ready`` falls while no prefetched free slot is left for another descriptor, so nothing is accepted while
+  the store is full, discards included, and a descriptor for an idle link leaves within 10 cycles of its
+  acceptance whatever the other links hold.
+- Pin positions along each edge are new again, so a chip takes the new LEF.

@@ -413,3 +413,27 @@ Every figure rests on the abstract, typical-only SRAM views, so every timing fig
      - 0
      - 8,687
      - ``so15_mend_signoff.rst``
+   * - F3
+     - ``9bf28d4``
+     - slot claim and lane: the patch set ``eco/admission_*.patch``; four latency cases fail without the RTL change
+       (``make admission_before``) and give 8 cycles with it; bench, coverage and mutants of the block and the
+       derivative
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``f3_slot_claim.rst``
+   * - SO16
+     - ``9bf28d4``
+     - layouts of ``37eabec`` with the slot claim and lane, rebuilt byte for byte in a clean clone; whole sign-off
+       with ``--record`` of the block (SIGNOFF FAIL: faults, the clean tree-stage skew check) and the grade
+       (SIGNOFF PASS; its cell-count target fails by 48 cells); the derivative not run (figures of the block)
+     - +56.5
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 8,745
+     - ``so16_slot_claim_signoff.rst``

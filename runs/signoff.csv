@@ -5,38 +5,38 @@ thirlmere_lag,bench_enq_per_kcycle,1000
 thirlmere_lag,bench_idle_latency_cycles,8
 thirlmere_lag,bench_steady_end_ns,17097
 thirlmere_lag,bench_steady_start_ns,3765
-thirlmere_lag,cell_area_um2,8686.72
+thirlmere_lag,cell_area_um2,8745.11
 thirlmere_lag,core_area_um2,26706.9
 thirlmere_lag,die_area_um2,27432.2
 thirlmere_lag,excepted_endpoints,320
 thirlmere_lag,exceptions,13
-thirlmere_lag,hold_slack_ns,0.005684
+thirlmere_lag,hold_slack_ns,0.004075
 thirlmere_lag,max_delays_ns,1.111
 thirlmere_lag,period_ns,1.111
-thirlmere_lag,power_mw,156.864
-thirlmere_lag,setup_slack_ns,0.030465
-thirlmere_lag,synth_cells,48569
-thirlmere_lag,timed_endpoints,51302
-thirlmere_lag,wire_length_um,401723
+thirlmere_lag,power_mw,157.39
+thirlmere_lag,setup_slack_ns,0.056489
+thirlmere_lag,synth_cells,49320
+thirlmere_lag,timed_endpoints,51522
+thirlmere_lag,wire_length_um,402340
 thirlmere_lag_1ghz,bench_cycles,20899
 thirlmere_lag_1ghz,bench_deq_per_kcycle,1000
 thirlmere_lag_1ghz,bench_enq_per_kcycle,1000
 thirlmere_lag_1ghz,bench_idle_latency_cycles,8
 thirlmere_lag_1ghz,bench_steady_end_ns,15488
 thirlmere_lag_1ghz,bench_steady_start_ns,3488
-thirlmere_lag_1ghz,cell_area_um2,8766.59
+thirlmere_lag_1ghz,cell_area_um2,8830.83
 thirlmere_lag_1ghz,core_area_um2,26804.3
 thirlmere_lag_1ghz,die_area_um2,27530.9
 thirlmere_lag_1ghz,excepted_endpoints,320
 thirlmere_lag_1ghz,exceptions,13
-thirlmere_lag_1ghz,hold_slack_ns,0.004486
+thirlmere_lag_1ghz,hold_slack_ns,0.004058
 thirlmere_lag_1ghz,max_delays_ns,1
 thirlmere_lag_1ghz,period_ns,1
-thirlmere_lag_1ghz,power_mw,174.13
-thirlmere_lag_1ghz,setup_slack_ns,0.03656
-thirlmere_lag_1ghz,synth_cells,49779
-thirlmere_lag_1ghz,timed_endpoints,51302
-thirlmere_lag_1ghz,wire_length_um,406465
+thirlmere_lag_1ghz,power_mw,174.113
+thirlmere_lag_1ghz,setup_slack_ns,0.024119
+thirlmere_lag_1ghz,synth_cells,50313
+thirlmere_lag_1ghz,timed_endpoints,51522
+thirlmere_lag_1ghz,wire_length_um,411509
 thirlmere_lag_q64,bench_cycles,20296
 thirlmere_lag_q64,bench_deq_per_kcycle,1000
 thirlmere_lag_q64,bench_enq_per_kcycle,1000
