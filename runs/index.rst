@@ -437,3 +437,14 @@ Every figure rests on the abstract, typical-only SRAM views, so every timing fig
      - 0
      - 8,745
      - ``so16_slot_claim_signoff.rst``
+   * - C16
+     - ``9bf28d4``
+     - ``.ci/run`` on a clean clone: failed at ``equiv_bad``, an inconclusive proof on the swapped gate; with the
+       gate taken from the cone of ``deq_valid`` (``3b6b0d8``) that target and the rest of ``make ci`` passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``so16_slot_claim_signoff.rst``

@@ -105,3 +105,29 @@ before the work had to land.
 The worst setup path of the block is in the time base (``prescale[0]`` to ``window_wrapped``, +56.5 ps at SS), and
 its worst hold path is the register port's address input at FF (+4.1 ps). The new path from the enqueue's bank
 choice through the prefetch refill to the slot count (review P2) is not among the worst paths of any layout.
+
+The grade's verdict line and the block's::
+
+   SIGNOFF PASS thirlmere_lag_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF FAIL thirlmere_lag (not signed off): 28 passed; failed: faults; not applicable: frozen, antenna, rebuilt, levels, record
+
+CI
+--
+
+``.ci/run`` ran on a clean clone of ``9bf28d4`` with HOME unset, beside the block's sign-off run, and failed after
+2,382 s in the block's gates at ``equiv_bad``, the bad input of the equivalence check::
+
+   swapped _051750_ from AND2x2 to OR2x2
+   Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 790 s
+   changed gate gave exit 2, not 1
+
+The netlist's first AND2x2, which the script swapped, lies in a register loop of the new netlist, and the proof
+of a difference needs a relation between registers that the check did not find within its budget. The same target
+in the work build gave exit 2 again. ``3b6b0d8`` takes the first AND2x2 in the data cone of the output register
+``deq_valid`` instead, and on the same clone brought to ``3b6b0d8``::
+
+   swapped _053752_ in the cone of \u_queue_manager.u_deq_engine.deq_valid$_SDFF_PP0_ from AND2x2 to OR2x2
+   Verdict: NOT-EQUIVALENT (exit 1)
+
+Every gate of ``make ci`` after ``equiv_bad`` then passed there (exit 0), and the derivative's and the grade's gates
+had passed in the first run. A whole ``.ci/run`` on the final commit did not run in this session.
