@@ -301,8 +301,11 @@ derate the macros by 10% each way in place of the 5% OCV on the cells.
      - 60 ps
 
 The macros hang on a branch of their own from the clock port. Its root (``BUFx24_ASAP7_75t_L``) stands at the
-centre of the channel mouths, and one tap drives each of the 40 macro clock pins from the mouth of its channel. Each
-tap's drive is chosen so that its pin's arrival plus the latency lands nearest the flop mean at SS and FF together.
+centre of the channel mouths, and one tap drives each of the 40 macro clock pins from the mouth of its channel. A
+``BUFx16f_ASAP7_75t_L`` for each quarter of the macro field, at the centre of its mouths, carries the register
+files' taps; the descriptor banks' taps, whose assumed latency is 30 ps longer, hang on the root, a buffer ahead.
+Each tap's drive is chosen, in three rounds, so that its pin's arrival plus the latency lands nearest the flop mean
+at SS and FF together.
 Three ``BUFx12f_ASAP7_75t_L`` between the ``clk`` pin and the register tree's root delay every flop by about the
 macros' latency. The clock report lists every macro clock pin with its counted
 arrival (section Macro clock pins), and how far each macro type's latency may move from the assumed one before skew,
@@ -521,9 +524,8 @@ grid, constraints and port budgets are the block's. What differs:
   scheduler. The register-port gap is sized for tapped rows of cells (19.0 um in the setup), where the block's and the
   grade's gaps are closed to placement beside the macro rows. The remaining width is spread evenly between the
   macro pairs.
-- Its clock plan (``flow/thirlmere_lag_q64/clock.tcl``) splits the macro branch. A ``BUFx16f_ASAP7_75t_L`` for each
-  quarter of the macro field carries the register files' taps, the descriptor banks' taps stay on the root, a buffer
-  ahead, and the taps get three sizing rounds. Hold repair before routing pads only the ends that miss the margin.
+- Its clock plan (``flow/thirlmere_lag_q64/clock.tcl``) is the block's, except that hold repair before routing pads
+  only the ends that miss the margin.
 - The views are named ``thirlmere_lag_q64.*`` and the Liberty libraries ``thirlmere_lag_q64_ss`` and
   ``thirlmere_lag_q64_ff``, but the design inside them is ``thirlmere_lag``, as in the block's.
 
@@ -550,8 +552,8 @@ orientations. Its ports, edges, layers, reserved-track rule and power grid are t
   its whole budget and the 111 ps that the faster clock takes come out of the block's side. ``scan_in[7:1]`` and
   ``scan_out[7:1]`` keep 40% of the core period, 400 ps each way, and ``rst_n`` and ``reg_rst_n`` must reach their
   synchronizers within 1,000 ps.
-- Its clock plan (``flow/thirlmere_lag_1ghz/clock.tcl``) has the quarter buffers of the macro branch described
-  for the derivative, while its hold repair pads to the margin as in the block.
+- Its clock plan (``flow/thirlmere_lag_1ghz/clock.tcl``) is the block's, except that hold repair before routing pads
+  only the ends that miss the margin, as in the derivative.
 - ``TICK_DIV`` resets to 900, as in the block, which gives 0.9 us ticks at 1 GHz (*Thirlmere-LAG interface*,
   section Registers). Chip software that serves both bins sets ``TICK_DIV`` from the clock of the bin it runs on.
 - The views are written under the module's name, ``thirlmere_lag.*``, into ``build/thirlmere_lag_1ghz/handoff/``,

@@ -901,11 +901,14 @@ them are estimates.
 As built, the macros hang on a branch of their own from the clock port, because their clock pins lie at the far
 end of channels closed to placement and no tap hung on the register tree reached them early enough. A root
 buffer sits in the middle of the channel mouths and one tap drives each macro clock pin (40 pins) from the mouth
-of its channel, on a wire of its own to keep the slew low. Three buffers in front of the register tree's root
-delay every flop by about the macros' latency. Each tap's drive is chosen on the run's global-route parasitics so
-that its pin's counted arrival lands nearest the flop mean at SS and FF together. In run R4 the register files land
-29 to 42 ps before the flop mean at SS and 4 to 18 ps after it at FF, and the banks 18 to 29 ps before and 26 to
-37 ps after, within the 80 ps window at both corners (estimates).
+of its channel, on a wire of its own to keep the slew low. The root's wire takes as long at FF as at SS while the
+register tree's cells speed up, so a buffer for each quarter of the macro field, at the centre of its mouths,
+carries the register files' taps; the descriptor banks' taps, with 30 ps more internal latency, stay on the root, a
+buffer ahead. Three buffers in front of the register tree's root delay every flop by about the macros' latency.
+Each tap's drive is chosen, in three rounds on the run's global-route parasitics, so that its pin's counted arrival
+lands nearest the flop mean at SS and FF together. The clock-tree stage's estimate of the skew, the clean reference
+of the sign-off command's fault check of the macro taps, must stay under 80 ps as well as the routed skew; without
+the quarter buffers it reached 85 to 88 ps at FF.
 
 The clock report (generated) lists every macro's assumed internal latency and its arrival, the hold-buffer share
 of the cell area and the use of M7 tracks. Each released layout has its own: ``doc/clock_report.rst`` (1.1),
@@ -1304,8 +1307,9 @@ Hold repair
 ~~~~~~~~~~~
 
 Before routing, the derivative's flow pads only the hold ends that miss the 5 ps margin, by a setting of its clock
-plan. The block's repair also padded ends that already met the margin, and the recovery record (run E1) found that
-most of those hold buffers were not needed on the routed wires. The 4-queue flow is unchanged.
+plan. The block's repair also pads ends that already meet the margin, and the recovery record (run E1) found that
+most of those hold buffers were not needed on the routed wires. The grade takes the derivative's setting; the
+block's flow is unchanged.
 
 Clock tree
 ~~~~~~~~~~
@@ -1376,10 +1380,8 @@ released configurations stay as they are, and their DEFs rebuild byte for byte.
 
 Every other target of this specification holds unchanged, and the grade's limits stand in its own locked limits
 file, ``signoff/thirlmere_lag_1ghz.limits.toml``. The floorplan, pins, power grid, clock structure and scan chains
-come from the block's scripts, and the grade's flow files set only what differs. Its clock plan splits the macro
-branch: a buffer for each quarter of the macro field drives the register files' taps, and the descriptor banks'
-taps stay on the branch root, one buffer ahead, because at 1,000 ps the banks' single long wire left them too late
-at FF.
+come from the block's scripts, and the grade's flow files set only what differs. Its clock plan is the block's,
+with the derivative's hold repair before routing (section Hold repair of the derivative).
 
 Clocks
 ~~~~~~

@@ -24,7 +24,17 @@ set macro_branch_root BUFx24_ASAP7_75t_L
 # Tap drives to choose from, the strongest first guess. Weaker taps would add delay only by a slow
 # edge, against the clock-pin slew limit.
 set macro_tap_buffers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set tap_sizing_rounds 2
+set tap_sizing_rounds 3
+
+# MACRO GROUPS
+# The root's one wire to all the taps takes as long at FF as at SS while the register tree's cells
+# speed up, which left the descriptor banks' counted arrival 40 to 58 ps after the flops' mean at
+# FF and the tree stage's estimated skew at FF over the limit. A buffer for each quarter of the
+# macro field carries the register files' taps, and a third sizing round lets the taps follow. The
+# descriptor banks' internal latency is 30 ps longer than the register files', so their taps stay
+# on the root, a buffer ahead of the register files'.
+set macro_group_buffer BUFx16f_ASAP7_75t_L
+set macro_group_skip {fakeram7_256x34}
 
 # LIMITS
 set insertion_limit 350 ;# ps at the slow corner
