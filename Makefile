@@ -71,7 +71,7 @@ INPUTS_stitch = $(BUILD_DIR)/place/place.odb $(FLOW_COMMON) flow/lib/stitch.tcl
 INPUTS_cts = $(BUILD_DIR)/stitch/stitch.odb $(FLOW_COMMON) flow/lib/cts.tcl $(CLOCK_PLAN) $(LAYOUT_HOOKS)
 INPUTS_grt = $(BUILD_DIR)/cts/cts.odb $(FLOW_COMMON) flow/lib/grt.tcl $(CLOCK_PLAN) $(LAYOUT_HOOKS)
 INPUTS_route = $(BUILD_DIR)/grt/grt.odb $(FLOW_COMMON) flow/lib/route.tcl $(CLOCK_PLAN)
-INPUTS_repair = $(BUILD_DIR)/route/route.odb $(FLOW_COMMON) flow/lib/repair.tcl $(CLOCK_PLAN) $(ECO_PLAN)
+INPUTS_repair = $(BUILD_DIR)/route/route.odb $(FLOW_COMMON) flow/lib/repair.tcl $(CLOCK_PLAN) $(ECO_PLAN) $(LAYOUT_HOOKS)
 INPUTS_final = $(BUILD_DIR)/repair/repair.odb $(FLOW_COMMON) flow/lib/final.tcl
 
 $(BUILD_DIR)/%/inputs.sha256: FORCE

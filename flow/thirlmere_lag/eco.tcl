@@ -1,7 +1,10 @@
 # POST-ROUTE HOLD
 # Extracted wires can leave a few ends just short of hold. Only then are hold buffers added, and
 # the nets that they touch routed again. The corners below decide whether the repair runs; the
-# repair itself works at every corner that the timer has loaded.
+# repair itself works at every corner that the timer has loaded. It pads as the clock plan's
+# repair before routing does: a plan that pads only the ends under the margin does so here too,
+# where padding every end under the margin put 1,612 buffers into the derivative for one end
+# at -0.4 ps.
 set post_route_hold_margin 2 ;# ps, after extraction of the routed wires
 set post_route_hold_corners {ss ff}
 
@@ -15,7 +18,7 @@ puts [format "worst hold slack after routing: %.1f ps" [expr {$worst_hold * 1e12
 if {$worst_hold < 0} {
   remove_fillers
   global_route -start_incremental
-  repair_timing -hold -hold_margin $post_route_hold_margin
+  repair_hold $post_route_hold_margin
   detailed_placement
   global_route -end_incremental
   set drc_report $report_dir/drc.rpt
