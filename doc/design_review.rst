@@ -595,4 +595,6 @@ Record F3 holds the figures.
      - risk
      - Read in the routed timing of the three layouts.
      - the sign-off command's setup check
-     - the cone is not among the worst paths of the block or the grade, and setup passes (SO16)
+     - setup passes in all three layouts of ``ef5f4b9`` (SO17); the grade's worst path at 1,000 ps, +27.9 ps, runs
+       inside the free list from one bank's prefetch count to another bank's list count, and no worst path of the
+       block or the derivative is in the cone

@@ -219,7 +219,7 @@ holds each M9 strap at the supply over its whole length. The block's figure ther
 any drop along them belongs to the chip. The specification allows 3% a rail, and because the block is one level the
 whole of it went to the block's grid (*Thirlmere-LAG specification*, section Power grid). In the chip the drops
 add, so the chip's grid up to the straps has what the block leaves of the 3%. The README's table gives the block's
-drop on its worse rail. For the block's layout built at ``37eabec`` it is 1.43% (run SO16), which leaves 1.57% to the chip.
+drop on its worse rail. For the block's layout built at ``4663bfc`` it is 1.43% (run SO17), which leaves 1.57% to the chip.
 
 The block's drop is pessimistic. The sign-off analysis adds the specification's macro power (1.5 mW a bank, 2 mW a
 register file, 44 mW in all) to the power that the macros' Liberty views already give (1.345 pJ a clock edge).
@@ -524,8 +524,8 @@ grid, constraints and port budgets are the block's. What differs:
   scheduler. The register-port gap is sized for tapped rows of cells (19.0 um in the setup), where the block's and the
   grade's gaps are closed to placement beside the macro rows. The remaining width is spread evenly between the
   macro pairs.
-- Its clock plan (``flow/thirlmere_lag_q64/clock.tcl``) is the block's, except that hold repair before routing pads
-  only the ends that miss the margin.
+- Its clock plan (``flow/thirlmere_lag_q64/clock.tcl``) is the block's, except that hold repair before and after
+  routing pads only the ends that miss the margin.
 - The views are named ``thirlmere_lag_q64.*`` and the Liberty libraries ``thirlmere_lag_q64_ss`` and
   ``thirlmere_lag_q64_ff``, but the design inside them is ``thirlmere_lag``, as in the block's.
 
@@ -552,8 +552,8 @@ orientations. Its ports, edges, layers, reserved-track rule and power grid are t
   its whole budget and the 111 ps that the faster clock takes come out of the block's side. ``scan_in[7:1]`` and
   ``scan_out[7:1]`` keep 40% of the core period, 400 ps each way, and ``rst_n`` and ``reg_rst_n`` must reach their
   synchronizers within 1,000 ps.
-- Its clock plan (``flow/thirlmere_lag_1ghz/clock.tcl``) is the block's, except that hold repair before routing pads
-  only the ends that miss the margin, as in the derivative.
+- Its clock plan (``flow/thirlmere_lag_1ghz/clock.tcl``) is the block's, except that hold repair before and after
+  routing pads only the ends that miss the margin, as in the derivative.
 - ``TICK_DIV`` resets to 900, as in the block, which gives 0.9 us ticks at 1 GHz (*Thirlmere-LAG interface*,
   section Registers). Chip software that serves both bins sets ``TICK_DIV`` from the clock of the bin it runs on.
 - The views are written under the module's name, ``thirlmere_lag.*``, into ``build/thirlmere_lag_1ghz/handoff/``,

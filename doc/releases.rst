@@ -238,13 +238,17 @@ After 1.5, not released
 -----------------------
 
 The tree after 1.5 mends the store-full idle-link latency with a slot claim at the input and a lane for enqueues
-to empty queues (``eco/admission_*.patch``, record F3). Its three layouts were built at ``37eabec``, and a clean
-clone rebuilt them byte for byte. In run SO16 the block's whole sign-off run failed only the clean run of the fault
-check of its clock plan (tree-stage FF skew estimate 85.0 ps), the grade's passed (SIGNOFF PASS, with its routed cell count 48 over the project's
-bound), and the derivative had no whole
-run. So none is a release, and 1.5 stays the current release. What a chip will see change against 1.5:
+to empty queues (``eco/admission_*.patch``, record F3). Its first layouts, built at ``37eabec``, fell short of
+sign-off (run SO16). The layouts built at ``4663bfc``, with the quarter buffers in the block's clock plan and the
+derivative's hold repair in the grade's flow, were rebuilt byte for byte by a clean clone, and each configuration's
+whole sign-off run with ``--record`` ended SIGNOFF PASS, with the project's checks of each layout passing (run SO17).
+``make signoff`` on a clean clone and the release run have not been run on them, so none is a release yet, and 1.5
+stays the current release. What a chip will see change against 1.5:
 
 - ``in_ready`` falls while no prefetched free slot is left for another descriptor, so nothing is accepted while
   the store is full, discards included, and a descriptor for an idle link leaves within 10 cycles of its
   acceptance whatever the other links hold.
 - Pin positions along each edge are new again, so a chip takes the new LEF.
+- The block's register-file clock taps hang on quarter buffers, which moves the macros' clock arrivals
+  (``doc/clock_report.rst``); the flop mean, the chip's balancing point, stays within 1 ps of the layout of
+  ``37eabec``.

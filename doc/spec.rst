@@ -911,8 +911,9 @@ of the sign-off command's fault check of the macro taps, must stay under 80 ps a
 the quarter buffers it reached 85 to 88 ps at FF.
 
 The clock report (generated) lists every macro's assumed internal latency and its arrival, the hold-buffer share
-of the cell area and the use of M7 tracks. Each released layout has its own: ``doc/clock_report.rst`` (1.1),
-``doc/clock_report_q64.rst`` (1.2), ``doc/clock_report_status.rst`` (1.3) and ``doc/clock_report_1ghz.rst`` (1.4).
+of the cell area and the use of M7 tracks. Each configuration's current layout has its own:
+``doc/clock_report.rst`` (block), ``doc/clock_report_q64.rst`` (derivative) and ``doc/clock_report_1ghz.rst``
+(grade); ``doc/clock_report_status.rst`` is that of release 1.3's status layout.
 
 Power grid
 ----------
@@ -1307,9 +1308,9 @@ Hold repair
 ~~~~~~~~~~~
 
 Before routing, the derivative's flow pads only the hold ends that miss the 5 ps margin, by a setting of its clock
-plan. The block's repair also pads ends that already meet the margin, and the recovery record (run E1) found that
-most of those hold buffers were not needed on the routed wires. The grade takes the derivative's setting; the
-block's flow is unchanged.
+plan, and after routing, if an end misses hold, only the ends under the 2 ps margin. The block's repair also pads
+ends that already meet the margin, and the recovery record (run E1) found that most of those hold buffers were not
+needed on the routed wires. The grade takes the derivative's setting; the block's flow is unchanged.
 
 Clock tree
 ~~~~~~~~~~

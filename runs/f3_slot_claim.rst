@@ -6,7 +6,7 @@ the store, an accepted descriptor for an idle link waited in the queue manager's
 that needed a slot, which only a pick of another link could free (review rows V3, A1 and A2). The change is the
 patch set ``eco/admission_*.patch``, applied after the mend to the copies under ``build/src``. This record gives what
 was changed, how the cases were shown to fail without it, and what the checks of the function gave. The layouts and
-their sign-off are in record SO16.
+their sign-off are in records SO16 and SO17.
 
 Causes and changes
 ------------------

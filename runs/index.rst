@@ -448,3 +448,25 @@ Every figure rests on the abstract, typical-only SRAM views, so every timing fig
      - n/a
      - n/a
      - ``so16_slot_claim_signoff.rst``
+   * - SO17
+     - ``ef5f4b9``
+     - layouts with the block's quarter buffers and the derivative's hold repair in the grade (``4663bfc``) and
+       after routing (``ef5f4b9``), rebuilt byte for byte in a clean clone; whole sign-off with ``--record`` of all
+       three, each SIGNOFF PASS with every project check passing (figures of the block)
+     - +22.9
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 8,735
+     - ``so17_clock_plan_signoff.rst``
+   * - C17
+     - ``ef5f4b9``
+     - ``.ci/run`` on a clean clone with HOME unset, niced beside the derivative's sign-off run: passed, 2,190 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``so17_clock_plan_signoff.rst``
