@@ -242,8 +242,8 @@ to empty queues (``eco/admission_*.patch``, record F3). Its first layouts, built
 sign-off (run SO16). The layouts built at ``4663bfc``, with the quarter buffers in the block's clock plan and the
 derivative's hold repair in the grade's flow, were rebuilt byte for byte by a clean clone, and each configuration's
 whole sign-off run with ``--record`` ended SIGNOFF PASS, with the project's checks of each layout passing (run SO17).
-``make signoff`` on a clean clone and the release run have not been run on them, so none is a release yet, and 1.5
-stays the current release. What a chip will see change against 1.5:
+The block's run with ``--release`` on a clean clone of ``28550e9`` passed with nothing open, but ``make signoff`` on a
+clean clone has not run on them, so none is a release yet, and 1.5 stays the current release. What a chip will see change against 1.5:
 
 - ``in_ready`` falls while no prefetched free slot is left for another descriptor, so nothing is accepted while
   the store is full, discards included, and a descriptor for an idle link leaves within 10 cycles of its

@@ -452,7 +452,8 @@ Every figure rests on the abstract, typical-only SRAM views, so every timing fig
      - ``ef5f4b9``
      - layouts with the block's quarter buffers and the derivative's hold repair in the grade (``4663bfc``) and
        after routing (``ef5f4b9``), rebuilt byte for byte in a clean clone; whole sign-off with ``--record`` of all
-       three, each SIGNOFF PASS with every project check passing (figures of the block)
+       three, each SIGNOFF PASS with every project check passing; the block's ``--release`` run on a clean clone of
+       ``28550e9`` passed with nothing open (figures of the block)
      - +22.9
      - 0
      - +4.9

@@ -191,6 +191,16 @@ Mutants 12, 19 and 21 survive in all three, 91 (4 queues) or 92 and 102 (8 queue
 which ``make proof_release_buffer`` covers, as in SO16. The derivative's control draw catches 17 of 20 (bar 70%).
 The 8-queue bench's runs took 56.1 s in the first derivative run and 71.9 s in the second, which ran beside CI.
 
+Release bars of the block
+-------------------------
+
+The clean clone, brought to ``28550e9`` (which adds only documents, pictures, clock reports and the recorded
+figures to ``ef5f4b9``, so its layouts stayed up to date), ran the block's whole sign-off with ``--release`` with
+HOME unset, alone on the machine: 2,006 s, and the record check found the 21 figures equal to ``runs/signoff.csv``::
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS thirlmere_lag: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
 CI
 --
 
@@ -202,6 +212,6 @@ sign-off run, and passed after 2,190 s (run C17)::
 Not done
 --------
 
-- ``make signoff`` on a clean clone and the release runs (``--release``): the derivative's second whole run ended
-  too late for them, so none of the three layouts is a release, and 1.5 (``7ad3ad9``) stays the block's release.
+- ``make signoff`` on a clean clone, and the derivative's and the grade's release runs. So none of the three layouts
+  is a release, and 1.5 (``7ad3ad9``) stays the block's release.
 - The hand-off views were built only by the project's LEF check in ``make layout_checks``; no release carries them.
