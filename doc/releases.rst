@@ -239,8 +239,9 @@ After 1.5, not released
 
 The tree after 1.5 mends the store-full idle-link latency with a slot claim at the input and a lane for enqueues
 to empty queues (``eco/admission_*.patch``, record F3). Its first layouts, built at ``37eabec``, fell short of
-sign-off (run SO16). The layouts built at ``4663bfc``, with the quarter buffers in the block's clock plan and the
-derivative's hold repair in the grade's flow, were rebuilt byte for byte by a clean clone, and each configuration's
+sign-off (run SO16). The layouts of ``ef5f4b9``, with the quarter buffers in the block's clock plan, the
+derivative's hold repair in the grade's flow and after routing, were rebuilt byte for byte by a clean clone (the
+block's and the grade's DEFs are those of ``4663bfc``), and each configuration's
 whole sign-off run with ``--record`` ended SIGNOFF PASS, with the project's checks of each layout passing (run SO17).
 The block's run with ``--release`` on a clean clone of ``28550e9`` passed with nothing open, but ``make signoff`` on a
 clean clone has not run on them, so none is a release yet, and 1.5 stays the current release. What a chip will see change against 1.5:
