@@ -1,10 +1,8 @@
 # POST-ROUTE HOLD
 # Extracted wires can leave a few ends just short of hold. Only then are hold buffers added, and
 # the nets that they touch routed again. The corners below decide whether the repair runs; the
-# repair itself works at every corner that the timer has loaded. It pads as the clock plan's
-# repair before routing does: a plan that pads only the ends under the margin does so here too,
-# where padding every end under the margin put 1,612 buffers into the derivative for one end
-# at -0.4 ps.
+# repair itself works at every corner that the timer has loaded, and pads as the clock plan's
+# repair before routing does: only the ends that miss the margin, where the plan says so.
 set post_route_hold_margin 2 ;# ps, after extraction of the routed wires
 set post_route_hold_corners {ss ff}
 
